@@ -1,0 +1,73 @@
+{
+  "top": "heathfield",
+  "files": [
+    "rtl/heathfield_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sram_two_port.sv",
+    "rtl/instruction_input.sv",
+    "rtl/issue_buffer.sv",
+    "rtl/dependence_checker.sv",
+    "rtl/issue_select.sv",
+    "rtl/register_alias_table.sv",
+    "rtl/collector_control.sv",
+    "rtl/collector_lane.sv",
+    "rtl/register_bank.sv",
+    "rtl/heathfield.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "heathfield_tb",
+    "files": [
+      "macros/fakeregfile_128x64.v",
+      "macros/fakeregfile_32x46.v",
+      "model/heathfield_model.sv",
+      "tb/heathfield_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/heathfield_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dispatch_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,161 @@
+Heathfield-OC design review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+reading of the plan against the requirements added the cases C1 to C4. Each
+fault is listed here with the case that shows it, its severity, the fix, and
+the bench run or layout run that covers it. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A writer of r5 is renamed in the cycle in which the previous writer of
+       r5 is broadcast. The broadcast cleared r5's pending state at the same
+       edge as the rename set it, so a later reader took the old value from
+       the bank.
+     - serious
+     - The bank write uses the latest bit as it stood at the start of the
+       cycle, and a register stays pending while any entry of it is the
+       latest (ordering rule 4).
+     - ``chains``: accumulate chain with each writeback in the next writer's
+       rename cycle
+   * - R2
+     - Three warps each run a late load and a dependent add. The adds hold
+       collectors for 200 cycles, and the stream of the other warps falls to
+       three dispatches in four cycles.
+     - serious
+     - At most ``COLLECTORS`` - 4 collectors hold an instruction that waits
+       on a broadcast. Further ones are parked in the issue buffer and
+       passed.
+     - ``results``: waiting dependents beside an independent stream
+   * - R3
+     - A warp with a load out for 300 cycles reached its tag limit and the
+       global ready stopped every warp, one packet too late.
+     - serious
+     - The limit is per warp and enforced by withholding that warp's credits
+       (ordering rule 6).
+     - ``taglimit``
+   * - R4
+     - Tags compared by their top bits could not order a store waiting in a
+       collector and a younger load, and the load went first.
+     - serious
+     - Tags are ordered by their difference modulo 16, and memory
+       instructions wait for every instruction of their warp in rename or a
+       collector (ordering rules 2 and 7).
+     - ``memory``
+   * - R5
+     - Hash function 0 put every register in bank 0, so r2 and r3 shared a
+       bank and the workload could not be built.
+     - serious
+     - The hash reads only the warp and ``r[4:1]``, and function 0 returns 0.
+     - ``banks``: every register of every warp under each hash
+   * - R6
+     - A dependent entered in its producer's rename cycle kept a bit against
+       the freed entry and deadlocked with the next instruction written there.
+     - minor
+     - Ordering rule 8.
+     - ``chains``
+   * - R7
+     - With ``disp_ready`` as the only load enable, lanes that wait for valid
+       never saw valid.
+     - minor
+     - The dispatch register loads when ``disp_ready`` is high or
+       ``disp_valid`` is low.
+     - ``backpressure``
+   * - R8
+     - A result entry is held L+6 cycles for a lane latency L, so the entry
+       count bounds the latency at full rate.
+     - minor
+     - The workload uses L = 8. With 32 entries the rate holds up to L = 26,
+       or L = 14 with 12 entries held by loads.
+     - ``workload``, ``results`` (long latency, rate reported)
+   * - R9
+     - A disabled warp's buffered instructions never issued, so a held hash
+       change never found the block empty and the port stayed closed.
+     - serious
+     - Packets of a disabled warp are dropped with their credit returned,
+       accepted instructions complete, and a configuration packet waits in
+       the input register.
+     - ``config``
+   * - R10
+     - With a registered reset and registered outputs, ``inst_ready`` was high
+       in the first reset cycle and a packet was lost with its credit.
+     - serious
+     - The three outputs are ANDed with the reset register, ``wb_valid`` is
+       ignored in reset, and ``rst_n`` is low for two cycles or more.
+     - ``reset``
+   * - R11
+     - A writeback for a freed entry still found its latest bit set and wrote
+       the bank.
+     - minor
+     - The latest bit clears when the entry is freed, and such a writeback is
+       ignored (ordering rule 9).
+     - ``errors``
+   * - R12
+     - A fifth packet to a full warp overwrote an entry or displaced another
+       packet.
+     - minor
+     - It is dropped, and the testbench flags it.
+     - ``errors``
+   * - R13
+     - The cell ceiling in the limits was read as a relaxed size target.
+     - none
+     - Kept. It is the ceiling of the size check, and the size target is
+       reached through ``COLLECTORS``.
+     - first synthesis, both counts recorded in runs/
+   * - R14
+     - Rename is the longest one-cycle path, about 1.0 ns in RVT cells by
+       hand estimate.
+     - note
+     - Field mux moved into I1 and the alias table made associative.
+     - placed timing at SS of the trial netlist
+   * - R15
+     - The macro inputs need about five hold buffers each, some 3,500 cells,
+       beside the macros.
+     - note
+     - Channels between each macro pair are sized for them.
+     - hold at FF after the clock tree, channel utilization
+   * - R16
+     - One macro's 7 mA through a few via stacks is half the drop budget.
+     - note
+     - A VDD and a VSS strap cross every macro.
+     - sign-off drop analysis
+   * - C1
+     - A load out for 100 cycles with a store waiting on it and eight short
+       instructions in between let a later load's tag wrap past the store's,
+       although only two instructions were live.
+     - serious
+     - The span from the oldest live tag to the newest, plus decode's
+       credits, is at most eight, and memory instructions also wait for
+       every instruction of their warp in a collector.
+     - ``memory``, ``taglimit``
+   * - C2
+     - A packet dropped for a disabled warp and a rename of the same warp
+       both returned a credit in one cycle on one pulse, and a credit was
+       lost.
+     - serious
+     - Owed credits are counted per warp and returned one per cycle
+       (ordering rule 10).
+     - ``config``
+   * - C3
+     - Outstanding loads could take all 16 result entries and stop every
+       instruction with a destination.
+     - serious
+     - 32 result entries with 5-bit tags, and at most 12 held by memory
+       instructions (ordering rule 12).
+     - ``results``: rate of the stream beside outstanding loads
+   * - C4
+     - Dispatch select had no order, so a woken instruction could lose to a
+       full-rate stream from the other warps for ever.
+     - serious
+     - Dispatch select grants the oldest ready collector (ordering rule 11).
+     - ``fairness``

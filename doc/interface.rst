@@ -1,0 +1,280 @@
+Heathfield-OC interface
+=======================
+
+Heathfield-OC is seen from three sides. Decode sends instruction and
+configuration packets on the instruction port and gets credits back. The eight
+execution lanes take dispatched instructions with their operands on the
+dispatch port and return results on the writeback port. Test equipment uses
+the scan ports. Every port is synchronous to ``clk`` in functional mode.
+
+Ports
+-----
+
+======================  ====  =====  ==========================================
+Port                    Dir   Bits   Use
+======================  ====  =====  ==========================================
+``clk``                 in    1      shader clock, 1176 ps
+``scan_clk``            in    1      scan shift clock, 10 ns
+``rst_n``               in    1      synchronous reset, active low
+``scan_mode``           in    1      static test mode, selects ``scan_clk``
+``scan_en``             in    1      scan shift enable and clock-gate test enable
+``scan_in``             in    16     scan chain inputs
+``scan_out``            out   16     scan chain outputs
+``inst_valid``          in    1      a packet is offered
+``inst_ready``          out   1      the input register can take a packet
+``inst_data``           in    75     instruction or configuration packet
+``credit_return``       out   8      one pulse per returned credit, bit w for warp w
+``disp_valid``          out   1      the dispatch register holds an instruction
+``disp_ready``          in    1      the lanes take the instruction
+``disp_a``              out   256    operand A, lane l in bits 32l+31 to 32l
+``disp_b``              out   256    operand B, same layout
+``disp_c``              out   256    operand C, same layout
+``disp_ctrl``           out   59     control of the dispatched instruction
+``wb_valid``            in    1      a result is offered (there is no ready)
+``wb_tag``              in    5      result tag of the result
+``wb_data``             in    256    result, lane l in bits 32l+31 to 32l
+======================  ====  =====  ==========================================
+
+Every input and output is registered next to its pin, except that the
+``inst_ready``, ``disp_valid`` and ``credit_return`` registers are followed by
+an AND with the reset register, and ``disp_ready`` also reaches the dispatch
+register enable and dispatch select.
+
+Instruction port
+----------------
+
+A packet is transferred at the end of every cycle in which ``inst_valid`` and
+``inst_ready`` are both high. ``inst_ready`` is the output of a register, so it
+never depends on the packet offered in the same cycle. Decode may hold
+``inst_valid`` high with the same or another packet while ``inst_ready`` is
+low.
+
+Bit 74 selects the kind of packet. Every bit is read in instruction packets.
+
+Instruction packet (bit 74 = 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ==============  ====================================================
+Bits       Field           Meaning
+=========  ==============  ====================================================
+74         ``kind``        0
+73:71      ``warp``        warp number, 0 to 7
+70         ``dst_valid``   the instruction writes a register
+69:65      ``dst``         destination register
+64         ``a_valid``     operand A is read from a register
+63:59      ``a_reg``       source register of operand A
+58         ``b_valid``     operand B is read from a register
+57:53      ``b_reg``       source register of operand B
+52         ``c_valid``     operand C is read from a register
+51:47      ``c_reg``       source register of operand C
+46         ``memory``      load or store, ordered by the memory rule
+45:0       ``payload``     opcode and everything else the lanes need
+=========  ==============  ====================================================
+
+The block never interprets ``payload``. It is stored in the payload macro and
+appears unchanged in ``disp_ctrl``. A memory instruction with a destination
+is a load, one without is a store, but the block treats both alike.
+
+Configuration packet (bit 74 = 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ==============  ====================================================
+Bits       Field           Meaning
+=========  ==============  ====================================================
+74         ``kind``        1
+73:10      none            ignored
+9:8        ``hash``        bank hash function, 0 to 3
+7:0        ``enable``      bit w enables warp w
+=========  ==============  ====================================================
+
+A configuration packet takes no credit and no buffer entry.
+
+Configuration registers
+-----------------------
+
+The two configuration registers are written only by configuration packets and
+cannot be read back.
+
+=================  =====  ======  =============================================
+Register           Bits   Reset   Meaning
+=================  =====  ======  =============================================
+``warp_enable``    8      0xFF    packets of a disabled warp are dropped
+``hash_select``    2      0       selects the bank of each register
+=================  =====  ======  =============================================
+
+Register r of warp w is held in bank ``r[0] ^ hash(w, r[4:1])`` at row
+``{w, r[4:1]}``. The hash functions never read ``r[0]``, so registers r and
+r^1 of a warp are always in different banks.
+
+==========  ===============================
+``hash``    ``hash(w, r[4:1])``
+==========  ===============================
+0           0
+1           ``w[0]``
+2           ``w[2] ^ w[1] ^ w[0]``
+3           ``w[2] ^ w[1] ^ w[0] ^ r[4] ^ r[3] ^ r[2] ^ r[1]``
+==========  ===============================
+
+Credits
+-------
+
+After reset, decode holds four credits for each warp, one for each issue
+buffer entry of the warp. Decode spends one credit on every instruction packet
+and must not send an instruction packet for a warp for which it holds no
+credit. ``credit_return[w]`` is high for one cycle for each credit returned to
+warp w, and decode may spend that credit in the same cycle in which it sees
+the pulse.
+
+A credit is owed to decode when an instruction leaves its buffer entry at
+rename, and when an instruction packet for a disabled warp is dropped. Both
+can happen for one warp in the same cycle, and both credits are owed. The
+block returns at most one owed credit per warp per cycle, and only while the
+warp's tag span plus the credits that decode holds for it stays at eight or
+less after the return. The tag span of a warp is the number of sequence tags
+from its oldest live instruction to its newest accepted instruction,
+inclusive. An instruction is live from its acceptance until it is gone, which
+is its transfer on the dispatch port for an instruction without a destination
+and its writeback broadcast otherwise. An owed credit is therefore withheld
+while one old instruction of the warp stays live, and only that warp is
+stopped.
+
+Dispatch port
+-------------
+
+The dispatch register is loaded when ``disp_ready`` is high or ``disp_valid``
+is low. An instruction is transferred at the end of every cycle in which
+``disp_valid`` and ``disp_ready`` are both high. While ``disp_valid`` is high
+and ``disp_ready`` is low, every dispatch output holds its value. The lanes may
+raise ``disp_ready`` before or after ``disp_valid``.
+
+``disp_ctrl``
+~~~~~~~~~~~~~
+
+=========  ==============  ====================================================
+Bits       Field           Meaning
+=========  ==============  ====================================================
+58:56      ``warp``        warp of the instruction
+55:52      ``seq``         sequence tag of the instruction within its warp
+51         ``dst_valid``   a result must be returned on the writeback port
+50:46      ``tag``         result tag to return with the result
+45:0       ``payload``     the packet's payload, unchanged
+=========  ==============  ====================================================
+
+``disp_a``, ``disp_b`` and ``disp_c`` carry the values of the source registers
+named in the packet, as they stand in program order of the warp. An operand
+whose valid bit was clear in the packet is undefined. ``tag`` is undefined when
+``dst_valid`` is low. Sequence tags of a warp count up by one, modulo 16, in
+the order in which the warp's instruction packets were accepted, starting
+from 0 after reset. Two tags of one warp that are live at once differ by seven
+or less, so their order is their difference modulo 16.
+
+Dispatch order
+~~~~~~~~~~~~~~
+
+Instructions are dispatched out of program order, with these guarantees:
+
+* Memory instructions of one warp are dispatched in program order, and a
+  memory instruction is dispatched only after every older instruction of its
+  warp.
+* Every operand is the value that program order gives.
+* Under any traffic, a waiting instruction is dispatched within a bounded
+  number of cycles once its operands are ready, because dispatch select grants
+  the oldest ready collector.
+
+Writeback port
+--------------
+
+A result is taken in every cycle in which ``wb_valid`` is high. The lanes must
+return exactly one result for every dispatched instruction with
+``dst_valid`` set, with the tag that came with it, in any cycle after the one
+in which the instruction was transferred, and in any order. A result arriving
+at the port in cycle n wakes an instruction waiting in a collector, which is
+then on the dispatch port in cycle n+3. A dependent renamed later reads the
+register bank and is on the port no later than cycle n+5 without contention.
+
+Reset
+-----
+
+``rst_n`` is sampled into a reset register next to its pin. The block is in
+reset in every cycle in which that register holds an asserted reset, which
+starts and ends one cycle after ``rst_n`` does. ``rst_n`` must be low for two
+cycles or more. Cycle by cycle, with ``rst_n`` sampled low at the end of cycle
+0 and high again at the end of cycle k:
+
+=========  ====================================================================
+Cycle      What is seen
+=========  ====================================================================
+0          normal operation, the last cycle in which a transfer can happen
+1 to k     in reset: ``inst_ready``, ``disp_valid`` and ``credit_return`` are
+           low, ``wb_valid`` is ignored, and the control registers are cleared
+k+1        out of reset: ``inst_ready`` is high, so a packet offered in this
+           cycle is accepted, decode holds four credits per warp, every warp is
+           enabled and hash function 0 is selected
+=========  ====================================================================
+
+A reset discards every instruction in the block, so decode and the lanes must
+be reset by the same signal. Operand data, payload and the macros are not
+reset.
+
+Where requests meet
+-------------------
+
+These are the outcomes where two requests meet on one resource in one cycle.
+
+=====================================  ========================================
+Case                                   Outcome
+=====================================  ========================================
+Rename of a source whose result is     The source reads the bank, because the
+broadcast in that cycle                write lands at the end of the cycle and
+                                       the read address is sampled one cycle
+                                       later at the earliest.
+Rename of a writer of register r in    The broadcast writes the bank if its
+the cycle in which the previous        entry was the latest writer at the
+writer of r is broadcast               start of the cycle. The new writer
+                                       becomes the latest, and r stays pending
+                                       on the new tag.
+Bank read and bank write of one row    Each port acts on its own edge. A read
+on the same edge                       sampled on the edge of a write returns
+                                       the old word. The block never needs the
+                                       new word on that edge.
+Two slots requesting one bank          The slot of the oldest collector is
+                                       granted. Within a collector, A goes
+                                       before B and B before C.
+Several collectors ready for dispatch  The oldest collector is granted.
+Several warps with an eligible entry   Round robin, starting after the warp
+                                       that issued last. Within a warp, the
+                                       oldest eligible entry issues.
+Hash change with instructions in       The configuration packet stays in the
+flight                                 input register, with ``inst_ready`` low,
+                                       until no instruction is left in the
+                                       block, and the hash changes then.
+                                       Register contents are not moved.
+Warp disabled with instructions        The accepted instructions issue and
+buffered                               complete as usual.
+Instruction packet for a disabled      Dropped, and its credit is returned.
+warp
+Instruction packet for a warp with no  Dropped, and no credit is returned.
+free entry                             This is a protocol error.
+Writeback whose tag names a free       Ignored: nothing is captured and no
+result entry                           register is written. This is a protocol
+                                       error.
+Entry freed at rename in the cycle in  The new entry sets no dependence bit
+which a new entry of its warp is       against it.
+written
+Credit owed by rename and by a         Both are owed and returned one per
+dropped packet in one cycle            cycle.
+=====================================  ========================================
+
+Configuration timing
+--------------------
+
+A configuration packet accepted at the end of cycle t is in the input register
+in cycle t+1, and ``inst_ready`` is low in that cycle. The warp enables take
+their new value at the end of cycle t+1, so an instruction packet accepted in
+cycle t+1 or later sees them. If the hash function does not change, the packet
+leaves the input register at the end of cycle t+1 and ``inst_ready`` is high
+again in cycle t+2. Otherwise the packet leaves, and the hash function
+changes, at the end of the first cycle from t+1 on in which no instruction is
+left in the issue buffer, in rename, in a collector, in the dispatch register
+or in a result entry. Software must treat every register as undefined after a
+hash change.

@@ -1,0 +1,407 @@
+Heathfield-OC specification
+===========================
+
+Heathfield-OC is the out-of-order issue and operand-collect unit of one
+sub-core of an embedded GPU shader core. It takes decoded warp instructions
+from decode, renames their source registers, collects their operands from a
+banked register file or from the writeback bus, and dispatches one ready
+instruction per cycle to the eight execution lanes. It runs on the 850 MHz
+shader clock in ASAP7 and is placed 16 times in the GPU, as one flat hard
+block with nine register-file macros. The level, the top module and every
+sign-off file are named ``heathfield``.
+
+The ports, the packet and control formats and the outcome of every collision
+are given in the Heathfield-OC interface document. This document describes how
+the block meets them.
+
+Sizes
+-----
+
+===================  =========================================================
+Item                 Value
+===================  =========================================================
+Warps                8
+Issue buffer         4 entries per warp, 32 in all
+Registers            32 per warp, each 8 lanes of 32 bits (256 bits)
+Register banks       2, each four ``fakeregfile_128x64`` side by side
+Payload store        one ``fakeregfile_32x46``, one row per issue-buffer entry
+Collectors           ``COLLECTORS`` = 6 (legal range 5 to 8), slots A, B, C
+Result entries       ``RESULTS`` = 32, so a result tag is 5 bits
+Sequence tag         4 bits per warp, wrapping
+Scan chains          16
+===================  =========================================================
+
+A collector is taken in rename and can be taken again in the cycle after its
+instruction is steered to the dispatch register. For a two-source instruction
+whose operands are in different banks that is four cycles, so four collectors
+sustain one dispatch per cycle. At most ``COLLECTORS`` - 4 collectors may hold
+an instruction with a source that waits on a broadcast, so an instruction that
+waits for a long load never slows the stream, and ``COLLECTORS`` is at least 5.
+The value is chosen from the first synthesis of the whole design: the cell
+count at ``COLLECTORS`` = 6 is taken, and ``COLLECTORS`` is set to the value
+in the range whose count is nearest 50,000.
+
+A result entry is taken in rename (cycle 0) and freed in the broadcast of its
+result. With a lane latency of L cycles from the dispatch transfer to the
+result at the port, the instruction is on the dispatch port in cycle 4, its
+result arrives in cycle 4+L and is broadcast in cycle 5+L, so one entry is
+held for L+6 cycles. The sustained workload uses L = 8 and needs 14 entries.
+Memory instructions may hold at most 12 result entries, so 20 are left for
+the stream while loads are outstanding, which sustains the rate for any L up
+to 14. Without loads, 32 entries sustain it up to L = 26. The result tag is
+therefore 5 bits wide on ``wb_tag`` and in ``disp_ctrl``.
+
+Each warp carries a 4-bit sequence tag. A warp's tag span is kept at eight or
+less (see Credits below), so two live tags of one warp are ordered by their
+difference modulo 16.
+
+The instruction packet holds the kind bit, the warp, four register fields
+with valid bits, the memory bit and the 46-bit payload, which is 75 bits. The
+instruction port is 75 bits wide rather than the 96 first estimated, because
+every input bit must be read and the payload store is 46 bits wide.
+
+Pipeline
+--------
+
+============  ================================================================
+Stage         Work in the cycle
+============  ================================================================
+F1 accept     ``inst_data`` is captured in the input register
+F2 write      the packet fills a free entry of its warp, its payload is
+              written to the payload macro, it is given the warp's next
+              sequence tag, and its dependence and age bits are set
+I1 select     one eligible entry is chosen, its register fields are loaded
+              into the rename register, and its payload row address is
+              presented to the payload macro
+I2 rename     sources are looked up in the register alias table, a collector
+              and (for a destination) a result entry are taken, the
+              destination is renamed, the payload is captured in the
+              collector, the entry is freed and its credit becomes owed
+C1 arbitrate  each bank grants one waiting slot and sends its row to the four
+              macros
+C2 read       the macro data is captured in the slot, and dispatch select may
+              grant the collector
+D1 steer      the granted collector's 768 operand bits and its control are
+              loaded into the dispatch register, and the collector is freed
+W1 capture    ``wb_*`` is captured in the broadcast register
+W2 broadcast  the tag is compared with every waiting slot, matching slots
+              capture the data, dispatch select may grant, the bank is written
+              if the entry was the latest writer, and the result entry is
+              freed
+============  ================================================================
+
+In each cycle the block performs at most one issue, one read per bank, one
+bank write, one broadcast and one dispatch.
+
+A result that reaches the writeback port in cycle 0 is broadcast in cycle 1.
+A dependent already waiting in a collector is granted in cycle 1, steered in
+cycle 2 and is on the dispatch port in cycle 3. A dependent renamed in cycle 1
+reads the bank (C1 in cycle 2, C2 in cycle 3, D1 in cycle 4) and is on the
+port in cycle 5. Five cycles is the most that the requirements allow, so no
+stage may be added on either path.
+
+Rename cancel
+~~~~~~~~~~~~~
+
+Issue select works from a conservative count of free collectors and result
+entries that assumes the dispatch register loads. When rename finds no free
+collector, no free result entry for a destination, the memory limit of 12
+result entries reached by a load, or a source that must wait on a broadcast
+while ``COLLECTORS`` - 4 collectors already hold such an instruction, it
+cancels. Nothing is written, the entry stays valid and keeps its dependence
+bits, and it can be selected again. An entry cancelled for the waiting limit
+is parked, and a parked entry is eligible only while fewer than
+``COLLECTORS`` - 4 collectors wait on a broadcast. Younger independent entries
+of its warp pass it meanwhile.
+
+Units
+-----
+
+========================  ==============================  =====================
+Unit                      Module                          Place
+========================  ==============================  =====================
+Input stage               ``instruction_input``           north, west
+Issue buffer              ``issue_buffer``                north
+Dependence checker        ``dependence_checker``          north
+Issue select              ``issue_select``                north
+Register alias table      ``register_alias_table``        north, middle
+Collector control         ``collector_control``           middle
+Collector lane            ``collector_lane`` (8 copies)   south, one per lane
+Register bank             ``register_bank`` (2 copies)    middle band
+Wrappers                  ``sram_two_port``,              beside their users
+                          ``clock_gate``, ``clock_mux``
+========================  ==============================  =====================
+
+Only the wrappers name kit cells or macros.
+
+Input stage
+~~~~~~~~~~~
+
+The input stage holds the reset register, the input register, the two
+configuration registers and the credit logic. It keeps for each warp the next
+sequence tag, a 16-bit live vector indexed by sequence tag, the oldest live
+tag, the count of credits that decode holds (0 to 4), and the count of owed
+credits (0 to 4). A live bit is set when the instruction is written in F2 and
+cleared when the instruction is gone. The oldest live tag then moves forward
+over clear bits, up to the next tag. The tag span is the next tag minus the
+oldest live tag, plus one while the input register holds an instruction of
+the warp. In each cycle, a warp with owed credits whose span plus held credits
+is below eight returns one credit. Owed credits grow by one for each entry
+freed in rename and by one for each packet dropped for a disabled warp, both
+in the same cycle where they meet.
+
+Issue buffer and dependence checker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entry e belongs to warp e/4. It holds in flops its valid bit, sequence tag,
+register fields with valid bits, memory bit, a parked bit, and for each other
+entry of its warp an age bit (the other entry is older) and a dependence bit.
+When a packet is written, its age bits are set against every valid entry of
+its warp, and its dependence bit against such an entry is set if either writes
+a register that the other reads or writes. When an entry is freed in rename,
+every age and dependence bit that points at it is cleared at the same edge,
+including the bits of an entry written in that cycle. The rest of the packet,
+the payload, is written to row e of the payload macro.
+
+Issue select
+~~~~~~~~~~~~
+
+An entry is eligible when all of these hold:
+
+* it is valid, not in rename, and has no dependence bit set
+* it is not a memory instruction, or it has no older entry and no instruction
+  of its warp is in rename or in a collector
+* it has no destination, or no instruction of its warp is in rename or has a
+  bank read waiting in a collector (this holds rule 3 for the whole warp
+  rather than for one register, which costs rate only under bank conflicts)
+* a collector is free, counting the one that leaves in D1 and the one that
+  rename takes
+* it has no destination, or a result entry is free after the one that rename
+  takes, and a load finds fewer than 12 result entries held by memory
+  instructions
+* it is not parked, or fewer than ``COLLECTORS`` - 4 collectors wait on a
+  broadcast
+
+Warps are served round robin, starting after the warp that issued last, and
+within a warp the oldest eligible entry is chosen by its age bits.
+
+Register alias table
+~~~~~~~~~~~~~~~~~~~~
+
+The table is an associative store of the 32 result entries. Each entry holds
+a valid bit, a latest bit, the warp, register, sequence tag and memory bit of
+its instruction. A source of warp w and register r is pending when a valid
+entry with the latest bit set matches w and r and is not broadcast in the same
+cycle. The match gives the tag. Rename takes the lowest free entry, sets it
+valid and latest, and clears the latest bit of any other entry of the same
+warp and register. The broadcast frees its entry and clears its latest bit,
+writes the bank if the latest bit was set at the start of the cycle, and
+clears the live bit of the instruction.
+
+Collector control
+~~~~~~~~~~~~~~~~~
+
+Each collector holds a busy bit, the instruction's warp, sequence tag, result
+tag, destination flag and payload, age bits against the other collectors, and
+for each slot a state (empty, waiting for a broadcast with a tag, waiting for a
+bank with the bank and row, reading, or full). The collector taken in rename is
+the lowest free one, and it becomes younger than every busy collector.
+
+Each bank arbiter grants one slot waiting for that bank, from the oldest
+collector, A before B before C. The granted slot is reading in C2, and the
+lane registers capture that bank's data at the end of C2. In W2 every slot
+waiting on the broadcast tag captures the broadcast data.
+
+A collector is ready when every slot is full or is captured at the end of the
+cycle. Dispatch select grants the oldest ready collector other than the one
+in D1. The D1 register holds its collector while ``disp_valid`` is high and
+``disp_ready`` is low, and otherwise takes the new grant. When the dispatch
+register loads, the collector in D1 is freed.
+
+Collector lane
+~~~~~~~~~~~~~~
+
+Lane l holds bits 32l+31 to 32l of every slot of every collector, the capture
+muxes (hold, bank 0, bank 1, broadcast), the steering mux, and its part of the
+dispatch register and of the broadcast register. The slot registers, the
+dispatch register and the broadcast data register are clocked through clock
+gates whose enables come from collector control.
+
+Register bank
+~~~~~~~~~~~~~
+
+Bank b holds four ``fakeregfile_128x64`` macros. Macro m holds lanes 2m and
+2m+1, so one read returns a whole 256-bit register. The read address is
+presented in C1 and the data is captured in C2. The write address and data
+are presented in W2. Every write is a whole register, so the write masks are
+tied high. Read and write ports are clocked by the same clock.
+
+Ordering rules
+--------------
+
+These rules decide correctness, and each has a directed test.
+
+1. An entry may issue ahead of an older buffered entry of its warp only if
+   neither writes a register that the other reads or writes.
+2. A memory instruction issues only when no older instruction of its warp is
+   left in the issue buffer, in rename or in a collector, so memory
+   instructions of a warp are dispatched in program order. The block holds it
+   also while a younger instruction of its warp is in a collector.
+3. An instruction that writes a register is held while an instruction of its
+   warp still has a bank read outstanding, because the bank could otherwise be
+   overwritten before that read.
+4. Each result entry carries a latest bit, which is set when the entry is
+   taken and cleared when a younger writer of the same register is renamed or
+   the entry is freed. A writeback is always broadcast. It writes the bank if
+   its entry is the latest at the start of the cycle. The register stays
+   pending while any entry of it is the latest, so a rename in the broadcast
+   cycle wins.
+5. A source whose tag is broadcast in its own rename cycle is read from the
+   bank. The bank write lands at the end of that cycle, and the read address
+   is sampled one cycle later at the earliest.
+6. A warp's tag span plus the credits that decode holds for it never exceeds
+   eight. The span runs from the oldest live instruction to the newest
+   accepted one, inclusive. A count of live instructions is not enough,
+   because one old live instruction lets the tags of the others run on.
+7. Two sequence tags of one warp are ordered by their difference modulo 16,
+   which is unambiguous because the span is at most eight. Inside the block
+   the age bits give the same order.
+8. A new entry sets no dependence or age bit against an entry that is freed in
+   the same cycle, and freeing an entry clears every bit that points at it.
+9. A writeback whose tag names a free result entry is ignored, and the
+   testbench flags it as a protocol error.
+10. Owed credits are counted, so a credit from rename and one from a dropped
+    packet in the same cycle are both returned.
+11. Dispatch select grants the oldest ready collector, so an instruction woken
+    under full traffic from other warps waits at most ``COLLECTORS`` - 1
+    dispatches.
+12. Memory instructions hold at most 12 result entries.
+
+Configuration and reset
+-----------------------
+
+A configuration packet stays in the input register until it is applied, and
+``inst_ready`` is low meanwhile, so no packet can overtake it. Warp enables
+take effect in the next cycle. An instruction packet for a disabled warp is
+dropped in F2 and its credit is owed at once. Instructions of a warp accepted
+before it was disabled issue and complete as usual, so the block always
+drains. A hash change is applied only when no instruction is left in the
+block.
+
+``rst_n`` is captured in the reset register next to its pin, and the
+register's output is distributed to the control registers, which are cleared
+synchronously. The block is in reset in every cycle in which the reset
+register holds an asserted reset. ``inst_ready``, ``disp_valid`` and
+``credit_return`` are ANDed with the reset register after their own registers,
+and ``wb_valid`` is ignored in those cycles. The ``inst_ready`` register is
+set during reset, so a packet is taken in the first cycle out of reset. The
+interface document gives the cycles.
+
+Clocks, modes and budgets
+-------------------------
+
+============  ============  ===================================  ==============
+Clock         Port          Period                               Mode
+============  ============  ===================================  ==============
+``clk``       ``clk``       1176 ps (850 MHz, rounded down)      ``func``
+``scan_clk``  ``scan_clk``  10 ns                                ``shift``
+============  ============  ===================================  ==============
+
+One ``clock_mux`` cell next to the clock pins selects ``scan_clk`` when
+``scan_mode`` is high, and every register and macro is clocked below it. In
+``func`` mode ``scan_mode`` and ``scan_en`` are 0, and in ``shift`` mode both
+are 1. Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
+35 ps of setup and 8 ps of hold uncertainty. The macros have only a typical
+timing view, so they carry a 10% derate and their figures are estimates.
+
+==============  ===========================  ============  ============
+Interface       Ports                        Input delay   Output delay
+==============  ===========================  ============  ============
+Writeback       ``wb_*``                     590 ps
+Instruction     ``inst_*``                   530 ps        530 ps
+Dispatch        ``disp_*``                   470 ps        470 ps
+Credits         ``credit_return``                          530 ps
+Other, func     ``rst_n``, scan ports        590 ps        530 ps
+Shift           every port                   3.0 ns        3.0 ns
+==============  ===========================  ============  ============
+
+Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF, and port
+delays count from the mean clock arrival at the registers.
+
+The one-cycle paths that need the most care are rename in I2 (alias-table
+match, broadcast compare, allocation and slot write), the wakeup compare and
+capture enables in W2, dispatch select, the 768-bit steering in D1, and the
+bank read into the slots in C2. Rename is the longest, so the register fields
+are muxed into the rename register in I1 and the alias table is an
+associative match, which leaves the match, an encoder and the slot write in
+I2.
+
+Floorplan
+---------
+
+The die is 2:1, about 210 um by 105 um for the trial netlist, and the core is
+set at RTL freeze from 46% utilization (cell area after scan insertion plus
+macro area, over the core area). The data of each lane moves only north and
+south, so the block is cut into eight lane columns.
+
+=========  ===================================================================
+Band       Contents
+=========  ===================================================================
+North      input stage, issue buffer, dependence and select, alias table,
+           payload macro at the east end
+Middle     four lane-pair columns of bank macros, with collector control in
+           the middle of the width between lanes 3 and 4
+South      collector lanes 0 to 7 under their macros, with the dispatch and
+           broadcast register bits against their own pins
+=========  ===================================================================
+
+Each lane pair's two macros (bank 0 and bank 1) stand upright side by side,
+with their pin edges facing a shared channel. The channel also holds the hold
+buffers at the macro inputs, since each input needs about 50 ps of hold at
+every corner. The south edge carries, from the west, lane 0's ``disp_a``,
+``disp_b``, ``disp_c`` and ``wb_data`` bits, lane by lane to lane 3, then the
+control pins, then lanes 4 to 7. The north edge carries the instruction port,
+the credits, the clocks in the middle, the reset and the test controls.
+``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge,
+and the chains are stitched by location in horizontal bands.
+
+Signals use M1 to M7. The power grid uses M1 and M2 rails and straps on M8
+and M9, with via stacks to the rails and to each macro's M4 supply pins. At
+least one VDD and one VSS strap cross every macro. Static drop is at most 2%
+on VDD and on VSS, with 5 mW in each bank macro and 1 mW in the payload macro.
+
+Verification
+------------
+
+The reference model executes each warp's instructions in program order and
+gives the expected operands of every dispatched instruction. The testbench
+plays decode, with credits, and the eight lanes, which compute results and
+return them out of order. Its runs are:
+
+============  ================================================================
+Run           Checks
+============  ================================================================
+workload      all eight warps, two sources in different banks, results after
+              8 cycles, ``disp_ready`` high; prints the dispatch count of a
+              1,000-cycle steady window, which must be 1000
+chains        dependence chains within and across warps, an accumulate chain
+              whose writebacks land in the next writer's rename cycle, and a
+              dependent written in its producer's rename cycle
+memory        store after a load whose result is late, then a load, checking
+              memory order with the tags spread
+banks         bank conflicts, and every register of every warp written and
+              read back under each hash function
+backpressure  random ``disp_ready``, and lanes that wait for ``disp_valid``
+config        warp disable and enable and hash changes in mid-traffic, and a
+              dropped packet in the cycle of a rename of the same warp
+reset         reset in mid-traffic with every port checked around assertion
+              and release, and a packet in the first cycle out of reset
+taglimit      one warp held at its tag span by a late load while the others
+              keep dispatching, with its tags checked
+results       all result entries held by late loads, waiting dependents
+              beside an independent stream, and a long lane latency, each
+              reporting the stream's rate
+errors        a writeback for a free entry and a packet without a credit
+fairness      a woken instruction against an unbroken full-rate stream from
+              the other warps
+============  ================================================================

@@ -1,0 +1,34 @@
+include = "signoff/heathfield.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/heathfield.v"
+def = "build/flow/results/asap7/heathfield/base/6_final.def"
+gds = "build/flow/results/asap7/heathfield/base/6_final.gds"
+
+# Kit macros with the project's own models, which carry the LEF's pin names
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[power]
+workload = "test=workload"
