@@ -1,0 +1,42 @@
+# Tool commands and their options
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+THREADS ?= 4
+
+# Stock flow
+export OPENROAD_EXE = $(LAYPNR)
+export NUM_CORES = $(THREADS)
+
+# Kit libraries at SS, with the macros last because the first library sets the units
+KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_FAMILIES = AO INVBUF OA SEQ SIMPLE
+SS_LIBS = $(foreach flavor,LVT RVT,$(foreach family,$(CELL_FAMILIES),$(wildcard $(KIT_LIB)/asap7sc7p5t_$(family)_$(flavor)_SS_nldm_*.lib*))) \
+          $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeregfile_32x46.lib
+
+# Synthesis: output folder, technology folder, COLLECTORS, threads, sources
+SYNTHESIZE = $(GATESYN) tools/synthesis.tcl
+COUNT_CELLS = python3 tools/count_cells.py
+
+# Equivalence reference: top, COLLECTORS, output folder, sources
+reference = $(GATESYN) ref $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out --threads $(THREADS) \
+                --top $(1) -G COLLECTORS=$(2) --findings $(3)/findings.txt -o $(3)/reference.v $(4)
+
+# Take the scan outputs off a netlist copy, in its header and declaration
+NETLIST_WITHOUT_SCAN = sed -e '1,/);/{s/ scan_out,//;s/, scan_out)/)/;s/(scan_out, /(/}' \
+                           -e 's/^\(\s*\)output\(.*\) scan_out;/\1wire\2 scan_out;/'
+
+# Fill the job template: top, whether an x of the reference may take any value
+empty :=
+comma_space := ,$(empty) $(empty)
+equivalence_job = sed -e 's|@TOP@|$(1)|' -e "s|@GOLDEN_X@|$(2)|" -e 's|@THREADS@|$(THREADS)|' \
+                      -e "s|@LIBERTY@|$(subst $(empty) ,$(comma_space),$(foreach lib,$(SS_LIBS),'$(lib)'))|" tools/equivalence.yaml
+
+# An x, undriven net or case pragma in the reference needs golden_x dont_care
+GOLDEN_X_OF = grep -qE '^(x|undriven|full_case|parallel_case) '
+EQUIVALENCE = $(EQCHECK) --config
+
+# Timing of a netlist without layout
+TIMER = $(LAYPNR) -exit -no_init
