@@ -1,0 +1,59 @@
+# Heathfield build
+
+include tools/tools.mk
+-include flow/flow.mk
+
+SHELL = /bin/bash
+.DEFAULT_GOAL = synth
+
+TOP = heathfield
+COLLECTORS ?= 8
+MODE ?= func
+SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+BUILD = build
+TECH_DIR = $(BUILD)/tech
+SYNTH_DIR = $(BUILD)/synth
+EQ_DIR = $(realpath $(BUILD))/eq
+STA_DIR = $(BUILD)/sta
+
+.PHONY: tech synth eq sta-synth
+
+# Technology set-up from the kit
+tech:
+	rm -f $(TECH_DIR)/*.txt $(TECH_DIR)/*.tcl
+	tclsh tech/setup.tcl $(TECH_DIR) constraints/func.sdc
+
+$(TECH_DIR)/dont_use.txt: tech/setup.tcl constraints/func.sdc
+	tclsh tech/setup.tcl $(TECH_DIR) constraints/func.sdc
+
+# Synthesis at SS in the functional mode
+synth: $(TECH_DIR)/dont_use.txt
+	rm -rf $(SYNTH_DIR)/stages
+	rm -f $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).json $(SYNTH_DIR)/*.rpt $(SYNTH_DIR)/*.txt $(SYNTH_DIR)/synth.log
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(TECH_DIR) $(COLLECTORS) $(THREADS) $(SOURCES) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	$(COUNT_CELLS) $(SYNTH_DIR)/$(TOP).json $(TOP) $(SYNTH_DIR)/counts.txt
+	echo "collectors $(COLLECTORS)" >> $(SYNTH_DIR)/counts.txt
+
+# Equivalence of the synthesized netlist with the RTL, with the scan outputs left out
+# The reference takes COLLECTORS from the saved synthesis, not from the command line.
+eq:
+	test -f $(SYNTH_DIR)/$(TOP).v
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	collectors=$$(awk '$$1 == "collectors" {print $$2}' $(SYNTH_DIR)/counts.txt); test -n "$$collectors"; \
+	$(call reference,$(TOP),$$collectors,$(EQ_DIR)/in,$(SOURCES))
+	$(NETLIST_WITHOUT_SCAN) $(SYNTH_DIR)/$(TOP).v > $(EQ_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	golden_x=$$($(GOLDEN_X_OF) $(EQ_DIR)/in/findings.txt && echo dont_care || echo free); \
+	$(call equivalence_job,$(TOP),$$golden_x) > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIVALENCE) job.yaml
+
+# Worst paths of the synthesized netlist at SS
+sta-synth:
+	test -f $(SYNTH_DIR)/$(TOP).v
+	rm -f $(STA_DIR)/$(MODE).*
+	mkdir -p $(STA_DIR)
+	NETLIST=$(SYNTH_DIR)/$(TOP).v MODE=$(MODE) REPORTS=$(STA_DIR) THREADS=$(THREADS) LIBERTY="$(SS_LIBS)" \
+	$(TIMER) constraints/report_timing.tcl 2>&1 | tee $(STA_DIR)/$(MODE).log; test $${PIPESTATUS[0]} -eq 0
