@@ -1,0 +1,65 @@
+# Heathfield flow settings
+
+export HEATHFIELD_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(HEATHFIELD_FLOW_DIR)/..)
+
+export DESIGN_NAME = heathfield
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/synth/heathfield.v
+export SDC_FILE = $(REPO_DIR)/constraints/func.sdc
+export CORNER = WC
+export ASAP7_USE_VT ?= RVT LVT
+
+# Register-file macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Technology set-up from the build
+TECH_BUILD_DIR ?= $(REPO_DIR)/build/tech
+export LAYER_PARASITICS_FILE ?= $(wildcard $(TECH_BUILD_DIR)/layer_rc.tcl)
+
+# Die outline, 2:1, with the core inset for the pins
+export HEATHFIELD_DIE_WIDTH ?= 210
+export HEATHFIELD_CORE_MARGIN ?= 2.16
+export HEATHFIELD_TARGET_UTILIZATION ?= 46
+DIE_HEIGHT := $(shell echo "$(HEATHFIELD_DIE_WIDTH) / 2" | bc -l)
+export DIE_AREA = 0 0 $(HEATHFIELD_DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(HEATHFIELD_CORE_MARGIN) $(HEATHFIELD_CORE_MARGIN) \
+  $(shell echo "$(HEATHFIELD_DIE_WIDTH) - $(HEATHFIELD_CORE_MARGIN)" | bc -l) \
+  $(shell echo "$(DIE_HEIGHT) - $(HEATHFIELD_CORE_MARGIN)" | bc -l)
+
+# Pins, macros, taps and grid
+export HEATHFIELD_EDGE_PIN_LAYER = M5
+export HEATHFIELD_SIDE_PIN_LAYER = M4
+export FOOTPRINT_TCL = $(HEATHFIELD_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(HEATHFIELD_FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(HEATHFIELD_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(HEATHFIELD_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(HEATHFIELD_FLOW_DIR)/scan_swap.tcl
+export POST_PDN_TCL = $(HEATHFIELD_FLOW_DIR)/floorplan_checks.tcl
+
+# Macro band and keep-outs in um
+export HEATHFIELD_MACRO_BAND_BOTTOM ?= 0.40
+export HEATHFIELD_MACRO_CHANNEL ?= 16.2
+export HEATHFIELD_MACRO_HALO ?= 1.08
+export HEATHFIELD_MIN_ROW_WIDTH ?= 14
+export MACRO_ROWS_HALO_X = $(HEATHFIELD_MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(HEATHFIELD_MACRO_HALO)
+export HEATHFIELD_TAP_DISTANCE ?= 25
+
+# Routing layers, signals below the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export HEATHFIELD_GRID_LAYERS = M8 M9
+
+# Placement
+export PLACE_DENSITY ?= 0.60
+export GPL_TIMING_DRIVEN ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
+export SKIP_REPORT_METRICS = 1
+export POST_DETAIL_PLACE_TCL = $(HEATHFIELD_FLOW_DIR)/place_checks.tcl
