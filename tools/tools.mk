@@ -40,3 +40,9 @@ EQUIVALENCE = $(EQCHECK) --config
 
 # Timing of a netlist without layout
 TIMER = $(LAYPNR) -exit -no_init
+
+# Scan shift simulation: the script appends the file list
+SCAN_SIMULATOR = $(POPPY) sim --top scan_shift_tb -nospecify --timescale 1ns/1ps -f
+
+# Four-state reset simulation: the script appends the file list
+RESET_XCHECK_SIMULATE = $(POPPY) sim --threads $(THREADS) --top reset_xcheck_tb -nospecify -f
