@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth
@@ -57,3 +58,8 @@ sta-synth:
 	mkdir -p $(STA_DIR)
 	NETLIST=$(SYNTH_DIR)/$(TOP).v MODE=$(MODE) REPORTS=$(STA_DIR) THREADS=$(THREADS) LIBERTY="$(SS_LIBS)" \
 	$(TIMER) constraints/report_timing.tcl 2>&1 | tee $(STA_DIR)/$(MODE).log; test $${PIPESTATUS[0]} -eq 0
+
+# Continuous integration's test command
+.PHONY: test
+test:
+	scripts/test.sh

@@ -1,0 +1,113 @@
+# Project checks beside sign-off
+
+CHECKS_DIR := build/checks
+CHECK_RESULTS := build/flow/results/asap7/heathfield/base
+CHECK_NETLIST ?= build/synth/heathfield.v
+CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CHECK_PLACED ?= $(CHECK_RESULTS)/3_place.def
+CHECK_ROUTED_DB ?= $(CHECK_RESULTS)/5_route.odb
+CHECK_ROUTED_DEF ?= $(CHECK_RESULTS)/6_final.def
+CHECK_LAYER_RC ?= build/tech/layer_rc.tcl
+CHECK_OWN_SPEF = $(CHECKS_DIR)/slack_correlation/extracted.spef
+CHECK_SPEF ?= $(CHECK_OWN_SPEF)
+CHECK_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECK_THREADS ?= $(or $(THREADS),4)
+EXTRACTOR ?= openroad -exit -no_splash
+
+.PHONY: checks checks-selftest reset-xcheck reset-xcheck-netlist reset-xcheck-final reset-xcheck-selftest \
+  vt-share vt-share-synth vt-share-place vt-share-final vt-share-selftest \
+  rc-correlation rc-correlation-selftest slack-correlation slack-correlation-extract slack-correlation-selftest
+
+checks: reset-xcheck reset-xcheck-netlist reset-xcheck-final vt-share rc-correlation slack-correlation
+
+checks-selftest: reset-xcheck-selftest vt-share-selftest rc-correlation-selftest slack-correlation-selftest
+
+# Control outputs known from the first cycle in reset, on the RTL, the synthesized and the final netlist
+reset-xcheck:
+	SIMULATOR="$(RESET_XCHECK_SIMULATE)" scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_xcheck/rtl $(CHECK_SOURCES)
+
+reset-xcheck-netlist:
+	SIMULATOR="$(RESET_XCHECK_SIMULATE)" scripts/reset_xcheck.sh --cells $(CHECKS_DIR)/reset_xcheck/netlist $(CHECK_NETLIST)
+
+reset-xcheck-final:
+	SIMULATOR="$(RESET_XCHECK_SIMULATE)" scripts/reset_xcheck.sh --cells $(CHECKS_DIR)/reset_xcheck/final $(CHECK_FINAL_NETLIST)
+
+# The check must fail on the RTL with inst_ready left out of reset
+reset-xcheck-selftest:
+	rm -rf $(CHECKS_DIR)/reset_xcheck/bad
+	mkdir -p $(CHECKS_DIR)/reset_xcheck/bad
+	cp -r rtl $(CHECKS_DIR)/reset_xcheck/bad/rtl
+	sed -i -f tests/cases/reset_xcheck_ready_without_reset.sed $(CHECKS_DIR)/reset_xcheck/bad/rtl/instruction_input.sv
+	! cmp -s rtl/instruction_input.sv $(CHECKS_DIR)/reset_xcheck/bad/rtl/instruction_input.sv || \
+	  { echo "reset-xcheck-selftest: FAIL, the bad input no longer changes the RTL"; exit 1; }
+	if SIMULATOR="$(RESET_XCHECK_SIMULATE)" scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_xcheck/bad \
+	    $(addprefix $(CHECKS_DIR)/reset_xcheck/bad/,$(CHECK_SOURCES)) > $(CHECKS_DIR)/reset_xcheck/bad/check.log 2>&1; then \
+	  echo "reset-xcheck-selftest: FAIL, the bad input passed"; exit 1; \
+	fi
+	grep "^reset_xcheck: cycle 1: inst_ready is unknown" $(CHECKS_DIR)/reset_xcheck/bad/check.log
+	grep "^reset_xcheck: FAIL" $(CHECKS_DIR)/reset_xcheck/bad/check.log
+	@echo "reset-xcheck-selftest: PASS, the bad input failed on inst_ready in the first cycle in reset"
+
+# Threshold flavor shares of the synthesized, placed and routed designs
+vt-share: vt-share-synth vt-share-place vt-share-final
+
+vt-share-synth:
+	python3 scripts/vt_share.py $(CHECK_NETLIST)
+
+vt-share-place:
+	python3 scripts/vt_share.py $(CHECK_PLACED)
+
+vt-share-final:
+	python3 scripts/vt_share.py $(CHECK_ROUTED_DEF)
+
+# The check must fail on a placement with a third of its cells in SLVT
+vt-share-selftest:
+	mkdir -p $(CHECKS_DIR)/vt_share
+	if python3 scripts/vt_share.py tests/cases/vt_share_slvt_heavy.def > $(CHECKS_DIR)/vt_share/bad.log 2>&1; then \
+	  echo "vt-share-selftest: FAIL, the bad input passed"; exit 1; \
+	fi
+	grep "^vt_share: FAIL SLVT share 33.33% is above 25%" $(CHECKS_DIR)/vt_share/bad.log
+	@echo "vt-share-selftest: PASS, the bad input failed on its SLVT share"
+
+# Layer RC of the technology set-up against extraction of the routed nets
+rc-correlation:
+	mkdir -p $(CHECKS_DIR)/rc_correlation
+	LAYOUT=$(CHECK_ROUTED_DEF) LAYER_RC=$(CHECK_LAYER_RC) REPORTS=$(CHECKS_DIR)/rc_correlation THREADS=$(CHECK_THREADS) \
+	$(EXTRACTOR) scripts/rc_correlation.tcl 2>&1 | tee $(CHECKS_DIR)/rc_correlation/check.log; test $${PIPESTATUS[0]} -eq 0
+
+# The check must fail on layer RC with the M6 resistance in ohms
+rc-correlation-selftest:
+	mkdir -p $(CHECKS_DIR)/rc_correlation/bad
+	if LAYOUT=$(CHECK_ROUTED_DEF) LAYER_RC=tests/cases/rc_correlation_m6_in_ohms.tcl REPORTS=$(CHECKS_DIR)/rc_correlation/bad \
+	    THREADS=$(CHECK_THREADS) $(EXTRACTOR) scripts/rc_correlation.tcl > $(CHECKS_DIR)/rc_correlation/bad/check.log 2>&1; then \
+	  echo "rc-correlation-selftest: FAIL, the bad input passed"; exit 1; \
+	fi
+	grep "^rc_correlation: MISS M6 resistance" $(CHECKS_DIR)/rc_correlation/bad/check.log
+	@echo "rc-correlation-selftest: PASS, the bad input failed on the M6 resistance"
+
+# Estimated against extracted slack of the worst endpoints in the functional mode at SS
+# Another SPEF, such as sign-off's, can be given as CHECK_SPEF, and the extraction is then skipped.
+slack_correlation = DATABASE=$(CHECK_ROUTED_DB) SPEF=$(CHECK_SPEF) LAYER_RC=$(1) SDC=constraints/func.sdc \
+  LIBERTY="$(SS_LIBS)" REPORTS=$(2) THREADS=$(CHECK_THREADS) $(TIMER) scripts/slack_correlation.tcl
+
+slack-correlation-extract:
+	mkdir -p $(CHECKS_DIR)/slack_correlation
+	LAYOUT=$(CHECK_ROUTED_DEF) SPEF=$(CHECK_OWN_SPEF) THREADS=$(CHECK_THREADS) \
+	$(EXTRACTOR) scripts/slack_correlation_extract.tcl 2>&1 | tee $(CHECKS_DIR)/slack_correlation/extract.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+slack-correlation: $(if $(filter $(CHECK_OWN_SPEF),$(CHECK_SPEF)),slack-correlation-extract)
+	mkdir -p $(CHECKS_DIR)/slack_correlation
+	$(call slack_correlation,$(CHECK_LAYER_RC),$(CHECKS_DIR)/slack_correlation) 2>&1 | \
+	  tee $(CHECKS_DIR)/slack_correlation/check.log; test $${PIPESTATUS[0]} -eq 0
+
+# The check must fail on layer RC with three times the capacitance
+slack-correlation-selftest: $(if $(filter $(CHECK_OWN_SPEF),$(CHECK_SPEF)),slack-correlation-extract)
+	mkdir -p $(CHECKS_DIR)/slack_correlation/bad
+	if $(call slack_correlation,tests/cases/slack_correlation_heavy_wires.tcl,$(CHECKS_DIR)/slack_correlation/bad) \
+	    > $(CHECKS_DIR)/slack_correlation/bad/check.log 2>&1; then \
+	  echo "slack-correlation-selftest: FAIL, the bad input passed"; exit 1; \
+	fi
+	grep "^slack_correlation: MISS worst slack difference" $(CHECKS_DIR)/slack_correlation/bad/check.log
+	grep "^slack_correlation: FAIL" $(CHECKS_DIR)/slack_correlation/bad/check.log
+	@echo "slack-correlation-selftest: PASS, the bad input failed on the worst slack"

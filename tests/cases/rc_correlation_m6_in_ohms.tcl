@@ -1,0 +1,9 @@
+# Layer RC with the M6 resistance in ohms per um, a bad input of the layer RC check
+set_layer_rc -layer M2 -resistance 4.62311e-02 -capacitance 1.84542e-01
+set_layer_rc -layer M3 -resistance 3.63251e-02 -capacitance 1.53955e-01
+set_layer_rc -layer M4 -resistance 2.03083e-02 -capacitance 1.89434e-01
+set_layer_rc -layer M5 -resistance 1.93005e-02 -capacitance 1.71593e-01
+set_layer_rc -layer M6 -resistance 1.18795e+01 -capacitance 1.76146e-01
+set_layer_rc -layer M7 -resistance 1.25311e-02 -capacitance 1.47030e-01
+set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
+set_wire_rc -clock -resistance 5.13971E-02 -capacitance 1.44549E-01
