@@ -9,8 +9,15 @@ export PLATFORM = asap7
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/synth/heathfield.v
 export SDC_FILE = $(REPO_DIR)/constraints/func.sdc
+export HEATHFIELD_FUNC_SDC = $(REPO_DIR)/constraints/func.sdc
+export HEATHFIELD_FLOW_SDC = $(HEATHFIELD_FLOW_DIR)/flow.sdc
 export CORNER = WC
 export ASAP7_USE_VT ?= RVT LVT
+
+# Timing at SS for setup and at SS and FF for hold, macros by their typical view at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Register-file macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
@@ -22,6 +29,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # Technology set-up from the build
 TECH_BUILD_DIR ?= $(REPO_DIR)/build/tech
 export LAYER_PARASITICS_FILE ?= $(wildcard $(TECH_BUILD_DIR)/layer_rc.tcl)
+export HEATHFIELD_MARGINS = $(TECH_BUILD_DIR)/margins.tcl
 
 # Die outline, 2:1, with the core inset for the pins
 export HEATHFIELD_DIE_WIDTH ?= 210
@@ -59,7 +67,23 @@ export HEATHFIELD_GRID_LAYERS = M8 M9
 
 # Placement
 export PLACE_DENSITY ?= 0.60
+# Pad each cell by two sites in global placement to spread the dense compare logic of the issue buffer
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 2
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(HEATHFIELD_FLOW_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL = $(HEATHFIELD_FLOW_DIR)/resize_finish.tcl
 export POST_DETAIL_PLACE_TCL = $(HEATHFIELD_FLOW_DIR)/place_checks.tcl
+
+# Clock tree, with the port budgets timed against it before repair
+export PRE_CTS_TCL = $(HEATHFIELD_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(HEATHFIELD_FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Keep the one clock mux: the tree builder would otherwise copy it into the branches
+export CTS_ARGS = -repair_clock_nets -max_skew 25 -no_gate_clones
+export HOLD_SLACK_MARGIN ?= 10
+
+# Global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(HEATHFIELD_FLOW_DIR)/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HEATHFIELD_FLOW_DIR)/global_route_finish.tcl

@@ -5,9 +5,10 @@ FLOW_RESULTS := $(FLOW_WORK_DIR)/results/asap7/heathfield/base
 FLOW_REPORTS := $(FLOW_WORK_DIR)/reports/asap7/heathfield/base
 FLOW_THREADS ?= 8
 FLOW_NETLIST ?= $(CURDIR)/build/synth/heathfield.v
-FLOW_SDC := $(CURDIR)/constraints/func.sdc
+FLOW_SDC := $(CURDIR)/flow/flow.sdc
 FLOW_SCRIPTS := $(addprefix $(CURDIR)/flow/,config.mk pins.tcl macros.tcl tapcell.tcl pdn.tcl scan_swap.tcl \
-  checks.tcl floorplan_checks.tcl place_checks.tcl)
+  checks.tcl floorplan_checks.tcl)
+FLOW_LOGS := $(FLOW_WORK_DIR)/logs/asap7/heathfield/base
 
 # DFFHQx4 has no scan twin, so synthesis and repair must never use it
 FLOW_TECH_DONT_USE := $(wildcard $(CURDIR)/build/tech/dont_use.txt)
@@ -20,18 +21,20 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place placed-timing flow-picture check-floorplan check-floorplan-selftest flow-checks-selftest clean-flow
+.PHONY: floorplan scan place placed-timing flow-picture check-floorplan check-floorplan-selftest flow-checks-selftest \
+  cts grt route finish layout layout-picture scan-shift scan-shift-selftest stage-margins stage-margins-selftest \
+  outline signoff clean-flow
 
 # Stage the netlist and constraints, dropping every database made from older ones
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set"; exit 1; }
 	mkdir -p $(@D)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_* $(FLOW_RESULTS)/scan_chains.txt
 	cp $< $@
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	mkdir -p $(@D)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_* $(FLOW_RESULTS)/scan_chains.txt
 	cp $< $@
 
 # Floorplan: pins, macros, taps, grid and scan flops
@@ -41,12 +44,22 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-# Placement from the saved floorplan
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
-	$(FLOW_MAKE) do-place
+# Scan: a first global placement, then the chains stitched by location and the scan_en tree
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(addprefix $(CURDIR)/flow/,post_global_place.tcl \
+    scan_stitch.tcl clock_mux.tcl)
+	rm -f $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/[4-6]_* $(FLOW_RESULTS)/scan_chains.txt
+	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+scan: $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Placement: repair and legalization of the stitched design
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(addprefix $(CURDIR)/flow/,resize_finish.tcl place_checks.tcl \
+    stage_report.tcl)
+	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/[4-6]_*
+	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Placed timing at SS in functional mode
-$(FLOW_REPORTS)/3_placed_timing.rpt: $(FLOW_RESULTS)/3_place.odb $(CURDIR)/flow/placed_timing.tcl $(FLOW_SDC)
+$(FLOW_REPORTS)/3_placed_timing.rpt: $(FLOW_RESULTS)/3_place.odb $(CURDIR)/flow/placed_timing.tcl $(CURDIR)/constraints/func.sdc
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=3_7_placed_timing
 
 placed-timing: $(FLOW_REPORTS)/3_placed_timing.rpt
@@ -93,6 +106,104 @@ flow-checks-selftest: $(FLOW_RESULTS)/3_place.odb
 	    { echo "flow-checks-selftest: FAIL, it stopped without $$expected"; exit 1; }; \
 	done
 	@echo "flow-checks-selftest: PASS, every bad input stopped the flow"
+
+# Clock tree from the placement, with the macros on the register tree and repair against the tree
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(addprefix $(CURDIR)/flow/,cts_prepare.tcl cts_finish.tcl)
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) do-cts
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# Global routing from the clock tree, with repair on the routes
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(addprefix $(CURDIR)/flow/,global_route_prepare.tcl \
+    global_route_finish.tcl)
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) do-5_1_grt
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+# Detailed routing and filler cells from the global routes
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+# Final database, netlist and DEF, then the GDS with the macros left empty
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) do-gds
+
+# Routed timing on extracted wires at both corners
+$(FLOW_REPORTS)/stage_route.txt: $(FLOW_RESULTS)/6_final.def $(CURDIR)/flow/routed_timing.tcl
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl RUN_LOG_NAME_STEM=6_7_routed_timing
+
+finish: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/stage_route.txt
+
+# Picture of the routed design
+$(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.def $(CURDIR)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_PICTURE_EXE) HEATHFIELD_PICTURE_STAGE=6_final \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=6_8_picture
+
+layout-picture: $(FLOW_REPORTS)/6_final.png
+
+layout: place finish layout-picture
+
+# Shift a pattern through every chain of the routed netlist
+SCAN_DIR := $(CURDIR)/build/scan
+SCAN_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_MACRO_MODELS := $(CURDIR)/macros/fakeregfile_128x64.v $(CURDIR)/macros/fakeregfile_32x46.v
+scan-shift: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(SCAN_DIR)
+	tclsh scripts/scan_shift.tcl $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt $(SCAN_DIR)/routed \
+	  $(SCAN_CELL_MODELS) "$(SCAN_MACRO_MODELS)" $(SCAN_SIMULATOR) 2>&1 | tee $(SCAN_DIR)/routed.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# The simulation must fail on chain 3 alone once that chain is cut at its 200th flop
+scan-shift-selftest: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(SCAN_DIR)/cut
+	tclsh tests/cases/scan_cut_chain.tcl $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt 3 200 $(SCAN_DIR)/cut/heathfield.v
+	if tclsh scripts/scan_shift.tcl $(SCAN_DIR)/cut/heathfield.v $(FLOW_RESULTS)/scan_chains.txt $(SCAN_DIR)/cut \
+	    $(SCAN_CELL_MODELS) "$(SCAN_MACRO_MODELS)" $(SCAN_SIMULATOR) > $(SCAN_DIR)/cut.log 2>&1; then \
+	  echo "scan-shift-selftest: FAIL, the cut chain passed"; exit 1; \
+	fi
+	grep -E "^scan_shift: chain 3, [0-9]+ flops, [1-9][0-9]* misses" $(SCAN_DIR)/cut.log
+	test $$(grep -cE "^scan_shift: chain [0-9]+, [0-9]+ flops, 0 misses" $(SCAN_DIR)/cut.log) -eq 15
+	@echo "scan-shift-selftest: PASS, the simulation failed on the cut chain and passed the other 15"
+
+# Setup WNS of each stage against its own margin, and the loss into the next stage
+stage-margins: $(FLOW_REPORTS)/stage_route.txt
+	tclsh scripts/stage_margins.tcl $(CURDIR)/build/tech/margins.tcl $(FLOW_REPORTS) $(FLOW_REPORTS)/stage_margins.txt
+
+# The table must fail on stages that miss their margin or lose more than it into the next stage
+stage-margins-selftest: $(CURDIR)/build/tech/dont_use.txt
+	if tclsh scripts/stage_margins.tcl $(CURDIR)/build/tech/margins.tcl $(CURDIR)/tests/cases/stage_margins_bad \
+	    $(FLOW_WORK_DIR)/stage_margins_selftest.txt > $(FLOW_WORK_DIR)/stage_margins_selftest.log; then \
+	  echo "stage-margins-selftest: FAIL, the bad stages passed"; exit 1; \
+	fi
+	test $$(grep -c "fail:" $(FLOW_WORK_DIR)/stage_margins_selftest.log) -eq 3
+	@echo "stage-margins-selftest: PASS, the bad stages failed on all three margins"
+
+# Die outline at the starting utilization from the scan-inserted netlist
+outline: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/outline.tcl RUN_LOG_NAME_STEM=outline
+
+# Rebuild from a clean checkout to GDS, run the project's own checks, then sign-off
+SIGNOFF_OUT ?= build/signoff/full
+signoff:
+	rm -rf $(FLOW_WORK_DIR) $(SCAN_DIR)
+	$(MAKE) tech
+	$(MAKE) synth
+	$(MAKE) layout
+	status=0; \
+	$(MAKE) check-floorplan HEATHFIELD_CHAINS_STITCHED=1 || status=1; \
+	$(MAKE) stage-margins || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	signoff run signoff/heathfield.toml --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_WORK_DIR)

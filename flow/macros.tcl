@@ -39,6 +39,39 @@ proc pin_x {name} {
   expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
+# Return 1 if a vertical track of the layer lies within x0 to x1
+proc track_within {layer_name x0 x1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]] getGridX]
+  set index [lsearch -integer -sorted -bisect $tracks [expr {int(round($x1 * $dbu))}]]
+  expr {$index >= 0 && [lindex $tracks $index] >= round($x0 * $dbu)}
+}
+
+# Move a pair by whole sites, least first, until no M3 or M5 track crosses either macro's pin stripe.
+# The router then reaches the pins along M4, since a via onto a pin on a track breaks spacing to the
+# macro's supply pins beside it.
+proc clear_of_tracks {x width channel} {
+  upvar site_width site core_x0 origin core_x1 limit
+  set pin_depth 0.024
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    set west [expr {$x + $step * $site}]
+    set east [snap [expr {$west + $width + $channel}] $site $origin]
+    if {$west < $origin - 1e-6 || $east + $width > $limit + 1e-6} continue
+    set clear 1
+    foreach layer {M3 M5} {
+      if {[track_within $layer [expr {$west + $width - $pin_depth}] [expr {$west + $width}]] ||
+          [track_within $layer $east [expr {$east + $pin_depth}]]} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      return $west
+    }
+  }
+  utl::error FLW 916 "No place near x $x keeps the pin stripes of a lane pair clear of the M3 and M5 tracks."
+}
+
 # Find the bank macros and read bank and lane pair from the instance name
 set banks [dict create]
 set payloads {}
@@ -81,6 +114,7 @@ foreach pair [lsort -integer [dict keys $banks]] {
     }
   }
   set y [row_on_pin_pitch [expr {$core_y0 + $::env(HEATHFIELD_MACRO_BAND_BOTTOM) * ($core_y1 - $core_y0)}]]
+  set x [clear_of_tracks $x $width $channel]
   set east_x [snap [expr {$x + $width + $channel}] $site_width $core_x0]
 
   # Mirror bank 0 so its pin edge faces bank 1 across the channel

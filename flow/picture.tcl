@@ -1,16 +1,21 @@
-# Heathfield placement picture
+# Heathfield layout picture
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/3_place.def
+set stage 3_place
+if {[info exists ::env(HEATHFIELD_PICTURE_STAGE)]} {
+  set stage $::env(HEATHFIELD_PICTURE_STAGE)
+}
+read_def $::env(RESULTS_DIR)/$stage.def
 
-# Draw the cells and macros without the taps and the supply wiring
+# Draw the cells, macros and signal wires without the taps, fillers and the supply wiring
 save_image -resolution 0.1 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/Welltap false} \
   -display_option {Instances/Physical/Endcap false} \
-  $::env(REPORTS_DIR)/3_place.png
+  -display_option {{Instances/Physical/Fill cell} false} \
+  $::env(REPORTS_DIR)/$stage.png

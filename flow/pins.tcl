@@ -100,7 +100,8 @@ place_north_group {clk scan_clk} $middle
 place_north_group {rst_n scan_mode scan_en} [expr {$middle + 4.0}]
 
 # Put each chain's ends at the middle of its horizontal band
-set side_size [pin_size $horizontal_layer]
+# Lay the side pins along their horizontal layer, length in x and width in y
+set side_size [lreverse [pin_size $horizontal_layer]]
 set side_tracks [track_positions $horizontal_layer y $die_y0 $die_y1]
 set chains 16
 set band [expr {($die_y1 - $die_y0) / $chains}]

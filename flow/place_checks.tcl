@@ -12,3 +12,8 @@ check_supply_pins
 
 # Write the placement
 write_def $::env(RESULTS_DIR)/3_place.def
+
+# Record the stage's figures
+source $::env(HEATHFIELD_FLOW_DIR)/stage_report.tcl
+estimate_parasitics -placement
+heathfield_stage_report placement
