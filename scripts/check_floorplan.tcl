@@ -421,15 +421,25 @@ result clock_gates [expr {$gates > 0 && $gate_faults == 0}] \
   "$gates clock gates, $gate_faults without their test enable on scan_en"
 
 # Check the chains, which are stitched after global placement
+# Return whether a net reaches a scan input, directly or through port buffers
+proc reaches_scan_input {net} {
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return 1
+      }
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
 set stitched 0
 foreach chain [bus_bits scan_in 0 15] {
-  set net [[$block findBTerm $chain] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      incr stitched
-      break
-    }
-  }
+  incr stitched [reaches_scan_input [[$block findBTerm $chain] getNet]]
 }
 if {[info exists ::env(HEATHFIELD_CHAINS_STITCHED)] && $::env(HEATHFIELD_CHAINS_STITCHED)} {
   result scan_chains [expr {$stitched == 16}] "$stitched of 16 chains start at their scan_in pin"

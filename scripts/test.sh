@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Heathfield test command
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "test: $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "test: $name: PASS ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "test: $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+placed_def=build/flow/results/asap7/heathfield/base/3_place.def
+
+# Sign-off of the sources: lock, design description, bench and mutants
+step function signoff run signoff/heathfield.toml --only lock,design,bench,mutants --out build/signoff/test-function
+
+# Synthesis and equivalence with the RTL
+step synthesis make synth
+step equivalence make eq
+
+# Flow through global placement, which stops on its own checks
+step placement make place
+
+# Early sign-off of the placed layout
+step early signoff run signoff/heathfield.toml --early "$placed_def" --out build/signoff/test-early
+
+# Floorplan and scan targets of the placed design
+step floorplan make check-floorplan
+
+echo "test: failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
