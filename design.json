@@ -46,7 +46,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=chains",
+      "+test=memory",
+      "+test=banks",
+      "+test=backpressure",
+      "+test=config",
+      "+test=reset",
+      "+test=taglimit",
+      "+test=results",
+      "+test=errors",
+      "+test=fairness",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
