@@ -122,54 +122,134 @@ foreach key [lsort [dict keys $clock_cells]] {
 }
 write_text [file join $out clock_cells.tcl] $text
 
-# Wire resistance of each layer from the extraction rules
-# The rules give kohm per um for a lone wire of minimum width (RESOVER, first row), and for each spacing
-# to the neighbours a coupling and a fringe capacitance in pF per um on each side.
+# Layer RC from the extraction rules
+# Each table row of the rules holds the edge spacing to the neighbour on one side, the coupling to that
+# neighbour and the fringe to ground on that side (pF per um), and the resistance. A wire between two
+# neighbours therefore has twice the sum of coupling and fringe, and a row past the last spacing counts
+# as no neighbour. The extractor gives exactly these sums for parallel test wires.
+#
+# The estimate must stand for a typical routed wire, not the densest one, and is taken as follows.
+#   resistance: the RESOVER value at the layer's default width from the technology LEF, which is the
+#     width that the router draws, so the table's width must equal it.
+#   coupling: a wire on each side at two track pitches (one free track between), the spacing at half
+#     track use.
+#   ground: each signal layer M1 to M7 covers half of the wire's length, independently of the others,
+#     and the nearest covered layer below and above selects the OVER, UNDER or OVER-UNDER table. Below
+#     M1 lies the substrate. M8 and M9 carry only the power grid (M8 over the macros alone) and are
+#     taken as empty over the rows.
+#   diagonal tables: left out, so that a layer above counts once, where it covers the wire.
+# Signal wires before routing take the mean of M2 to M7, and clock wires the values of M5, where the
+# router puts the tree's trunks.
+if {![regexp -line {^export TECH_LEF\s*=\s*\$\(PLATFORM_DIR\)/(\S+)} $config -> tech_lef]} {
+    error "no TECH_LEF in the platform's config.mk"
+}
+set tech_lef [read_text [file join $platform $tech_lef]]
 set rules [read_text [file join $platform rcx_patterns.rules]]
-proc rule_rows {rules layer kind context} {
-    set pattern "Metal $layer $kind $context\n"
+
+# Read one table of the rules
+proc rule_rows {rules layer kind context width} {
+    set pattern "Metal $layer $kind $context\nDIST count "
     set start [string first $pattern $rules]
-    if {$start < 0} { error "no '$pattern' table in the extraction rules" }
+    if {$start < 0} { error "no 'Metal $layer $kind $context' table in the extraction rules" }
     set end [string first "END DIST" $rules $start]
-    set rows {}
-    foreach line [lrange [split [string range $rules $start $end] \n] 2 end-1] {
-        if {[llength $line] == 4} { lappend rows $line }
+    set lines [split [string trim [string range $rules $start [expr {$end - 1}]]] \n]
+    if {![regexp {width (\S+)} [lindex $lines 1] -> table_width] || abs($table_width - $width) > 1e-6} {
+        error "Metal $layer $kind $context is drawn for another width than $width um"
     }
-    return $rows
+    set rows {}
+    foreach line [lrange $lines 2 end] {
+        if {[llength $line] != 4} { error "Metal $layer $kind $context has an unparsed row '$line'" }
+        lappend rows $line
+    }
+    if {![llength $rows]} { error "Metal $layer $kind $context is empty" }
+    return [lsort -real -index 0 $rows]
 }
 
-# Estimated layer RC from the platform's setRC.tcl
-# Its values were fitted to extraction with the same rules on routed designs. They are kept, except that
-# a resistance below the rules' own wire resistance is raised to it, and a capacitance must lie between
-# the rules' lone wire and a wire between two neighbours at minimum spacing.
-set estimate [read_text [file join $platform setRC.tcl]]
-set layer_rc "# Layer RC for M2 to M7, derived from the platform's setRC.tcl and rcx_patterns.rules\n"
-append layer_rc "# layer  setRC.tcl (kohm/um fF/um)  rules: R  C lone  C dense\n"
+# Sum coupling and fringe on one side, interpolated in spacing
+proc side_capacitance {rows spacing} {
+    set last [lindex $rows end]
+    if {$spacing >= [lindex $last 0]} { return [expr {[lindex $last 1] + [lindex $last 2]}] }
+    set previous [lindex $rows 0]
+    if {$spacing <= [lindex $previous 0]} { return [expr {[lindex $previous 1] + [lindex $previous 2]}] }
+    foreach row [lrange $rows 1 end] {
+        if {$spacing <= [lindex $row 0]} {
+            set share [expr {($spacing - [lindex $previous 0]) / ([lindex $row 0] - [lindex $previous 0])}]
+            set low [expr {[lindex $previous 1] + [lindex $previous 2]}]
+            set high [expr {[lindex $row 1] + [lindex $row 2]}]
+            return [expr {$low + $share * ($high - $low)}]
+        }
+        set previous $row
+    }
+}
+
+# Weight the nearest covered layer, each covering half of the length
+proc nearest_layers {layers} {
+    set weights {}
+    set open 1.0
+    foreach layer $layers {
+        lappend weights $layer [expr {$open / 2}]
+        set open [expr {$open / 2}]
+    }
+    return [list {*}$weights none $open]
+}
+
+set layer_rc "# Layer RC for M2 to M7 from the kit's extraction rules (rcx_patterns.rules)\n"
+append layer_rc "# R is the rules' wire resistance at the default width. C is a default-width wire with a neighbour\n"
+append layer_rc "# two pitches away on each side, under and over signal layers M1 to M7 that each cover half of its\n"
+append layer_rc "# length, the nearest covered layer selecting the table (substrate below M1, M8 and M9 empty).\n"
+append layer_rc "# Signal wires take the mean of M2 to M7 and clock wires the values of M5.\n"
+append layer_rc "# layer  width  pitch  spacing (um)  R (kohm/um)  C (fF/um)  C lone  C dense\n"
 set commands ""
+set top_signal_layer 7
+set resistance_sum 0.0
+set capacitance_sum 0.0
 foreach layer {2 3 4 5 6 7} {
-    if {![regexp "set_layer_rc -layer M$layer -resistance (\\S+) -capacitance (\\S+)" $estimate -> resistance capacitance]} {
-        error "setRC.tcl has no values for M$layer"
+    if {![regexp "\nLAYER M$layer\n(.*?)\nEND M$layer\n" $tech_lef -> body]} { error "the technology LEF has no M$layer" }
+    if {![regexp -line {^\s*WIDTH\s+([\d.]+)\s*;} $body -> width]} { error "M$layer has no default width" }
+    if {![regexp -line {^\s*DIRECTION\s+(HORIZONTAL|VERTICAL)\s*;} $body -> direction]} { error "M$layer has no direction" }
+    if {![regexp -line {^\s*PITCH\s+([\d.]+)(?:\s+([\d.]+))?\s*;} $body -> pitch_x pitch_y]} { error "M$layer has no pitch" }
+    set pitch [expr {$pitch_y ne "" && $direction eq "HORIZONTAL" ? $pitch_y : $pitch_x}]
+    set spacing [expr {2 * $pitch - $width}]
+
+    # Take the wire resistance
+    set values [lsort -unique -real [lmap row [rule_rows $rules $layer RESOVER 0 $width] { lindex $row 3 }]]
+    if {[llength $values] != 1} { error "M$layer: the rules' wire resistance depends on spacing ($values)" }
+    set resistance [lindex $values 0]
+
+    # Weigh the ground contexts
+    set below {}
+    for {set other [expr {$layer - 1}]} {$other >= 1} {incr other -1} { lappend below $other }
+    set above {}
+    for {set other [expr {$layer + 1}]} {$other <= $top_signal_layer} {incr other} { lappend above $other }
+    set capacitance 0.0
+    foreach {under under_weight} [nearest_layers $below] {
+        if {$under eq "none"} { set under 0 }
+        foreach {over over_weight} [nearest_layers $above] {
+            if {$over eq "none"} {
+                set rows [rule_rows $rules $layer OVER $under $width]
+            } elseif {$under == 0} {
+                set rows [rule_rows $rules $layer UNDER $over $width]
+            } else {
+                set rows [rule_rows $rules $layer OVER "$under UNDER $over" $width]
+            }
+            set capacitance [expr {$capacitance + $under_weight * $over_weight * 2 * [side_capacitance $rows $spacing]}]
+        }
     }
-    set wire_resistance [lindex [lindex [rule_rows $rules $layer RESOVER 0] 0] 3]
-    set rows [rule_rows $rules $layer OVER 0]
-    set dense [lindex $rows 0]
-    set lone [lindex $rows end]
-    set dense_capacitance [expr {2e3 * ([lindex $dense 1] + [lindex $dense 2])}]
-    set lone_capacitance [expr {2e3 * ([lindex $lone 1] + [lindex $lone 2])}]
-    if {$capacitance < $lone_capacitance || $capacitance > $dense_capacitance} {
-        error "M$layer: setRC.tcl capacitance $capacitance lies outside the rules' $lone_capacitance to $dense_capacitance fF/um"
-    }
-    set resistance [expr {max($resistance, $wire_resistance)}]
-    append layer_rc [format "#   M%d   %.4e %.4e   %.4e  %.4f  %.4f\n" $layer $resistance $capacitance \
-        $wire_resistance $lone_capacitance $dense_capacitance]
+    set capacitance [expr {1e3 * $capacitance}]
+
+    # List a lone wire and one between neighbours at minimum spacing beside it
+    set substrate [rule_rows $rules $layer OVER 0 $width]
+    set lone [expr {2e3 * [side_capacitance $substrate 1e3]}]
+    set dense [expr {2e3 * [side_capacitance $substrate [expr {$pitch - $width}]]}]
+    append layer_rc [format "#   M%d   %.3f  %.3f  %.3f         %.4e   %.4f     %.4f  %.4f\n" \
+        $layer $width $pitch $spacing $resistance $capacitance $lone $dense]
     append commands [format "set_layer_rc -layer M%d -resistance %.5e -capacitance %.5e\n" $layer $resistance $capacitance]
+    set resistance_sum [expr {$resistance_sum + $resistance}]
+    set capacitance_sum [expr {$capacitance_sum + $capacitance}]
 }
-foreach kind {signal clock} {
-    if {![regexp "set_wire_rc -$kind -resistance (\\S+) -capacitance (\\S+)" $estimate -> resistance capacitance]} {
-        error "setRC.tcl has no $kind wire values"
-    }
-    append commands "set_wire_rc -$kind -resistance $resistance -capacitance $capacitance\n"
-}
+append commands [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e\n" \
+    [expr {$resistance_sum / 6}] [expr {$capacitance_sum / 6}]]
+append commands "set_wire_rc -clock -layer M5\n"
 write_text [file join $out layer_rc.tcl] "$layer_rc\n$commands"
 
 # Setup margins by stage
