@@ -25,7 +25,7 @@ Issue buffer         4 entries per warp, 32 in all
 Registers            32 per warp, each 8 lanes of 32 bits (256 bits)
 Register banks       2, each four ``fakeregfile_128x64`` side by side
 Payload store        one ``fakeregfile_32x46``, one row per issue-buffer entry
-Collectors           ``COLLECTORS`` = 6 (legal range 5 to 8), slots A, B, C
+Collectors           ``COLLECTORS`` = 8 (legal range 5 to 8), slots A, B, C
 Result entries       ``RESULTS`` = 32, so a result tag is 5 bits
 Sequence tag         4 bits per warp, wrapping
 Scan chains          16
@@ -39,7 +39,11 @@ an instruction with a source that waits on a broadcast, so an instruction that
 waits for a long load never slows the stream, and ``COLLECTORS`` is at least 5.
 The value is chosen from the first synthesis of the whole design: the cell
 count at ``COLLECTORS`` = 6 is taken, and ``COLLECTORS`` is set to the value
-in the range whose count is nearest 50,000.
+in the range whose count is nearest 50,000. The first synthesis gave 28,649
+logic cells at 6 and 33,542 at 8 (26,643 at 5, 31,710 at 7), so
+``COLLECTORS`` is 8. No legal value reaches 50,000, because the front end and
+the alias table came out smaller than the plan's estimate, and no logic is
+added to reach a size.
 
 A result entry is taken in rename (cycle 0) and freed in the broadcast of its
 result. With a lane latency of L cycles from the dispatch transfer to the
@@ -335,6 +339,41 @@ bank read into the slots in C2. Rename is the longest, so the register fields
 are muxed into the rename register in I1 and the alias table is an
 associative match, which leaves the match, an encoder and the slot write in
 I2.
+
+Technology set-up
+-----------------
+
+The technology set-up is built by script from the installed kit at build
+time. It bars cells (the platform's list and the flops without a scan twin),
+lists the clock buffers and inverters, and sets the layer RC and the stage
+margins. It only removes cells or tightens estimates, so the kit's decks still
+apply.
+
+The layer RC used for every estimate in the flow is derived from the kit's
+extraction rules, and no value is typed in. The resistance of each layer from
+M2 to M7 is the rules' own wire resistance at the layer's default width, which
+is the width that the router draws. The capacitance is taken for a
+default-width wire with a neighbour two track pitches away on each side, over
+and under signal layers M1 to M7 that each cover half of its length, and the
+nearest covered layer selects the rules' table. M8 and M9 carry only the power
+grid and count as empty. Clock wires are estimated with the values of M5, where
+the tree's trunks run, and other wires before routing with the mean of M2 to
+M7.
+
+Each stage closes to its own setup margin, and the loss of WNS into the next
+stage must stay within that margin.
+
+==============  ==========  ===================================================
+Stage           Margin      What the next stage adds
+==============  ==========  ===================================================
+Placement       59 ps (5%)  clock skew of the built tree (about 30 ps), the 5%
+                            derate on the unshared clock latency, and the hold
+                            buffers at the macro inputs
+Clock tree      47 ps (4%)  routed layers and detours round the macro band and
+                            the collector buses
+Global route    35 ps (3%)  the difference between estimate and extraction,
+                            which the correlation target bounds at 5%
+==============  ==========  ===================================================
 
 Floorplan
 ---------
