@@ -63,3 +63,11 @@ sta-synth:
 .PHONY: test
 test:
 	scripts/test.sh
+
+# Protocol models, outside continuous integration
+.PHONY: model model-selftest
+model:
+	model/murphi/run.sh build/model
+
+model-selftest:
+	model/murphi/run.sh --selftest build/model

@@ -45,7 +45,8 @@ Instruction port
 
 A packet is transferred at the end of every cycle in which ``inst_valid`` and
 ``inst_ready`` are both high. ``inst_ready`` is the output of a register, so it
-never depends on the packet offered in the same cycle. Decode may hold
+never depends on the packet offered in the same cycle. A configuration packet
+accepted at the end of a cycle clears it for the next cycle. Decode may hold
 ``inst_valid`` high with the same or another packet while ``inst_ready`` is
 low.
 
