@@ -46,3 +46,15 @@ SCAN_SIMULATOR = $(POPPY) sim --top scan_shift_tb -nospecify --timescale 1ns/1ps
 
 # Four-state reset simulation: the script appends the file list
 RESET_XCHECK_SIMULATE = $(POPPY) sim --threads $(THREADS) --top reset_xcheck_tb -nospecify -f
+
+# Netlist of a layout database without its tap cells: database, netlist, work folder
+write_layout_netlist = echo 'write_verilog -remove_cells {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L} $(2)' > $(3)/write_netlist.tcl && \
+                       $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) -db $(1) $(3)/write_netlist.tcl
+
+# Fill the placed netlist's job template: top, whether an x of the reference may take any value
+equivalence_placed_job = sed -e 's|@TOP@|$(1)|' -e "s|@GOLDEN_X@|$(2)|" -e 's|@THREADS@|$(THREADS)|' \
+                             -e "s|@LIBERTY@|$(subst $(empty) ,$(comma_space),$(foreach lib,$(SS_LIBS),'$(lib)'))|" \
+                             tools/equivalence_placed.yaml
+
+# First output or macro pin that an equivalence report shows to differ: report
+equivalence_first_difference = python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['comparison']['differences'][0]['golden'])" $(1)
