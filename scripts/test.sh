@@ -35,6 +35,9 @@ step equivalence make eq
 # Flow through global placement, which stops on its own checks
 step placement make place
 
+# Equivalence of the placed netlist with the RTL
+step placed-equivalence make eq-placed
+
 # Early sign-off of the placed layout
 step early signoff run signoff/heathfield.toml --early "$placed_def" --out build/signoff/test-early
 
