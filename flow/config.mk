@@ -31,8 +31,8 @@ TECH_BUILD_DIR ?= $(REPO_DIR)/build/tech
 export LAYER_PARASITICS_FILE ?= $(wildcard $(TECH_BUILD_DIR)/layer_rc.tcl)
 export HEATHFIELD_MARGINS = $(TECH_BUILD_DIR)/margins.tcl
 
-# Die outline, 2:1, with the core inset for the pins
-export HEATHFIELD_DIE_WIDTH ?= 210
+# Die outline, 2:1, with the core inset for the pins: 388 rows high, from make outline on the frozen netlist
+export HEATHFIELD_DIE_WIDTH ?= 209.52
 export HEATHFIELD_CORE_MARGIN ?= 2.16
 export HEATHFIELD_TARGET_UTILIZATION ?= 46
 DIE_HEIGHT := $(shell echo "$(HEATHFIELD_DIE_WIDTH) / 2" | bc -l)
@@ -82,7 +82,8 @@ export POST_CTS_TCL = $(HEATHFIELD_FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Keep the one clock mux: the tree builder would otherwise copy it into the branches
 export CTS_ARGS = -repair_clock_nets -max_skew 25 -no_gate_clones
-export HOLD_SLACK_MARGIN ?= 10
+# Repair hold 15 ps past the check: at 10 ps an input path at FF kept 4 ps after routing and missed by 0.7 ps at sign-off
+export HOLD_SLACK_MARGIN ?= 15
 
 # Global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(HEATHFIELD_FLOW_DIR)/global_route_prepare.tcl

@@ -21,8 +21,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan scan place placed-timing flow-picture check-floorplan check-floorplan-selftest flow-checks-selftest \
-  cts grt route finish layout layout-picture scan-shift scan-shift-selftest stage-margins stage-margins-selftest \
+.PHONY: floorplan scan place placed-timing flow-picture demand-picture check-floorplan check-floorplan-selftest flow-checks-selftest \
+  cts grt route-overflow-selftest route finish layout layout-picture scan-shift scan-shift-selftest stage-margins stage-margins-selftest \
   outline signoff clean-flow
 
 # Stage the netlist and constraints, dropping every database made from older ones
@@ -44,9 +44,9 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-# Scan: a first global placement, then the chains stitched by location and the scan_en tree
+# Scan: a first global placement, then the chains stitched by location, the scan_en tree and the port buffers
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(addprefix $(CURDIR)/flow/,post_global_place.tcl \
-    scan_stitch.tcl clock_mux.tcl)
+    scan_stitch.tcl clock_mux.tcl port_buffers.tcl)
 	rm -f $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/[4-6]_* $(FLOW_RESULTS)/scan_chains.txt
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -72,7 +72,14 @@ $(FLOW_REPORTS)/3_place.png: $(FLOW_RESULTS)/3_place.odb $(CURDIR)/flow/picture.
 
 flow-picture: $(FLOW_REPORTS)/3_place.png
 
-place: $(FLOW_RESULTS)/3_place.odb placed-timing flow-picture
+# Heat map of the placement's estimated routing demand
+$(FLOW_REPORTS)/3_place_demand.png: $(FLOW_RESULTS)/3_place.odb $(CURDIR)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_PICTURE_EXE) HEATHFIELD_PICTURE_DEMAND=1 \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_8_demand_picture
+
+demand-picture: $(FLOW_REPORTS)/3_place_demand.png
+
+place: $(FLOW_RESULTS)/3_place.odb placed-timing flow-picture demand-picture
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
@@ -117,10 +124,19 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 # Global routing from the clock tree, with repair on the routes
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(addprefix $(CURDIR)/flow/,global_route_prepare.tcl \
     global_route_finish.tcl)
-	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_REPORTS)/congestion*.rpt
 	$(FLOW_MAKE) do-5_1_grt
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+# The overflow check must fail on a final report with two edges over, and pass over a middle round's report
+route-overflow-selftest:
+	if tclsh flow/route_overflow.tcl tests/cases/route_overflow_bad > $(FLOW_WORK_DIR)/route_overflow_selftest.log; then \
+	  echo "route-overflow-selftest: FAIL, the bad reports passed"; exit 1; \
+	fi
+	grep "^route_overflow: congestion_post_repair_timing.rpt: 2 gcell edges over capacity" $(FLOW_WORK_DIR)/route_overflow_selftest.log
+	! grep -q "congestion-5.rpt" $(FLOW_WORK_DIR)/route_overflow_selftest.log
+	@echo "route-overflow-selftest: PASS, the final report failed and the middle round's was left out"
 
 # Detailed routing and filler cells from the global routes
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb

@@ -11,11 +11,20 @@ if {[info exists ::env(HEATHFIELD_PICTURE_STAGE)]} {
 }
 read_def $::env(RESULTS_DIR)/$stage.def
 
-# Draw the cells, macros and signal wires without the taps, fillers and the supply wiring
-save_image -resolution 0.1 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/Welltap false} \
-  -display_option {Instances/Physical/Endcap false} \
-  -display_option {{Instances/Physical/Fill cell} false} \
-  $::env(REPORTS_DIR)/$stage.png
+# Draw the placement's estimated routing demand as a heat map, or else the cells, macros and signal wires
+# without the taps, fillers and the supply wiring
+if {[info exists ::env(HEATHFIELD_PICTURE_DEMAND)]} {
+  save_image -resolution 0.1 \
+    -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(REPORTS_DIR)/${stage}_demand.png
+} else {
+  save_image -resolution 0.1 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/Welltap false} \
+    -display_option {Instances/Physical/Endcap false} \
+    -display_option {{Instances/Physical/Fill cell} false} \
+    $::env(REPORTS_DIR)/$stage.png
+}

@@ -2,3 +2,4 @@
 
 source $::env(HEATHFIELD_FLOW_DIR)/scan_stitch.tcl
 source $::env(HEATHFIELD_FLOW_DIR)/clock_mux.tcl
+source $::env(HEATHFIELD_FLOW_DIR)/port_buffers.tcl

@@ -28,13 +28,23 @@ foreach inst [$block getInsts] {
 }
 puts [format "outline: %d cells of %.1f um2 after scan insertion, macros %.1f um2" $cells $cell_area $macro_area]
 
-# Solve (2h - 2m)(h - 2m) = core area for the die height h, then round the width up to a whole micron
+# Solve (2h - 2m)(h - 2m) = core area for the die height h
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set b [expr {-6.0 * $margin}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
 set height [expr {(-$b + sqrt($b * $b - 8.0 * $c)) / 4.0}]
-set width [expr {ceil(2.0 * $height)}]
-set height [expr {$width / 2.0}]
+
+# Round the height up to whole rows, so that the core holds whole rows and the width whole sites
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set rows [expr {int(ceil($height * $dbu / $row_height - 1e-9))}]
+set height [expr {$rows * $row_height / double($dbu)}]
+set width [expr {2.0 * $height}]
+if {fmod(round(2 * $rows * $row_height), $site_width) != 0 || fmod(round($margin * $dbu), $row_height) != 0} {
+  puts "outline: FAIL, the die or the core margin is off the placement grid"
+  exit 1
+}
 set core_width [expr {$width - 2 * $margin}]
 set core_height [expr {$height - 2 * $margin}]
 set achieved [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -50,7 +60,7 @@ puts [format "outline: width %.2f um, height %.2f um, area %.1f um2" $width $hei
 puts [format "outline: core %.2f x %.2f um, %.1f%% utilization at a %.2f um core margin" $core_width $core_height $achieved $margin]
 puts [format "outline: south edge %d %s tracks at a %.3f um pitch for %d pins, %.2f tracks a pin" \
   $tracks [$layer getName] $pitch $south_pins $per_pin]
-puts "outline: set HEATHFIELD_DIE_WIDTH=[format %.0f $width] for the floorplan"
+puts [format "outline: set HEATHFIELD_DIE_WIDTH=%.3f for the floorplan (%d rows high)" $width $rows]
 if {$per_pin < 2.0} {
   puts "outline: FAIL, the south edge has fewer than two tracks a pin"
   exit 1
