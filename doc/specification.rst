@@ -340,6 +340,13 @@ are muxed into the rename register in I1 and the alias table is an
 associative match, which leaves the match, an encoder and the slot write in
 I2.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit 2b24677. A later change to rtl/ needs a reason
+from a sign-off report, a review finding or a failing test, and is listed
+here with that reason.
+
 Technology set-up
 -----------------
 
@@ -378,9 +385,21 @@ Global route    35 ps (3%)  the difference between estimate and extraction,
 Floorplan
 ---------
 
-The die is 2:1, about 210 um by 105 um for the trial netlist, and the core is
-set at RTL freeze from 46% utilization (cell area after scan insertion plus
-macro area, over the core area). The data of each lane moves only north and
+The die is 2:1 and was set at RTL freeze from 46% starting utilization (cell
+area after scan insertion plus macro area, over the core area). The
+scan-inserted netlist of the frozen RTL holds 39,185 cells of 7,086.7 um2
+beside 2,349.3 um2 of macros. With the core 2.16 um inside the die and the
+height rounded up to whole rows of 0.27 um, the outline is:
+
+=========  ======================================================
+Item       Value
+=========  ======================================================
+Die        209.52 um by 104.76 um, 21,949 um2
+Core       205.20 um by 100.44 um, 20,610 um2 (372 rows)
+South      4,323 M5 tracks for 1,091 pins, 3.96 tracks a pin
+=========  ======================================================
+
+The trial netlist was laid out on a die of 210 um by 105 um. The data of each lane moves only north and
 south, so the block is cut into eight lane columns.
 
 =========  ===================================================================

@@ -22,7 +22,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan scan place placed-timing flow-picture demand-picture check-floorplan check-floorplan-selftest flow-checks-selftest \
-  cts grt route-overflow-selftest route finish layout layout-picture scan-shift scan-shift-selftest stage-margins stage-margins-selftest \
+  cts grt route-overflow-selftest route finish layout layout-picture doc-pictures scan-shift scan-shift-selftest stage-margins stage-margins-selftest \
   outline signoff clean-flow
 
 # Stage the netlist and constraints, dropping every database made from older ones
@@ -165,6 +165,16 @@ $(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.def $(CURDIR)/flow/picture.
 	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=6_8_picture
 
 layout-picture: $(FLOW_REPORTS)/6_final.png
+
+# Small pictures of the placed and routed layout for the documents
+doc-pictures: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/6_final.def $(CURDIR)/flow/picture.tcl
+	mkdir -p $(CURDIR)/doc/images
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_PICTURE_EXE) HEATHFIELD_PICTURE_STAGE=3_place \
+	  HEATHFIELD_PICTURE_RESOLUTION=0.25 HEATHFIELD_PICTURE_FILE=$(CURDIR)/doc/images/placed.png \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=doc_picture_placed
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_PICTURE_EXE) HEATHFIELD_PICTURE_STAGE=6_final \
+	  HEATHFIELD_PICTURE_RESOLUTION=0.25 HEATHFIELD_PICTURE_FILE=$(CURDIR)/doc/images/routed.png \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=doc_picture_routed
 
 layout: place finish layout-picture
 

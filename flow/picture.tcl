@@ -10,6 +10,14 @@ if {[info exists ::env(HEATHFIELD_PICTURE_STAGE)]} {
   set stage $::env(HEATHFIELD_PICTURE_STAGE)
 }
 read_def $::env(RESULTS_DIR)/$stage.def
+set resolution 0.1
+if {[info exists ::env(HEATHFIELD_PICTURE_RESOLUTION)]} {
+  set resolution $::env(HEATHFIELD_PICTURE_RESOLUTION)
+}
+set picture $::env(REPORTS_DIR)/$stage.png
+if {[info exists ::env(HEATHFIELD_PICTURE_FILE)]} {
+  set picture $::env(HEATHFIELD_PICTURE_FILE)
+}
 
 # Draw the placement's estimated routing demand as a heat map, or else the cells, macros and signal wires
 # without the taps, fillers and the supply wiring
@@ -20,11 +28,11 @@ if {[info exists ::env(HEATHFIELD_PICTURE_DEMAND)]} {
     -display_option {Nets/Ground false} \
     $::env(REPORTS_DIR)/${stage}_demand.png
 } else {
-  save_image -resolution 0.1 \
+  save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/Welltap false} \
     -display_option {Instances/Physical/Endcap false} \
     -display_option {{Instances/Physical/Fill cell} false} \
-    $::env(REPORTS_DIR)/$stage.png
+    $picture
 }

@@ -32,3 +32,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 
 [power]
 workload = "test=workload"
+
+# Outline fixed at RTL freeze (commit 2b24677) from 46% starting utilization
+[[goal]]
+figure = "die_width_um"
+min = 209.51
+max = 209.53
+
+[[goal]]
+figure = "die_height_um"
+min = 104.75
+max = 104.77

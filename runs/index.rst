@@ -1,0 +1,129 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is in ps at SS in the
+functional mode, hold at SS and FF, and the area is the standard-cell area
+without fill, taps and macros. A dash means that the run did not reach the
+stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 8 12 8 6 10 8
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold SS / FF
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - First synthesis, ``COLLECTORS`` = 6
+     - synthesis
+     - -75.6
+     - -503
+     - -20.6 / -
+     - -
+     - -
+     - 7,109
+     - 00
+   * - First placement, ``COLLECTORS`` = 6
+     - placement
+     - +143.5
+     - 0
+     - -
+     - -
+     - -
+     - 5,873
+     - 00
+   * - Scan chains stitched
+     - placement
+     - +110.4
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 01
+   * - Macro clock pins on the register tree
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 02
+   * - Side scan pins across M4
+     - global route
+     - -
+     - -
+     - -
+     - failed
+     - -
+     - -
+     - 03
+   * - Issue-buffer congestion
+     - global route
+     - +80.9
+     - 0
+     - -
+     - 5 edges
+     - -
+     - -
+     - 04
+   * - Macro pin stripes on M3 tracks
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 522
+     - -
+     - 05
+   * - First complete layout
+     - GDS
+     - +68.7
+     - 0
+     - 29.0 / 9.3
+     - 5 edges
+     - 0
+     - 9,811
+     - 06
+   * - Second complete layout
+     - GDS
+     - +122.8
+     - 0
+     - 18.3 / 4.2
+     - 3 edges
+     - 0
+     - 9,806
+     - 07
+   * - Sign-off timing of the second layout
+     - sign-off timing
+     - +122.8
+     - 0
+     - - / -0.7
+     - 3 edges
+     - 0
+     - 9,806
+     - 08
+   * - Layout at RTL freeze
+     - GDS
+     - +146.0
+     - 0
+     - 37.1 / 13.7
+     - 0
+     - 0
+     - 9,980
+     - 09
+   * - Port buffer on ``disp_ready``
+     - GDS, sign-off timing
+     - +135.0
+     - 0
+     - 41.1 / 13.6
+     - 0
+     - 0
+     - 9,973
+     - 10
