@@ -3,10 +3,12 @@ Heathfield-OC design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-reading of the plan against the requirements added the cases C1 to C4. Each
+reading of the plan against the requirements added the cases C1 to C4, and
+the layout at RTL freeze added C5. Each
 fault is listed here with the case that shows it, its severity, the fix, and
 the bench run or layout run that covers it. Bench runs are named by their
-``+test`` argument.
+``+test`` argument, and every one of them passes on the frozen RTL (run 11
+in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -111,24 +113,26 @@ the bench run or layout run that covers it. Bench runs are named by their
      - none
      - Kept. It is the ceiling of the size check, and the size target is
        reached through ``COLLECTORS``.
-     - first synthesis, both counts recorded in runs/
+     - first synthesis, both counts recorded (run 00)
    * - R14
      - Rename is the longest one-cycle path, about 1.0 ns in RVT cells by
        hand estimate.
      - note
      - Field mux moved into I1 and the alias table made associative.
-     - placed timing at SS of the trial netlist
+     - placed timing at SS: +134.8 ps at RTL freeze (run 09)
    * - R15
      - The macro inputs need about five hold buffers each, some 3,500 cells,
        beside the macros.
      - note
      - Channels between each macro pair are sized for them.
-     - hold at FF after the clock tree, channel utilization
+     - hold at FF after the clock tree: +15.0 ps with 3,132 hold buffers
+       (run 09); the channels' own utilization is not measured yet
    * - R16
      - One macro's 7 mA through a few via stacks is half the drop budget.
      - note
      - A VDD and a VSS strap cross every macro.
-     - sign-off drop analysis
+     - sign-off drop analysis: 4.00% on VDD at the payload macro (run 11),
+       a miss that is open
    * - C1
      - A load out for 100 cycles with a store waiting on it and eight short
        instructions in between let a later load's tag wrap past the store's,
@@ -159,3 +163,11 @@ the bench run or layout run that covers it. Bench runs are named by their
      - serious
      - Dispatch select grants the oldest ready collector (ordering rule 11).
      - ``fairness``
+   * - C5
+     - The plan counted 1,089 south pins at four M5 tracks each. The ports
+       give 1,091, because the control group holds 67 pins, and the outline
+       at 46% leaves 3.96 tracks a pin.
+     - note
+     - None needed. The pins are placed on M5 at the track pitch, and the
+       router reaches every one.
+     - global route with no overflow and 0 router violations (run 09)
