@@ -1,11 +1,10 @@
 Heathfield-OC design review
 ===========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. A second
-reading of the plan against the requirements added the cases C1 to C4, and
-the layout at RTL freeze added C5. Each
-fault is listed here with the case that shows it, its severity, the fix, and
+The plan was reviewed before design work, from the requirements and the
+plan alone, by working concrete cases through it. A second reading of the
+plan against the requirements added the cases C1 to C4, and the layout at
+RTL freeze added C5. Each fault is listed here with the case that shows it, its severity, the fix, and
 the bench run or layout run that covers it. Bench runs are named by their
 ``+test`` argument, and every one of them passes on the frozen RTL (run 11
 in runs/).
