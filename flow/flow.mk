@@ -228,6 +228,7 @@ signoff:
 	$(MAKE) check-floorplan HEATHFIELD_CHAINS_STITCHED=1 || status=1; \
 	$(MAKE) stage-margins || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) checks || status=1; \
 	signoff run signoff/heathfield.toml --out $(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
