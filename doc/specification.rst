@@ -343,9 +343,28 @@ I2.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 2b24677. A later change to rtl/ needs a reason
-from a sign-off report, a review finding or a failing test, and is listed
-here with that reason.
+The RTL was frozen at commit 2b24677. The last changes before the freeze
+each answered a report or a failing test:
+
+==============================================  ================================
+Change                                          Answers
+==============================================  ================================
+``COLLECTORS`` set to 8                         the first synthesis counts
+Tag span taken modulo 16 before it is widened   the ``taglimit`` run, which saw
+                                                credits withheld after the tags
+                                                wrapped
+Result room counts the entry that the           the ``results`` run, which read
+broadcast of the same cycle frees               969 dispatches per 1,000 cycles
+                                                at a lane latency of 26
+Bank computed in F2 and kept per entry, the     the synthesis timing report, in
+broadcast tag decoded in W1, one-hot            which the broadcast tag into the
+collector warps, separate lane capture          bank write enables missed by
+selects, copies of the reset register for the   75.6 ps before layout
+port ANDs
+==============================================  ================================
+
+A later change to rtl/ needs a reason from a sign-off report, a review
+finding or a failing test, and is listed here with that reason.
 
 Technology set-up
 -----------------
