@@ -25,8 +25,8 @@ step() {
 
 placed_def=build/flow/results/asap7/heathfield/base/3_place.def
 
-# Sign-off of the sources: lock, design description, bench and mutants
-step function signoff run signoff/heathfield.toml --only lock,design,bench,mutants --out build/signoff/test-function
+# Sign-off of the sources: lock, design description, bench, coverage and mutants
+step function signoff run signoff/heathfield.toml --only lock,design,bench,coverage,mutants --out build/signoff/test-function
 
 # Synthesis and equivalence with the RTL
 step synthesis make synth
