@@ -442,10 +442,18 @@ the credits, the clocks in the middle, the reset and the test controls.
 ``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge,
 and the chains are stitched by location in horizontal bands.
 
-Signals use M1 to M7. The power grid uses M1 and M2 rails and straps on M8
-and M9, with via stacks to the rails and to each macro's M4 supply pins. At
-least one VDD and one VSS strap cross every macro. Static drop is at most 2%
-on VDD and on VSS, with 5 mW in each bank macro and 1 mW in the payload macro.
+Signals use M1 to M7. The power grid uses M1 and M2 rails along the rows and
+vertical M9 straps over the whole core, which are the block's supply pins.
+The M9 straps are 0.49 um wide and alternate VSS and VDD every 1.5 um, placed
+so that a VSS and a VDD strap lie 0.75 um either side of the payload macro's
+middle. Each rail meets every strap of its net through a via stack two cuts
+wide. Over the macros, M8 straps 0.32 um wide at a 10.8 um pitch tie the M9
+straps together, and each M9 strap meets every M4 supply pin row under it
+through a stack four cuts wide on every via layer, at a cut pitch of
+0.114 um. Four cuts is the most the deck allows, because the stack's pads on
+M5 and M7 run across their layers' direction. At least one whole VDD strap
+and one whole VSS strap lie over every macro. Static drop is at most 2% on
+VDD and on VSS, with 5 mW in each bank macro and 1 mW in the payload macro.
 
 Verification
 ------------

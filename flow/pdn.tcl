@@ -6,42 +6,60 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Size the M9 straps so that a VDD and a VSS strap cross every macro, the narrowest included
+# Straps on M9 alternate VSS and VDD every 1.5 um, at least 1 um apart as the deck wants beside long M9 edges.
+# A VSS and VDD strap lie either side of the payload macro's middle, since its few supply rows carry the most current a row.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strap_width 0.24
-set strap_pitch 5.4
-set narrowest {}
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_width 0.49
+set strap_pitch 3.0
+set straps {VSS 0.388 VDD 1.888}
+
+# Check that a VDD and a VSS strap lie wholly over every macro
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set width [expr {[[$inst getBBox] dx] / double($dbu)}]
-    if {$narrowest eq "" || $width < $narrowest} {
-      set narrowest $width
+  if {![[$inst getMaster] isBlock]} continue
+  set left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set right [expr {[[$inst getBBox] xMax] / double($dbu)}]
+  set covered {}
+  foreach {net offset} $straps {
+    set first [expr {$core_left + $offset}]
+    set index [expr {int(ceil(($left + $strap_width / 2 - $first) / $strap_pitch - 1e-6))}]
+    set center [expr {$first + $index * $strap_pitch}]
+    if {$center + $strap_width / 2 <= $right + 1e-6} {
+      lappend covered $net
     }
   }
-}
-if {$narrowest ne "" && $strap_pitch + $strap_width > $narrowest} {
-  utl::error FLW 931 "M9 strap pitch $strap_pitch um leaves a $narrowest um macro without both supplies."
+  foreach net {VDD VSS} {
+    if {$net ni $covered} {
+      utl::error FLW 931 "No $net strap on M9 lies wholly over [$inst getName]."
+    }
+  }
 }
 
 # Rails on M1 and M2 and straps on M9 over the whole core
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
-  -pitch $strap_pitch -offset 1.35
+foreach {net offset} $straps {
+  add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width -pitch $strap_pitch -offset $offset
+}
 
-# Stack vias from the M9 straps to the rails
+# Stack vias from the M9 straps to the rails, two cuts wide as under the former 0.24 um straps
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
 # Tie the M9 straps together with M8 straps over the macros only.
 # An M8 strap over the rows would block the via stacks of every rail within half a micron of it.
+# The M8 straps run on to the far edge of the M9 straps beside a macro, where the rail stacks are two cuts wide.
+# Their vias are kept to the same two columns, since wider ones overlap the cuts of those rail stacks.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeregfile_32x46} \
   -halo [lrepeat 4 [expr {$::env(HEATHFIELD_MACRO_HALO) / 2}]]
 add_pdn_stripe -grid macros -layer M8 -width 0.32 -spacing 5.08 -pitch 10.8 -offset 2.7
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
-# Stack vias from the M9 straps to each macro's M4 supply pins
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114}
+# Stack vias from the M9 straps to each macro's M4 supply pins.
+# The kit's vias are arrayed here because the generated M5 to M6 via has one cut only, which alone gave a third of the drop.
+# Four columns keep the wrong-way pads on M5 and M7 within their widest allowed, 0.48 and 0.64 um.
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} \
+  -fixed_vias {VIA45 VIA56 VIA67 VIA78 VIA89} -max_columns 4

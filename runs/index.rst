@@ -127,3 +127,21 @@ stage that gives the figure.
      - 0
      - 9,973
      - 10
+   * - First full sign-off
+     - sign-off
+     - +135.0
+     - 0
+     - 41.1 / 13.6
+     - 0
+     - 0
+     - 9,973
+     - 11
+   * - Power grid at the macro supply pins
+     - GDS, sign-off drop, DRC, timing
+     - +151.7
+     - 0
+     - - / 13.0
+     - 0
+     - 0
+     - -
+     - 12
