@@ -219,6 +219,7 @@ outline: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Rebuild from a clean checkout to GDS, run the project's own checks, then sign-off
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(FLOW_WORK_DIR) $(SCAN_DIR)
 	$(MAKE) tech
@@ -229,7 +230,7 @@ signoff:
 	$(MAKE) stage-margins || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) checks || status=1; \
-	signoff run signoff/heathfield.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/heathfield.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 clean-flow:
