@@ -229,7 +229,7 @@ signoff:
 	$(MAKE) check-floorplan HEATHFIELD_CHAINS_STITCHED=1 || status=1; \
 	$(MAKE) stage-margins || status=1; \
 	$(MAKE) scan-shift || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	signoff run signoff/heathfield.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
