@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is in ps at SS in the
-functional mode, hold at SS and FF, and the area is the standard-cell area
-without fill, taps and macros. A dash means that the run did not reach the
+functional mode, hold at SS and FF, and the area is the flow's standard-cell
+area without macros, except where sign-off's own count is named. A dash means that the run did not reach the
 stage that gives the figure.
 
 .. list-table::
@@ -145,3 +145,12 @@ stage that gives the figure.
      - 0
      - -
      - 12
+   * - Clean rebuild and whole sign-off
+     - SIGNOFF PASS
+     - +151.7
+     - 0
+     - - / 13.0
+     - 0
+     - 0
+     - 7,467 (sign-off's count)
+     - 13
