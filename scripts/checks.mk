@@ -111,3 +111,12 @@ slack-correlation-selftest: $(if $(filter $(CHECK_OWN_SPEF),$(CHECK_SPEF)),slack
 	grep "^slack_correlation: MISS worst slack difference" $(CHECKS_DIR)/slack_correlation/bad/check.log
 	grep "^slack_correlation: FAIL" $(CHECKS_DIR)/slack_correlation/bad/check.log
 	@echo "slack-correlation-selftest: PASS, the bad input failed on the worst slack"
+
+# Three worst setup paths at SS and hold paths at FF of the last sign-off run, for the run records
+WORST_PATHS_REPORTS := func/SS/setup.rpt func/FF/hold.rpt shift/SS/setup.rpt shift/FF/hold.rpt
+.PHONY: worst-paths
+worst-paths:
+	@for report in $(WORST_PATHS_REPORTS); do \
+	  echo "worst-paths: $$report"; \
+	  python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing/$$report 3 || exit 1; \
+	done
