@@ -138,6 +138,17 @@ puts [format "slack_correlation: worst slack difference %+.1f ps (%.1f%% of the 
 puts [format "slack_correlation: largest endpoint difference %+.1f ps (%.1f%% of the period) at %s" \
     $largest [expr {100.0 * abs($largest) / $period}] $largest_name]
 
+# Spread of the differences, for the report only
+# Percentiles take the nearest rank of the absolute differences.
+set sizes [lsort -real [lmap name [dict keys $extracted] {
+    expr {abs([dict get $extracted $name] - [dict get $estimated $name])}
+}]]
+set median [lindex $sizes [expr {int(ceil(0.5 * [llength $sizes])) - 1}]]
+set ninetieth [lindex $sizes [expr {int(ceil(0.9 * [llength $sizes])) - 1}]]
+set over [llength [lmap size $sizes { if {$size > $limit} { set size } else continue }]]
+puts [format "slack_correlation: absolute endpoint difference median %.1f ps, 90th percentile %.1f ps" $median $ninetieth]
+puts [format "slack_correlation: %d of %d endpoints differ by more than %.1f ps" $over [llength $sizes] $limit]
+
 # Write the figures
 set summary [open [file join $::env(REPORTS) slack_correlation.txt] w]
 puts $summary [format "slack_estimated_worst_ps %.1f" $estimated_worst]
@@ -145,6 +156,9 @@ puts $summary [format "slack_extracted_worst_ps %.1f" $extracted_worst]
 puts $summary [format "slack_worst_difference_ps %.1f" $worst_difference]
 puts $summary [format "slack_largest_difference_ps %.1f" $largest]
 puts $summary [format "slack_largest_difference_pct %.2f" [expr {100.0 * abs($largest) / $period}]]
+puts $summary [format "slack_median_difference_ps %.1f" $median]
+puts $summary [format "slack_90th_percentile_difference_ps %.1f" $ninetieth]
+puts $summary [format "slack_endpoints_over_limit %d" $over]
 close $summary
 
 # Judge against the limit
