@@ -370,24 +370,95 @@ Technology set-up
 -----------------
 
 The technology set-up is built by script from the installed kit at build
-time. It bars cells (the platform's list and the flops without a scan twin),
-lists the clock buffers and inverters, and sets the layer RC and the stage
-margins. It only removes cells or tightens estimates, so the kit's decks still
-apply.
+time (``make tech``, which runs tech/setup.tcl). It reads the platform's
+configuration, the standard-cell Liberty files, the technology LEF and the
+extraction rules of the kit, and the clock period from the functional
+constraints, and it types in no value. It only removes cells or tightens
+estimates and margins, so the kit's rules and decks still apply in full.
+It writes four files to build/tech/:
 
-The layer RC used for every estimate in the flow is derived from the kit's
-extraction rules, and no value is typed in. The resistance of each layer from
-M2 to M7 is the rules' own wire resistance at the layer's default width, which
-is the width that the router draws. The capacitance is taken for a
-default-width wire with a neighbour two track pitches away on each side, over
-and under signal layers M1 to M7 that each cover half of its length, and the
-nearest covered layer selects the rules' table. M8 and M9 carry only the power
-grid and count as empty. Clock wires are estimated with the values of M5, where
-the tree's trunks run, and other wires before routing with the mean of M2 to
-M7.
+================  ==============================  ===========================
+File              Contents                        Read by
+================  ==============================  ===========================
+dont_use.txt      cells that no step may use      synthesis, and the flow as
+                                                  its dont-use list
+clock_cells.tcl   clock buffers and inverters in  no step yet
+                  each threshold flavour
+layer_rc.tcl      resistance and capacitance per  every estimate of wires in
+                  unit length of M2 to M7, and    the flow, and the layer RC
+                  the values for signal and       and slack correlation
+                  clock wires before routing      checks
+margins.tcl       setup margin of each stage      repair at placement, clock
+                                                  tree and global route, and
+                                                  ``make stage-margins``
+================  ==============================  ===========================
 
-Each stage closes to its own setup margin, and the loss of WNS into the next
-stage must stay within that margin.
+The values below are those that the set-up gave for the layout of run 13
+(commit 7636da3).
+
+Cells
+~~~~~
+
+The dont-use list is the platform's own list (``*x1p*_ASAP7*``,
+``*xp*_ASAP7*``, ``SDF*`` and ``ICG*``) and the flops that have no scan
+twin. A flop is barred when no scan flop of the RVT SS library has the same
+clock edge, the same asynchronous pins and the same output for each value of
+D with SE low, because the scan flow swaps every functional flop for its
+twin. The kit gives three such flops, which are barred in every flavour:
+``DFFLQx4``, ``DFFHQx4`` and ``DFFASRHQNx1``. The clock gates are
+instantiated in the ``clock_gate`` wrapper, so barring ``ICG*`` only keeps
+synthesis and repair from adding others.
+
+The clock cell list holds, for each of LVT, RVT and SLVT, the buffers and
+inverters of drive 4 and up that the dont-use list leaves: ten buffers
+(``BUFx4`` to ``BUFx24``) and sixteen inverters (``CKINVDCx5p33`` to
+``CKINVDCx20`` and ``INVx4`` to ``INVx13``). The clock tree step does not
+read the list yet, so the tree builder chooses among all buffers that the
+dont-use list leaves. The tree of the layout of run 13 holds 573 buffers,
+133 of them ``BUFx2`` and ``BUFx3``.
+
+Layer RC
+~~~~~~~~
+
+The resistance of each layer from M2 to M7 is the extraction rules' wire
+resistance at the layer's default width from the technology LEF, which is
+the width that the router draws. The set-up stops if the rules' table is
+drawn for another width or if its resistance depends on spacing.
+
+The capacitance is taken for a typical routed wire rather than the densest
+one. The wire has its default width and a neighbour two track pitches away
+on each side (one free track between), which is the spacing at half track
+use, and each side adds its coupling and fringe from the rules' table. Each
+signal layer from M1 to M7 covers half of the wire's length, independently
+of the others, and the nearest covered layer below and above selects the
+rules' table (over, under, or over and under). The substrate lies below M1.
+M8 and M9 carry only the power grid and count as empty. The rules' diagonal
+tables are left out, so that a layer above counts once, where it covers the
+wire. Signal wires before routing take the mean of M2 to M7, and clock
+wires the values of M5, where the router puts the trunks of the tree.
+
+=====  ==========  ==========  ============  ============  ==========
+Layer  Width (um)  Pitch (um)  Spacing (um)  R (ohm/um)    C (fF/um)
+=====  ==========  ==========  ============  ============  ==========
+M2     0.018       0.036       0.054         29.71         0.1546
+M3     0.018       0.036       0.054         31.29         0.1346
+M4     0.024       0.048       0.072         18.04         0.1515
+M5     0.024       0.048       0.072         18.99         0.1496
+M6     0.032       0.064       0.096         11.88         0.1466
+M7     0.032       0.064       0.096         12.51         0.1435
+=====  ==========  ==========  ============  ============  ==========
+
+Signal wires before routing get 20.40 ohm/um and 0.1467 fF/um. The file
+also lists, for comparison, the capacitance of a lone wire over the
+substrate and of a wire between neighbours at the least spacing.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage closes to its own setup margin, and the loss of WNS into the
+next stage must stay within that margin. Each margin is a share of the
+clock period of the functional constraints (1176 ps), rounded to the
+picosecond.
 
 ==============  ==========  ===================================================
 Stage           Margin      What the next stage adds
@@ -400,6 +471,161 @@ Clock tree      47 ps (4%)  routed layers and detours round the macro band and
 Global route    35 ps (3%)  the difference between estimate and extraction,
                             which the correlation target bounds at 5%
 ==============  ==========  ===================================================
+
+Correlation and margins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The layer RC is compared with extraction of every routed net of the layout
+by ``make rc-correlation``, which takes for each layer the median of the
+extracted resistance and capacitance per unit length over the wire shapes,
+each weighted by its length. The slack of the 1,000 worst endpoints of the
+estimate and of extraction, in the functional mode at SS, is compared by
+``make slack-correlation``, on the union of the two lists. The estimate uses
+the global routes and the layer RC, as the flow does. ``make stage-margins``
+compares the setup WNS at SS of each stage. An error is the extracted value
+less the set-up's, over the set-up's, so a negative error means that the
+set-up is pessimistic, and a positive slack difference means that the
+estimate is.
+
+The figures are those of run 13 (commit 7636da3). The median, the 90th
+percentile and the count of the slack differences were measured on the
+layout of run 13, with the same worst and largest differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 14 10 10
+
+   * - Figure
+     - Set-up or stage
+     - Extracted or next stage
+     - Error or loss
+     - Limit
+     - Result
+   * - M2 resistance (ohm/um)
+     - 29.71
+     - 30.08
+     - +1.2%
+     - 10%
+     - met
+   * - M3 resistance
+     - 31.29
+     - 31.45
+     - +0.5%
+     - 10%
+     - met
+   * - M4 resistance
+     - 18.04
+     - 18.13
+     - +0.5%
+     - 10%
+     - met
+   * - M5 resistance
+     - 18.99
+     - 19.04
+     - +0.3%
+     - 10%
+     - met
+   * - M6 resistance
+     - 11.88
+     - 11.93
+     - +0.5%
+     - 10%
+     - met
+   * - M7 resistance
+     - 12.51
+     - 12.54
+     - +0.2%
+     - 10%
+     - met
+   * - M2 capacitance (fF/um)
+     - 0.1546
+     - 0.1493
+     - -3.4%
+     - 10%
+     - met
+   * - M3 capacitance
+     - 0.1346
+     - 0.1326
+     - -1.5%
+     - 10%
+     - met
+   * - M4 capacitance
+     - 0.1515
+     - 0.1501
+     - -0.9%
+     - 10%
+     - met
+   * - M5 capacitance
+     - 0.1496
+     - 0.1251
+     - -16.3%
+     - 10%
+     - missed
+   * - M6 capacitance
+     - 0.1466
+     - 0.1390
+     - -5.1%
+     - 10%
+     - met
+   * - M7 capacitance
+     - 0.1435
+     - 0.1234
+     - -14.0%
+     - 10%
+     - missed
+   * - Worst slack (ps)
+     - +143.8
+     - +150.7
+     - +6.8
+     - 58.8
+     - met
+   * - Endpoint slack difference, median of its size (ps)
+     -
+     -
+     - 14.4
+     -
+     -
+   * - Endpoint slack difference, 90th percentile of its size (ps)
+     -
+     -
+     - 21.2
+     -
+     -
+   * - Largest endpoint slack difference (ps), at
+       ``u_collector_control.dispatch_control[45]``
+     - +179.6
+     - +242.7
+     - +63.2
+     - 58.8
+     - missed
+   * - Endpoints beyond 58.8 ps (5% of the period)
+     -
+     -
+     - 1 of 1,061
+     - 0
+     - missed
+   * - Placement WNS at SS (ps), loss into the clock tree
+     - +134.6
+     - +150.9
+     - -16.3
+     - 59
+     - met
+   * - Clock tree WNS at SS, loss into global route
+     - +150.9
+     - +145.2
+     - +5.8
+     - 47
+     - met
+   * - Global route WNS at SS, loss into detailed route
+     - +145.2
+     - +145.8
+     - -0.6
+     - 35
+     - met
+
+Each stage's WNS is above its own margin (the limit of the last three
+rows), and each loss is within it. The capacitance of M5 and M7 and the
+largest endpoint difference are open items of ``signoff/pending``.
 
 Floorplan
 ---------

@@ -1,0 +1,454 @@
+Heathfield-OC integration
+=========================
+
+Heathfield-OC is one flat hard block in ASAP7, placed once in each sub-core
+of the GPU, so four shader cores of four sub-cores hold 16 copies. Each copy
+runs on its own shader clock input at 850 MHz (1176 ps), takes decoded
+instructions on its north edge, and sends operands to the eight execution
+lanes and takes their results on its south edge. The behaviour at
+the ports is given in the Heathfield-OC interface document, and the design
+in the Heathfield-OC specification.
+
+Every figure below names the run in runs/ that produced it. Figures that
+come from a layout run stand in tables so that they can be replaced after
+the next run. The register-file macros have a typical timing view only, so
+every timing, power and drop figure that includes them is an estimate.
+
+Outline and placement
+---------------------
+
+===================  ==========================================================
+Item                 Value
+===================  ==========================================================
+Outline              209.52 um by 104.76 um, 21,949 um2, origin at the
+                     south-west corner
+Core                 2.16 um inside the outline on every side, 372 rows of
+                     0.27 um
+Signal layers        M1 to M7
+Supply grid          M1 and M2 rails, M8 straps over the macros, M9
+                     straps over the whole core
+Pins                 M5 on the north and south edges, M4 on the west and
+                     east edges, M9 straps for the supplies
+===================  ==========================================================
+
+The block keeps its standard cells, macros and supply grid inside the core,
+so no cell of the block lies within 2.16 um of the outline, and no south pin
+lies within 1.0 um of a corner. The block needs no halo of its own, and a
+chip cell can abut the outline. Leave room outside each pin edge for the
+routes that reach the pins: every signal pin is drawn on the outline,
+0.096 um deep, and is reached from outside on its own layer.
+
+You can place a copy in any orientation that keeps the layer directions, so
+R0, MY, MX and R180 (N, FN, FS and S in DEF). Rotations by 90 degrees are
+not allowed, because the edge pins would then lie on layers running the
+wrong way and the M9 supply straps would run horizontally.
+
+A mirrored copy reverses the order of the pins along each mirrored edge:
+
+* MY (mirror about the vertical axis) puts lane 7 at the west end of the
+  south edge with ``wb_data[255]`` westmost, reverses the bit order within
+  every 32-bit group and the control group, moves the instruction group to
+  the east half of the north edge, and swaps the scan sides, so ``scan_in``
+  is on the east edge and ``scan_out`` on the west edge. The M5 pins of a
+  copy in MY fall half a track pitch (0.024 um) away from the tracks that
+  they occupy in R0, because the block's M5 tracks start a quarter pitch
+  (0.012 um) from its west edge and so do not map onto themselves. If the
+  chip continues the block's M5 tracks (offset 0.012 um, pitch
+  0.048 um), offset the x origin of every MY or R180 copy by 0.024 um from
+  the grid that you use for R0 copies.
+* MX (mirror about the horizontal axis) swaps the north and south edges,
+  keeps the order along each of them, and puts ``scan_in[0]`` and
+  ``scan_out[0]`` at the top of the side edges. The M4 tracks of the side
+  pins are unchanged.
+
+Pins
+----
+
+The pins are placed by flow/pins.tcl. Every signal pin is a rectangle on
+the outline, 0.024 um wide and 0.096 um deep, centred on a track of its
+layer. Positions are pin centres in R0, measured on the routed DEF of the
+layout of run 13.
+
+South edge
+~~~~~~~~~~
+
+The south edge carries 1,091 pins on M5. Read from the west, lane 0 comes
+first with ``disp_a[31:0]``, ``disp_b[31:0]``, ``disp_c[31:0]`` and
+``wb_data[31:0]`` (bit 0 of each group westmost), then lane 1 with bits 63
+to 32 of each bus, and so on to lane 3. The control group follows, in the
+order ``disp_valid``, ``disp_ready``, ``disp_ctrl[0]`` to ``disp_ctrl[58]``,
+``wb_valid``, ``wb_tag[0]`` to ``wb_tag[4]``. Lanes 4 to 7 come last. The
+pins are spread evenly over the 4,323 M5 tracks that lie more than 1.0 um
+from the corners, so neighbouring pins are four tracks (0.192 um) apart, or
+three tracks (0.144 um) at 40 places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 22 23
+
+   * - Group
+     - First pin, x (um)
+     - Last pin, x (um)
+     - Span (um)
+   * - Lane 0
+     - ``disp_a[0]``, 1.068
+     - ``wb_data[31]``, 25.260
+     - 24.19
+   * - Lane 1
+     - ``disp_a[32]``, 25.452
+     - ``wb_data[63]``, 49.596
+     - 24.14
+   * - Lane 2
+     - ``disp_a[64]``, 49.788
+     - ``wb_data[95]``, 73.932
+     - 24.14
+   * - Lane 3
+     - ``disp_a[96]``, 74.124
+     - ``wb_data[127]``, 98.268
+     - 24.14
+   * - Control group
+     - ``disp_valid``, 98.460
+     - ``wb_tag[4]``, 111.036
+     - 12.58
+   * - Lane 4
+     - ``disp_a[128]``, 111.228
+     - ``wb_data[159]``, 135.372
+     - 24.14
+   * - Lane 5
+     - ``disp_a[160]``, 135.564
+     - ``wb_data[191]``, 159.708
+     - 24.14
+   * - Lane 6
+     - ``disp_a[192]``, 159.900
+     - ``wb_data[223]``, 184.044
+     - 24.14
+   * - Lane 7
+     - ``disp_a[224]``, 184.236
+     - ``wb_data[255]``, 208.428
+     - 24.19
+
+Within a lane, each 32-bit group spans about 5.9 um, and the next group
+starts one pin step after the last bit of the previous one.
+
+North edge
+~~~~~~~~~~
+
+The north edge carries 90 pins on M5, on every fourth track (0.192 um
+apart) within each group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group, in order from the west
+     - First pin, x (um)
+     - Last pin, x (um)
+   * - ``inst_data[0]`` to ``inst_data[74]``, ``inst_valid``,
+       ``inst_ready``, ``credit_return[0]`` to ``credit_return[7]``
+     - 44.220
+     - 60.348
+   * - ``clk``, ``scan_clk``
+     - 104.556
+     - 104.748
+   * - ``rst_n``, ``scan_mode``, ``scan_en``
+     - 108.444
+     - 108.828
+
+The instruction group is centred on a quarter of the width, and the clock
+pins on the middle.
+
+West and east edges
+~~~~~~~~~~~~~~~~~~~
+
+``scan_in[i]`` is on the west edge and ``scan_out[i]`` on the east edge, on
+M4, both at the middle of the i-th of 16 horizontal bands, so each pair
+shares a y position. ``scan_in[0]`` and ``scan_out[0]`` are at
+y = 3.228 um and ``scan_in[15]`` and ``scan_out[15]`` at y = 101.484 um,
+6.528 or 6.576 um apart.
+
+Power
+-----
+
+The supply pins are vertical M9 straps over the whole core, alternating VSS
+and VDD. The block has no other supply pin.
+
+=======================  ==================================================
+Item                     Value
+=======================  ==================================================
+Strap width              0.49 um
+Pitch                    3.0 um for each net, 1.5 um between a VSS and the
+                         next VDD strap
+VSS straps               69, centres at x = 2.548 um + n x 3.0 um, n = 0
+                         to 68 (last at 206.548 um)
+VDD straps               68, centres at x = 4.048 um + n x 3.0 um, n = 0
+                         to 67 (last at 205.048 um)
+Length                   about y = 2.15 um to 102.61 um, the height of the
+                         core
+=======================  ==================================================
+
+The grid is built by flow/pdn.tcl and the positions are measured on the
+routed DEF of the layout of run 13. In a copy placed in MY the first VSS
+strap is at x = 2.972 um and the first VDD strap at 4.472 um.
+
+The chip's grid must connect to every strap of each net, with vias from the
+layer above M9 or at the ends of the straps, because the block's drop was
+analysed with every strap held at the supply. Within the block, M8 straps
+over the macros tie the M9 straps together, and via stacks take the supply
+down to the M1 and M2 rails and to the macros' M4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 18 20
+
+   * - Figure
+     - Value
+     - Limit
+     - Run, commit
+   * - Static drop, VDD
+     - 0.96%
+     - 2%
+     - 12, 3d25c3a
+   * - Static drop, worst rail (VSS)
+     - 0.98%, 6.8 mV
+     - 2%
+     - 13, 7636da3
+   * - Power of the workload at TT
+     - 100.9 mW
+     -
+     - 13, 7636da3
+
+The drop is the block's own, from its straps to its cells, with 5 mW in
+each bank macro and 1 mW in the payload macro as the specification assumes.
+The drop of the chip's grid up to the straps adds to it, so the chip must
+keep its own share to what its total budget leaves after the block's 2%.
+With the macros' power assumed and their timing view typical, both figures
+are estimates.
+
+Clocks
+------
+
+``clk`` reaches every register and macro through one clock mux placed just
+inside the core below the clock pins, and then one tree of 573 buffers
+(measured on the layout of run 13). The insertion delays are counted from
+the ``clk`` pin to the register clock pins, midway between the early and
+late arrival, on the routed layout with extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure (ps)
+     - SS
+     - FF
+     - Run
+   * - Register insertion delay, least, mean, most
+     - 299.3, 306.9, 328.0
+     - 158.6, 165.1, 174.7
+     - layout of 13
+   * - Macro clock pins, least to most
+     - 324.2 to 338.1
+     - 172.3 to 178.8
+     - layout of 13
+   * - Spread over all registers
+     - 28.7
+     - 16.1
+     - layout of 13
+   * - Port registers (1,406), largest offset from the mean
+     - 3.2
+     - 2.4
+     - layout of 13
+
+These figures are read from the flow's routed timing report of the layout
+of run 13 (build/flow/reports/asap7/heathfield/base/stage_route.txt). The
+sign-off command's clock check judges the same tree on its own extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Sign-off clock figure
+     - Value
+     - Limit
+     - Run, commit
+   * - Latency, skew
+     - 336 ps, 27.1 ps
+     -
+     - 13, 7636da3
+   * - Skew of the port registers
+     - 16.2 ps
+     - 30 ps
+     - 13, 7636da3
+   * - Clock pin slew at TT
+     - 32.9 ps
+     - 60 ps
+     - 13, 7636da3
+
+Every port budget counts from the mean clock arrival at the block's
+registers, and the registers at the ports lie within a few picoseconds of
+that mean. Balance the chip's tree so that the registers that drive and
+take the block's ports are clocked at the block's mean arrival, which is
+the arrival at the ``clk`` pin plus the mean insertion delay above. In
+practice, let your tree builder treat the ``clk`` pin of each copy as a
+sink with that insertion delay, so the pin is reached earlier than the
+chip's own registers by that amount. The insertion delay changes from
+307 ps at SS to 165 ps at FF, while the chip's registers change by their
+own tree's ratio, so check hold at FF on the chip's paths into the block,
+whose minimum input delay is 0.
+
+Scan clock and clock mux
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_clk`` is the shift clock, 10 ns, on its own pin next to ``clk``. The
+clock mux is an AND-OR cell that passes ``clk`` while ``scan_mode`` is low
+and ``scan_clk`` while it is high, and it is not glitch-free. Change
+``scan_mode`` only while both ``clk`` and ``scan_clk`` are stopped low, to
+avoid a short pulse on the whole tree. ``scan_mode`` is static in both
+modes, and is timed as a constant.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is captured in a register next
+to its pin, and the block is in reset one cycle after ``rst_n`` is sampled
+low, until one cycle after it is sampled high. Hold ``rst_n`` low for at
+least two cycles of a running ``clk``. A reset discards every instruction
+in the block, so decode and the lanes must be reset by the same signal.
+
+During reset ``inst_ready``, ``disp_valid`` and ``credit_return`` are low,
+and ``wb_valid`` is ignored. In the first cycle out of reset ``inst_ready``
+is high, so a packet offered then is accepted, decode holds four credits
+for each warp, every warp is enabled and hash function 0 is selected. The
+other outputs carry data and are not reset. The Reset section of the
+interface document gives the cycles.
+
+Scan
+----
+
+The block has 16 scan chains of 10,628 flops in all, stitched by location
+in horizontal bands, chain 0 in the south. Chain i runs from ``scan_in[i]``
+to ``scan_out[i]``. The chains shift on ``scan_clk`` with ``scan_mode`` and
+``scan_en`` both high, and ``scan_en`` also opens every clock gate.
+
+=========================  ======  ==========================================
+Chains                     Flops   ``scan_out`` shows
+=========================  ======  ==========================================
+0 to 2, 4 to 6, 8 to 10,   664     the ``scan_in`` bit of 663 shifts earlier
+12 to 14
+3, 7, 11, 15               665     the ``scan_in`` bit of 664 shifts earlier,
+                                   inverted
+=========================  ======  ==========================================
+
+The lengths are those of the layout of run 13. ``make layout`` writes the
+order of every chain, with the flops' names and the inversions before each,
+to build/flow/results/asap7/heathfield/base/scan_chains.txt, and
+``make scan-shift`` shifts a pattern through all 16 chains of the routed
+netlist. Your pattern generator must take the flop order and the
+inversions from that file, because the chains are stitched after
+placement.
+
+Port budgets
+------------
+
+Each input delay is the part of the period that the chip may use, from the
+mean clock arrival at the block's registers, before the data reaches the
+pin. Each output delay is the time that the chip needs after the pin. The
+minimum delays are 0, so the chip's paths must hold their data until the
+block's mean clock arrival. The budgets assume that each input is driven by
+``BUFx2_ASAP7_75t_R`` and that each output drives 10 fF. Every port other
+than the clocks and the static test controls meets one buffer next to its
+pin and nothing else.
+
+===============  =======================================  =======  =======
+Mode             Ports                                    Input    Output
+===============  =======================================  =======  =======
+``func``         ``wb_valid``, ``wb_tag``, ``wb_data``    590 ps
+``func``         ``inst_valid``, ``inst_data``,           530 ps   530 ps
+                 ``inst_ready``
+``func``         ``disp_ready``, ``disp_valid``,          470 ps   470 ps
+                 ``disp_a``, ``disp_b``, ``disp_c``,
+                 ``disp_ctrl``
+``func``         ``credit_return``                                 530 ps
+``func``         ``rst_n``, ``scan_en``, ``scan_mode``,   590 ps   530 ps
+                 ``scan_in``, ``scan_out``
+``shift``        every port but ``scan_clk``              3.0 ns   3.0 ns
+===============  =======================================  =======  =======
+
+In ``func`` the clock is ``clk`` with ``scan_mode`` and ``scan_en`` held
+at 0, and in ``shift`` it is ``scan_clk`` with both held at 1. Both modes
+use 35 ps of setup and 8 ps of hold uncertainty, 5% derates on cells and
+wires and 10% on the macros. If your driver, wire or load differs, time the
+paths with the block's Liberty view, which leaves the driver to you.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Timing figure
+     - Value
+     - Run, commit
+   * - Setup slack at SS, ``func``
+     - +151.7 ps
+     - 13, 7636da3
+   * - Hold slack at FF
+     - +13.0 ps
+     - 13, 7636da3
+   * - Setup and hold slack, ``shift``
+     - +6460.5 ps, +13.6 ps
+     - 11, ee37ebd
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the last layout under build/views/.
+
+============================  ================================================
+File                          Contents
+============================  ================================================
+heathfield.gds                layout, with the macros as empty cells, since
+                              the kit has no layout for them
+heathfield.lef                abstract with the outline and pins
+heathfield_ss.lib,            timing and power at SS, TT and FF
+heathfield_tt.lib,
+heathfield_ff.lib
+heathfield.v                  netlist
+heathfield_pg.v               netlist with the supply connections
+heathfield_ss.spef,           extracted parasitics at each corner
+heathfield_tt.spef,
+heathfield_ff.spef
+heathfield_func.sdc,          the constraints of each mode
+heathfield_shift.sdc
+============================  ================================================
+
+Each Liberty view is written in a timing session of its own corner, from
+the constraints without ``set_driving_cell``, so its input timing holds for
+the driver that your own timing gives it. The views rest on the macros'
+typical view, so their figures are estimates.
+
+Open items
+----------
+
+The sign-off command passes (run 13), but the block is not signed off,
+because two of the project's own targets are missed. Both stand in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 16 18
+
+   * - Open item
+     - Figure
+     - Limit
+     - Run, commit
+   * - Extracted capacitance of M5 and M7 against the technology set-up
+     - -16.3%, -14.0%
+     - 10%
+     - 13, 7636da3
+   * - Estimated against extracted slack of
+       ``u_collector_control.dispatch_control[45]``, one of the 1,000
+       worst endpoints
+     - +63.2 ps (estimate pessimistic)
+     - 58.8 ps, 5% of the period
+     - 13, 7636da3
+
+The Technology set-up section of the specification gives both with the
+rest of the correlation and margin figures.
