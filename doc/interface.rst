@@ -177,6 +177,8 @@ Instructions are dispatched out of program order, with these guarantees:
 * Memory instructions of one warp are dispatched in program order, and a
   memory instruction is dispatched only after every older instruction of its
   warp.
+* A younger instruction that has passed a memory instruction of its warp and
+  waits for a result is dispatched before that memory instruction.
 * Every operand is the value that program order gives.
 * Under any traffic, a waiting instruction is dispatched within a bounded
   number of cycles once its operands are ready, because dispatch select grants
@@ -192,6 +194,16 @@ in which the instruction was transferred, and in any order. A result arriving
 at the port in cycle n wakes an instruction waiting in a collector, which is
 then on the dispatch port in cycle n+3. A dependent renamed later reads the
 register bank and is on the port no later than cycle n+5 without contention.
+
+Scan ports
+----------
+
+In functional mode (``scan_mode`` and ``scan_en`` low) ``scan_in`` has no
+effect on any output. ``scan_out`` carries no functional value. It is held
+low until the scan chains are stitched after placement, and in the laid-out
+block bit i shows the last register of chain i, so it changes only when that
+register does. While every input other than ``scan_in`` is held still, every
+output, ``scan_out`` included, therefore keeps its value.
 
 Reset
 -----
@@ -240,7 +252,11 @@ on the same edge                       sampled on the edge of a write returns
                                        new word on that edge.
 Two slots requesting one bank          The slot of the oldest collector is
                                        granted. Within a collector, A goes
-                                       before B and B before C.
+                                       before B and B before C. The order
+                                       within a collector is not seen at the
+                                       ports, because a collector is
+                                       dispatched only when every slot is
+                                       full.
 Several collectors ready for dispatch  The oldest collector is granted.
 Several warps with an eligible entry   Round robin, starting after the warp
                                        that issued last. Within a warp, the
@@ -259,6 +275,12 @@ free entry                             This is a protocol error.
 Writeback whose tag names a free       Ignored: nothing is captured and no
 result entry                           register is written. This is a protocol
                                        error.
+Load held at the memory limit in the   The freed entry counts at once. The load
+broadcast cycle of a memory            is selected in that cycle and, with a
+instruction's result                   source in the bank and no other warp
+                                       selected ahead of it, is on the dispatch
+                                       port in cycle n+6 after the result
+                                       arrived in cycle n.
 Entry freed at rename in the cycle in  The new entry sets no dependence bit
 which a new entry of its warp is       against it.
 written

@@ -189,6 +189,16 @@ An entry is eligible when all of these hold:
 Warps are served round robin, starting after the warp that issued last, and
 within a warp the oldest eligible entry is chosen by its age bits.
 
+The result count and the memory count both take the entry that rename may
+take in the same cycle as held, and an entry that the broadcast of the same
+cycle frees as free. A load held at the memory limit is therefore eligible in
+the broadcast cycle (W2) of a memory instruction's result and is renamed in
+the next cycle. The interface document gives the cycle in which it then
+reaches the dispatch port. Because the load that rename holds is counted too,
+a load never reaches rename with 12 result entries held by memory
+instructions. The memory limit therefore never cancels a rename, and its
+check in rename is kept as a guard.
+
 Register alias table
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -699,9 +709,12 @@ chains        dependence chains within and across warps, an accumulate chain
               whose writebacks land in the next writer's rename cycle, and a
               dependent written in its producer's rename cycle
 memory        store after a load whose result is late, then a load, checking
-              memory order with the tags spread
-banks         bank conflicts, and every register of every warp written and
-              read back under each hash function
+              memory order with the tags spread, and a load and a store held
+              behind a younger instruction of their warp that waits in a
+              collector
+banks         bank conflicts, every register of every warp written and read
+              back under each hash function, and two collectors meeting on
+              one bank, the younger on the port one cycle after the older
 backpressure  random ``disp_ready``, and lanes that wait for ``disp_valid``
 config        warp disable and enable and hash changes in mid-traffic, and a
               dropped packet in the cycle of a rename of the same warp
@@ -711,8 +724,17 @@ taglimit      one warp held at its tag span by a late load while the others
               keep dispatching, with its tags checked
 results       all result entries held by late loads, waiting dependents
               beside an independent stream, and a long lane latency, each
-              reporting the stream's rate
+              reporting the stream's rate. Then an independent writer in
+              every buffer entry, which must pass held stores and the memory
+              limit, loads in every result entry followed by the limit of 12,
+              and a load at the limit, which must reach the port in the cycle
+              that the interface gives after a load's result
 errors        a writeback for a free entry and a packet without a credit
 fairness      a woken instruction against an unbroken full-rate stream from
               the other warps
 ============  ================================================================
+
+Every run drives ``scan_in`` with a changing pattern in functional mode, so
+each check of a run also shows that ``scan_in`` has no effect. At its end the
+testbench holds every other input still for 24 cycles, in which no output
+may change, ``scan_out`` included.
