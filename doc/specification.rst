@@ -382,8 +382,9 @@ Technology set-up
 The technology set-up is built by script from the installed kit at build
 time (``make tech``, which runs tech/setup.tcl). It reads the platform's
 configuration, the standard-cell Liberty files, the technology LEF and the
-extraction rules of the kit, and the clock period from the functional
-constraints, and it types in no value. It only removes cells or tightens
+extraction rules of the kit, the clock period from the functional
+constraints, and the routing density measured on this block's layout
+(tech/routing_density.txt), and it types in no value. It only removes cells or tightens
 estimates and margins, so the kit's rules and decks still apply in full.
 It writes four files to build/tech/:
 
@@ -430,35 +431,59 @@ dont-use list leaves. The tree of the layout of run 13 holds 573 buffers,
 Layer RC
 ~~~~~~~~
 
-The resistance of each layer from M2 to M7 is the extraction rules' wire
-resistance at the layer's default width from the technology LEF, which is
-the width that the router draws. The set-up stops if the rules' table is
-drawn for another width or if its resistance depends on spacing.
+The layer RC used for every estimate in the flow is derived from the kit's
+extraction rules and a measurement of this block's routed nets. The resistance of each layer from
+M2 to M7 is the rules' own wire resistance at the layer's default width, which
+is the width that the router draws. The capacitance is the rules' sum of
+coupling and fringe on the two sides of a default-width wire, averaged over
+the spacing to the nearest metal on each side and over the nearest covered
+layers below and above, both as measured on this block's routed nets. The
+nearest covered layers select the rules' table. Only layers within five of the
+wire count, as in extraction, the substrate lies below M1, and M8 and M9 count
+where the supply grid covers the wire. Diagonal tables are left out. Clock
+wires take the mean of the layers that the routed tree uses, weighted by its
+length on each, and other wires before routing take the mean of M2 to M7.
 
-The capacitance is taken for a typical routed wire rather than the densest
-one. The wire has its default width and a neighbour two track pitches away
-on each side (one free track between), which is the spacing at half track
-use, and each side adds its coupling and fringe from the rules' table. Each
-signal layer from M1 to M7 covers half of the wire's length, independently
-of the others, and the nearest covered layer below and above selects the
-rules' table (over, under, or over and under). The substrate lies below M1.
-M8 and M9 carry only the power grid and count as empty. The rules' diagonal
-tables are left out, so that a layer above counts once, where it covers the
-wire. Signal wires before routing take the mean of M2 to M7, and clock
-wires the values of M5, where the router puts the trunks of the tree.
+The measurement is made by ``make routing-density`` on the routed layout and
+kept in tech/routing_density.txt, which the set-up reads. The figures in use
+were measured on the layout of commit 15f9336, which gives the figures of run
+13. Track use is the routed length over the length of all tracks of the layer
+across the die, and every other figure is a share of the routed length on the
+layer.
 
-=====  ==========  ==========  ============  ============  ==========
-Layer  Width (um)  Pitch (um)  Spacing (um)  R (ohm/um)    C (fF/um)
-=====  ==========  ==========  ============  ============  ==========
-M2     0.018       0.036       0.054         29.71         0.1546
-M3     0.018       0.036       0.054         31.29         0.1346
-M4     0.024       0.048       0.072         18.04         0.1515
-M5     0.024       0.048       0.072         18.99         0.1496
-M6     0.032       0.064       0.096         11.88         0.1466
-M7     0.032       0.064       0.096         12.51         0.1435
-=====  ==========  ==========  ============  ============  ==========
+=====  ==========  ==========  ===========  ===========  =============  =======
+Layer  Track use   Neighbour   No           Substrate    Nothing        Clock
+                   at one      neighbour    nearest      covering       tree
+                   pitch       within the   below        above
+                               rules
+=====  ==========  ==========  ===========  ===========  =============  =======
+M2     10.4%       39.6%       0.9%         77.2%        35.4%          17.6%
+M3     18.8%       27.4%       17.7%        65.2%        50.2%          22.3%
+M4     21.0%       29.4%       12.3%        60.0%        53.1%          23.0%
+M5     11.9%       17.3%       31.6%        46.1%        68.6%          12.5%
+M6     13.6%       16.8%       33.3%        35.7%        64.6%          14.1%
+M7     5.6%        10.1%       60.1%        34.9%        76.7%          10.6%
+=====  ==========  ==========  ===========  ===========  =============  =======
 
-Signal wires before routing get 20.40 ohm/um and 0.1467 fF/um. The file
+A neighbour at one pitch lies on the next track, at the minimum spacing. The
+supply straps on M9 cover 20% to 33% of the routed length on every layer, and
+are the nearest covered layer above for 17% to 29% of it.
+
+The set-up gives these values:
+
+=====  ==========  ==========  ============  ==========
+Layer  Width (um)  Pitch (um)  R (ohm/um)    C (fF/um)
+=====  ==========  ==========  ============  ==========
+M2     0.018       0.036       29.71         0.1579
+M3     0.018       0.036       31.29         0.1342
+M4     0.024       0.048       18.04         0.1516
+M5     0.024       0.048       18.99         0.1308
+M6     0.032       0.064       11.88         0.1374
+M7     0.032       0.064       12.51         0.1186
+=====  ==========  ==========  ============  ==========
+
+Signal wires before routing get 20.40 ohm/um and 0.1384 fF/um, and clock
+wires 21.71 ohm/um and 0.1407 fF/um. The file
 also lists, for comparison, the capacitance of a lone wire over the
 substrate and of a wire between neighbours at the least spacing.
 

@@ -1,8 +1,5 @@
 # Heathfield clock tree set-up
 
-# Estimate clock wires on M5, where the router puts the trunks, not at the platform's 51 ohm/um
-set_wire_rc -clock -layer M5
-
 # Take the macros' clock pins off the clock net, so that the tree builder gives them no tree of their own.
 # They are hung on the register tree once it is built.
 global heathfield_macro_clocks

@@ -3,7 +3,6 @@
 # Repair setup on the global routes to the stage's own margin
 source $::env(HEATHFIELD_MARGINS)
 set ::env(SETUP_SLACK_MARGIN) $setup_margin_global_route
-set_wire_rc -clock -layer M5
 
 # Derate M5 to M7 less than the lower layers, since no cell pin is reached on them; the placer keeps the platform's values
 set_global_routing_layer_adjustment M2-M4 0.25

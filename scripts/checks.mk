@@ -13,14 +13,17 @@ CHECK_SPEF ?= $(CHECK_OWN_SPEF)
 CHECK_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CHECK_THREADS ?= $(or $(THREADS),4)
 EXTRACTOR ?= openroad -exit -no_splash
+MEASURER ?= openroad -python -exit -no_splash
+ROUTING_DENSITY_RUN ?= the routed layout in build/flow
+ROUTING_DENSITY_TABLE ?= $(CHECKS_DIR)/routing_density/routing_density_table.txt
 
 .PHONY: checks checks-selftest reset-xcheck reset-xcheck-netlist reset-xcheck-final reset-xcheck-selftest \
   vt-share vt-share-synth vt-share-place vt-share-final vt-share-selftest \
-  rc-correlation rc-correlation-selftest slack-correlation slack-correlation-extract slack-correlation-selftest
+  routing-density routing-density-selftest rc-correlation rc-correlation-selftest slack-correlation slack-correlation-extract slack-correlation-selftest
 
 checks: reset-xcheck reset-xcheck-netlist reset-xcheck-final vt-share rc-correlation slack-correlation
 
-checks-selftest: reset-xcheck-selftest vt-share-selftest rc-correlation-selftest slack-correlation-selftest
+checks-selftest: reset-xcheck-selftest vt-share-selftest routing-density-selftest rc-correlation-selftest slack-correlation-selftest
 
 # Control outputs known from the first cycle in reset, on the RTL, the synthesized and the final netlist
 reset-xcheck:
@@ -68,6 +71,25 @@ vt-share-selftest:
 	fi
 	grep "^vt_share: FAIL SLVT share 33.33% is above 25%" $(CHECKS_DIR)/vt_share/bad.log
 	@echo "vt-share-selftest: PASS, the bad input failed on its SLVT share"
+
+# Track use, neighbour spacing and cover by other layers of the routed nets
+# Give ROUTING_DENSITY_TABLE=tech/routing_density.txt and the run's name as ROUTING_DENSITY_RUN to renew the
+# figures that the technology set-up reads.
+routing-density:
+	mkdir -p $(CHECKS_DIR)/routing_density
+	LAYOUT=$(CHECK_ROUTED_DEF) REPORTS=$(CHECKS_DIR)/routing_density TABLE=$(ROUTING_DENSITY_TABLE) \
+	RUN="$(ROUTING_DENSITY_RUN)" $(MEASURER) scripts/routing_density.py 2>&1 | \
+	  tee $(CHECKS_DIR)/routing_density/measure.log; test $${PIPESTATUS[0]} -eq 0
+
+# The measurement must fail on the placed layout, which has no routed wire
+routing-density-selftest:
+	mkdir -p $(CHECKS_DIR)/routing_density/bad
+	if LAYOUT=$(CHECK_PLACED) REPORTS=$(CHECKS_DIR)/routing_density/bad TABLE=$(CHECKS_DIR)/routing_density/bad/table.txt \
+	    RUN=placed $(MEASURER) scripts/routing_density.py > $(CHECKS_DIR)/routing_density/bad/measure.log 2>&1; then \
+	  echo "routing-density-selftest: FAIL, the placed layout passed"; exit 1; \
+	fi
+	grep "^routing_density: FAIL no routed net in" $(CHECKS_DIR)/routing_density/bad/measure.log
+	@echo "routing-density-selftest: PASS, the placed layout failed for want of routed nets"
 
 # Layer RC of the technology set-up against extraction of the routed nets
 rc-correlation:

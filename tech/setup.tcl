@@ -124,22 +124,23 @@ write_text [file join $out clock_cells.tcl] $text
 
 # Layer RC from the extraction rules
 # Each table row of the rules holds the edge spacing to the neighbour on one side, the coupling to that
-# neighbour and the fringe to ground on that side (pF per um), and the resistance. A wire between two
-# neighbours therefore has twice the sum of coupling and fringe, and a row past the last spacing counts
-# as no neighbour. The extractor gives exactly these sums for parallel test wires.
+# neighbour and the fringe to ground on that side (pF per um), and the resistance. A wire therefore has
+# the sum over its two sides of coupling and fringe, and a row past the last spacing counts as no
+# neighbour. The extractor gives exactly these sums for parallel test wires.
 #
-# The estimate must stand for a typical routed wire, not the densest one, and is taken as follows.
+# The estimate stands for the typical routed wire of this block, taken from a measurement of its routed
+# nets (tech/routing_density.txt, written by scripts/routing_density.py).
 #   resistance: the RESOVER value at the layer's default width from the technology LEF, which is the
 #     width that the router draws, so the table's width must equal it.
-#   coupling: a wire on each side at two track pitches (one free track between), the spacing at half
-#     track use.
-#   ground: each signal layer M1 to M7 covers half of the wire's length, independently of the others,
-#     and the nearest covered layer below and above selects the OVER, UNDER or OVER-UNDER table. Below
-#     M1 lies the substrate. M8 and M9 carry only the power grid (M8 over the macros alone) and are
-#     taken as empty over the rows.
+#   capacitance: the rules' side sum averaged over the measured edge spacing to the nearest metal on
+#     each side, and over the measured share of length under each pair of nearest covered layers below
+#     and above (substrate below M1, nothing above), which selects the OVER, UNDER or OVER-UNDER table.
+#     Only layers within the extractor's reach count. Spacing and cover are taken as independent. The
+#     side sum is linear in spacing between table rows, so the mean spacing within each pair of rows
+#     gives the exact average.
 #   diagonal tables: left out, so that a layer above counts once, where it covers the wire.
-# Signal wires before routing take the mean of M2 to M7, and clock wires the values of M5, where the
-# router puts the tree's trunks.
+# Signal wires before routing take the mean of M2 to M7, and clock wires the mean of the layers that
+# the routed tree uses, weighted by its measured length on each.
 if {![regexp -line {^export TECH_LEF\s*=\s*\$\(PLATFORM_DIR\)/(\S+)} $config -> tech_lef]} {
     error "no TECH_LEF in the platform's config.mk"
 }
@@ -182,57 +183,101 @@ proc side_capacitance {rows spacing} {
     }
 }
 
-# Weight the nearest covered layer, each covering half of the length
-proc nearest_layers {layers} {
-    set weights {}
-    set open 1.0
-    foreach layer $layers {
-        lappend weights $layer [expr {$open / 2}]
-        set open [expr {$open / 2}]
+# Read the routing density, measured on the routed layout of commit 15f9336 (the figures of run 13)
+set density_file [file join [file dirname [file normalize [info script]]] routing_density.txt]
+set density_text [read_text $density_file]
+set density_source [lindex [split $density_text \n] 0]
+set clock_lengths {}
+set spacings {}
+set contexts {}
+foreach line [split $density_text \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    switch -- [lindex $line 0] {
+        layer {
+            if {[llength $line] != 8} { error "unparsed line in $density_file: '$line'" }
+            dict set clock_lengths [lindex $line 1] [lindex $line 7]
+        }
+        spacing {
+            if {[llength $line] != 7} { error "unparsed line in $density_file: '$line'" }
+            lassign $line -> layer side -> -> share spacing
+            dict lappend spacings "$layer $side" [list $share $spacing]
+        }
+        context {
+            if {[llength $line] != 5} { error "unparsed line in $density_file: '$line'" }
+            lassign $line -> layer under over share
+            dict lappend contexts $layer [list $under $over $share]
+        }
+        cover {}
+        default { error "unparsed line in $density_file: '$line'" }
     }
-    return [list {*}$weights none $open]
 }
+puts "tech: routing density from $density_file"
+
+# Take the extractor's reach for covering metal
+# By default it looks five layers up and down (its SPEF is the same with -context_depth 5 and differs
+# with 8), so a covered layer further away counts as substrate below or as nothing above.
+set context_depth 5
 
 set layer_rc "# Layer RC for M2 to M7 from the kit's extraction rules (rcx_patterns.rules)\n"
-append layer_rc "# R is the rules' wire resistance at the default width. C is a default-width wire with a neighbour\n"
-append layer_rc "# two pitches away on each side, under and over signal layers M1 to M7 that each cover half of its\n"
-append layer_rc "# length, the nearest covered layer selecting the table (substrate below M1, M8 and M9 empty).\n"
-append layer_rc "# Signal wires take the mean of M2 to M7 and clock wires the values of M5.\n"
-append layer_rc "# layer  width  pitch  spacing (um)  R (kohm/um)  C (fF/um)  C lone  C dense\n"
+append layer_rc "# R is the rules' wire resistance at the default width. C is a default-width wire with the measured\n"
+append layer_rc "# spacing to its nearest neighbours and the measured nearest covered layers below and above,\n"
+append layer_rc "# within $context_depth layers.\n"
+append layer_rc "# Signal wires take the mean of M2 to M7, clock wires the mean of the layers the routed tree uses.\n"
+append layer_rc "# Routing density: [string trimleft $density_source {# }]\n"
+append layer_rc "# layer  width  pitch  R (kohm/um)  C (fF/um)  C lone  C dense  clock share\n"
 set commands ""
-set top_signal_layer 7
 set resistance_sum 0.0
 set capacitance_sum 0.0
+set clock_total 0.0
+foreach layer {2 3 4 5 6 7} {
+    if {![dict exists $clock_lengths M$layer]} { error "$density_file has no M$layer" }
+    set clock_total [expr {$clock_total + [dict get $clock_lengths M$layer]}]
+}
+if {$clock_total <= 0} { error "$density_file has no clock wire on M2 to M7" }
+set clock_resistance 0.0
+set clock_capacitance 0.0
 foreach layer {2 3 4 5 6 7} {
     if {![regexp "\nLAYER M$layer\n(.*?)\nEND M$layer\n" $tech_lef -> body]} { error "the technology LEF has no M$layer" }
     if {![regexp -line {^\s*WIDTH\s+([\d.]+)\s*;} $body -> width]} { error "M$layer has no default width" }
     if {![regexp -line {^\s*DIRECTION\s+(HORIZONTAL|VERTICAL)\s*;} $body -> direction]} { error "M$layer has no direction" }
     if {![regexp -line {^\s*PITCH\s+([\d.]+)(?:\s+([\d.]+))?\s*;} $body -> pitch_x pitch_y]} { error "M$layer has no pitch" }
     set pitch [expr {$pitch_y ne "" && $direction eq "HORIZONTAL" ? $pitch_y : $pitch_x}]
-    set spacing [expr {2 * $pitch - $width}]
 
     # Take the wire resistance
     set values [lsort -unique -real [lmap row [rule_rows $rules $layer RESOVER 0 $width] { lindex $row 3 }]]
     if {[llength $values] != 1} { error "M$layer: the rules' wire resistance depends on spacing ($values)" }
     set resistance [lindex $values 0]
 
-    # Weigh the ground contexts
-    set below {}
-    for {set other [expr {$layer - 1}]} {$other >= 1} {incr other -1} { lappend below $other }
-    set above {}
-    for {set other [expr {$layer + 1}]} {$other <= $top_signal_layer} {incr other} { lappend above $other }
+    # Check the measured shares
+    set sides [lsearch -all -inline -glob [dict keys $spacings] "M$layer *"]
+    if {[llength $sides] != 2} { error "$density_file has no spacing on both sides of M$layer" }
+    foreach side $sides {
+        set total [tcl::mathop::+ {*}[lmap bin [dict get $spacings $side] { lindex $bin 0 }]]
+        if {abs($total - 1) > 0.01} { error "$side spacing shares add up to $total" }
+    }
+    if {![dict exists $contexts M$layer]} { error "$density_file has no cover of M$layer" }
+    set context_total [tcl::mathop::+ {*}[lmap context [dict get $contexts M$layer] { lindex $context 2 }]]
+    if {abs($context_total - 1) > 0.01} { error "M$layer cover shares add up to $context_total" }
+
+    # Average the side sums over cover and spacing
     set capacitance 0.0
-    foreach {under under_weight} [nearest_layers $below] {
-        if {$under eq "none"} { set under 0 }
-        foreach {over over_weight} [nearest_layers $above] {
-            if {$over eq "none"} {
-                set rows [rule_rows $rules $layer OVER $under $width]
-            } elseif {$under == 0} {
-                set rows [rule_rows $rules $layer UNDER $over $width]
-            } else {
-                set rows [rule_rows $rules $layer OVER "$under UNDER $over" $width]
+    foreach context [dict get $contexts M$layer] {
+        lassign $context under over share
+        if {$under > 0 && $layer - $under > $context_depth} { set under 0 }
+        if {$over > 0 && $over - $layer > $context_depth} { set over 0 }
+        if {$over == 0} {
+            set rows [rule_rows $rules $layer OVER $under $width]
+        } elseif {$under == 0} {
+            set rows [rule_rows $rules $layer UNDER $over $width]
+        } else {
+            set rows [rule_rows $rules $layer OVER "$under UNDER $over" $width]
+        }
+        foreach side $sides {
+            foreach bin [dict get $spacings $side] {
+                lassign $bin bin_share spacing
+                if {$spacing eq "none"} { set spacing 1e3 }
+                set capacitance [expr {$capacitance + $share / $context_total * $bin_share * [side_capacitance $rows $spacing]}]
             }
-            set capacitance [expr {$capacitance + $under_weight * $over_weight * 2 * [side_capacitance $rows $spacing]}]
         }
     }
     set capacitance [expr {1e3 * $capacitance}]
@@ -241,15 +286,18 @@ foreach layer {2 3 4 5 6 7} {
     set substrate [rule_rows $rules $layer OVER 0 $width]
     set lone [expr {2e3 * [side_capacitance $substrate 1e3]}]
     set dense [expr {2e3 * [side_capacitance $substrate [expr {$pitch - $width}]]}]
-    append layer_rc [format "#   M%d   %.3f  %.3f  %.3f         %.4e   %.4f     %.4f  %.4f\n" \
-        $layer $width $pitch $spacing $resistance $capacitance $lone $dense]
+    set clock_share [expr {[dict get $clock_lengths M$layer] / $clock_total}]
+    append layer_rc [format "#   M%d   %.3f  %.3f  %.4e   %.4f     %.4f  %.4f   %.3f\n" \
+        $layer $width $pitch $resistance $capacitance $lone $dense $clock_share]
     append commands [format "set_layer_rc -layer M%d -resistance %.5e -capacitance %.5e\n" $layer $resistance $capacitance]
     set resistance_sum [expr {$resistance_sum + $resistance}]
     set capacitance_sum [expr {$capacitance_sum + $capacitance}]
+    set clock_resistance [expr {$clock_resistance + $clock_share * $resistance}]
+    set clock_capacitance [expr {$clock_capacitance + $clock_share * $capacitance}]
 }
 append commands [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e\n" \
     [expr {$resistance_sum / 6}] [expr {$capacitance_sum / 6}]]
-append commands "set_wire_rc -clock -layer M5\n"
+append commands [format "set_wire_rc -clock -resistance %.5e -capacitance %.5e\n" $clock_resistance $clock_capacitance]
 write_text [file join $out layer_rc.tcl] "$layer_rc\n$commands"
 
 # Setup margins by stage
