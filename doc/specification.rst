@@ -393,7 +393,7 @@ File              Contents                        Read by
 ================  ==============================  ===========================
 dont_use.txt      cells that no step may use      synthesis, and the flow as
                                                   its dont-use list
-clock_cells.tcl   clock buffers and inverters in  no step yet
+clock_cells.tcl   clock buffers and inverters in  no step (run 14)
                   each threshold flavour
 layer_rc.tcl      resistance and capacitance per  every estimate of wires in
                   unit length of M2 to M7, and    the flow, and the layer RC
@@ -424,9 +424,12 @@ The clock cell list holds, for each of LVT, RVT and SLVT, the buffers and
 inverters of drive 4 and up that the dont-use list leaves: ten buffers
 (``BUFx4`` to ``BUFx24``) and sixteen inverters (``CKINVDCx5p33`` to
 ``CKINVDCx20`` and ``INVx4`` to ``INVx13``). The clock tree step does not
-read the list yet, so the tree builder chooses among all buffers that the
+read the list, and the tree builder chooses among all buffers that the
 dont-use list leaves. The tree of the layout of run 13 holds 573 buffers,
-133 of them ``BUFx2`` and ``BUFx3``.
+133 of them ``BUFx2`` and ``BUFx3``. Run 14 gave the tree builder the RVT
+buffers of the list only: the tree came out about 25 ps later, its WNS
+after repair fell from +150.9 ps to +126.9 ps, and global routing
+overflowed, so the list stays a reference for the clock cells.
 
 Layer RC
 ~~~~~~~~
