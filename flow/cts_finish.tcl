@@ -84,6 +84,9 @@ dict for {name pins} $macros {
 global_connect
 detailed_placement
 
+# Group the scan chains by clock leaf
+source $::env(HEATHFIELD_FLOW_DIR)/scan_reorder.tcl
+
 # Time the ports against the built tree: the budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1
 source $::env(HEATHFIELD_FLOW_SDC)

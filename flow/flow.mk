@@ -114,8 +114,8 @@ flow-checks-selftest: $(FLOW_RESULTS)/3_place.odb
 	done
 	@echo "flow-checks-selftest: PASS, every bad input stopped the flow"
 
-# Clock tree from the placement, with the macros on the register tree and repair against the tree
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(addprefix $(CURDIR)/flow/,cts_prepare.tcl cts_finish.tcl)
+# Clock tree from the placement, with the macros on the register tree, the chains grouped by clock leaf and repair against the tree
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(addprefix $(CURDIR)/flow/,cts_prepare.tcl cts_finish.tcl scan_reorder.tcl)
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW_MAKE) do-cts
 

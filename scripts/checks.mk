@@ -7,6 +7,7 @@ CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_PLACED ?= $(CHECK_RESULTS)/3_place.def
 CHECK_ROUTED_DB ?= $(CHECK_RESULTS)/5_route.odb
 CHECK_ROUTED_DEF ?= $(CHECK_RESULTS)/6_final.def
+CHECK_FINAL_DB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_LAYER_RC ?= build/tech/layer_rc.tcl
 CHECK_OWN_SPEF = $(CHECKS_DIR)/slack_correlation/extracted.spef
 CHECK_SPEF ?= $(CHECK_OWN_SPEF)
@@ -19,11 +20,13 @@ ROUTING_DENSITY_TABLE ?= $(CHECKS_DIR)/routing_density/routing_density_table.txt
 
 .PHONY: checks checks-selftest reset-xcheck reset-xcheck-netlist reset-xcheck-final reset-xcheck-selftest \
   vt-share vt-share-synth vt-share-place vt-share-final vt-share-selftest \
-  routing-density routing-density-selftest rc-correlation rc-correlation-selftest slack-correlation slack-correlation-extract slack-correlation-selftest
+  routing-density routing-density-selftest rc-correlation rc-correlation-selftest slack-correlation slack-correlation-extract \
+  slack-correlation-selftest channel-use channel-use-selftest
 
-checks: reset-xcheck reset-xcheck-netlist reset-xcheck-final vt-share rc-correlation slack-correlation
+checks: reset-xcheck reset-xcheck-netlist reset-xcheck-final vt-share routing-density rc-correlation slack-correlation channel-use
 
-checks-selftest: reset-xcheck-selftest vt-share-selftest routing-density-selftest rc-correlation-selftest slack-correlation-selftest
+checks-selftest: reset-xcheck-selftest vt-share-selftest routing-density-selftest rc-correlation-selftest slack-correlation-selftest \
+  channel-use-selftest
 
 # Control outputs known from the first cycle in reset, on the RTL, the synthesized and the final netlist
 reset-xcheck:
@@ -133,6 +136,22 @@ slack-correlation-selftest: $(if $(filter $(CHECK_OWN_SPEF),$(CHECK_SPEF)),slack
 	grep "^slack_correlation: MISS worst slack difference" $(CHECKS_DIR)/slack_correlation/bad/check.log
 	grep "^slack_correlation: FAIL" $(CHECKS_DIR)/slack_correlation/bad/check.log
 	@echo "slack-correlation-selftest: PASS, the bad input failed on the worst slack"
+
+# Global-route capacity and use of the routing channels between the macros, and the cells placed in them
+channel-use:
+	mkdir -p $(CHECKS_DIR)/channel_use
+	LAYOUT=$(CHECK_FINAL_DB) ROUTE_SETUP=flow/global_route_prepare.tcl REPORTS=$(CHECKS_DIR)/channel_use THREADS=$(CHECK_THREADS) \
+	$(TIMER) scripts/channel_use.tcl 2>&1 | tee $(CHECKS_DIR)/channel_use/check.log; test $${PIPESTATUS[0]} -eq 0
+
+# The table must fail on the placed layout, which holds no global routes
+channel-use-selftest:
+	mkdir -p $(CHECKS_DIR)/channel_use/bad
+	if LAYOUT=$(CHECK_RESULTS)/3_place.odb ROUTE_SETUP=flow/global_route_prepare.tcl REPORTS=$(CHECKS_DIR)/channel_use/bad \
+	    THREADS=$(CHECK_THREADS) $(TIMER) scripts/channel_use.tcl > $(CHECKS_DIR)/channel_use/bad/check.log 2>&1; then \
+	  echo "channel-use-selftest: FAIL, the placed layout passed"; exit 1; \
+	fi
+	grep "^channel_use: FAIL .* holds no global routes" $(CHECKS_DIR)/channel_use/bad/check.log
+	@echo "channel-use-selftest: PASS, the placed layout failed for want of global routes"
 
 # Three worst setup paths at SS and hold paths at FF of the last sign-off run, for the run records
 WORST_PATHS_REPORTS := func/SS/setup.rpt func/FF/hold.rpt shift/SS/setup.rpt shift/FF/hold.rpt
