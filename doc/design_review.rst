@@ -124,8 +124,9 @@ in runs/).
        beside the macros.
      - note
      - Channels between each macro pair are sized for them.
-     - hold at FF after the clock tree: +15.0 ps with 3,132 hold buffers
-       (run 09); the channels' own utilization is not measured yet
+     - run 17: the macro inputs took about 270 hold buffers, and every
+       channel is at most 52% full in its rows and at most 50% of its
+       global-route capacity (``make channel-use``)
    * - R16
      - One macro's 7 mA through a few via stacks is half the drop budget.
      - note

@@ -91,5 +91,6 @@ Pair 3, within (16.21 um)                50.2% to 49.2%   108 to 52   M4, 212 of
 Bank 1 macro 3 to the payload macro      7.1%             0           at most 5.4%
 =======================================  ===============  ==========  ====================
 
-The macro inputs needed about 270 buffers, not the 3,500 that the plan
-feared, because they were only 4.2 ps short at FF before repair.
+The macro inputs needed about 270 buffers, not the 3,500 that design review
+item R15 allowed for, because they were only 4.2 ps short at FF before
+repair.
