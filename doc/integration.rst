@@ -399,30 +399,108 @@ paths with the block's Liberty view, which leaves the driver to you.
 Hand-off views
 --------------
 
-``make views`` builds the views of the last layout under build/views/.
+You build every view from the final routed database with::
 
-============================  ================================================
-File                          Contents
-============================  ================================================
-heathfield.gds                layout, with the macros as empty cells, since
-                              the kit has no layout for them
-heathfield.lef                abstract with the outline and pins
-heathfield_ss.lib,            timing and power at SS, TT and FF
-heathfield_tt.lib,
-heathfield_ff.lib
-heathfield.v                  netlist
-heathfield_pg.v               netlist with the supply connections
-heathfield_ss.spef,           extracted parasitics at each corner
-heathfield_tt.spef,
-heathfield_ff.spef
-heathfield_func.sdc,          the constraints of each mode
-heathfield_shift.sdc
-============================  ================================================
+    make views
 
-Each Liberty view is written in a timing session of its own corner, from
-the constraints without ``set_driving_cell``, so its input timing holds for
-the driver that your own timing gives it. The views rest on the macros'
-typical view, so their figures are estimates.
+The views are written to build/views. The source database and its GDS are
+the make variables ``VIEWS_DATABASE`` and ``VIEWS_GDS``, which default to the
+flow's ``6_final.odb`` and ``6_final.gds``, so a later database (an ECO, for
+example) is taken with ``make views VIEWS_DATABASE=... VIEWS_GDS=...``.
+
+Files
+~~~~~
+
+=========================  ===================================================
+File                       Contents
+=========================  ===================================================
+``heathfield.gds``         the merged layout with the standard cells; the two
+                           register-file macros are empty cells, because the
+                           PDK has no layout for them
+``heathfield.lef``         the abstract: pins, supply straps and obstructions
+``heathfield_ss.lib``,     timing views at SS (0.63 V, 100 C), TT (0.70 V,
+``_tt.lib``, ``_ff.lib``   25 C) and FF (0.77 V, 0 C), in the functional mode
+``heathfield.v``           the netlist without supply pins, and without fill,
+                           decap and tap cells
+``heathfield_pg.v``        the netlist with supply pins and every cell
+``heathfield_ss.spef``,    the extracted parasitics of each corner
+``_tt.spef``, ``_ff.spef``
+``heathfield_func.sdc``,   the block's constraints of each mode
+``heathfield_shift.sdc``
+=========================  ===================================================
+
+Abstract
+~~~~~~~~
+
+The abstract has the signal pins where the database has them: M5 on the
+north and south edges and M4 on the west (``scan_in``) and east
+(``scan_out``) edges. ``VDD`` and ``VSS`` are pins with ``USE POWER`` and
+``USE GROUND``, one shape for each M9 strap (68 and 69). M1 to M8 are
+obstructed over the whole die, because the block's own grid runs on M8. M9
+is left free, so that your grid can land on the straps. ``make views``
+compares every pin shape of the abstract with the database and fails on a
+difference.
+
+Timing views
+~~~~~~~~~~~~
+
+Each timing view is written in a session that has only its own corner
+loaded, from the functional mode (``scan_mode`` and ``scan_en`` low). The
+views are nominal. The derates, the clock uncertainty, the port drivers and
+the output load are taken out of the mode before the view is written, so you
+must apply your own derates and clock uncertainty to the block's arcs. The
+setup and hold arcs are single values, which hold for a 20 ps transition at
+every input pin (``VIEWS_PORT_SLEW``). Clock-to-output arcs are tables of the
+output load, and each view has one of them per output, for the late path.
+
+``scan_clk``, ``scan_mode`` and ``scan_en`` carry no arc in these views. The
+shift mode has no timing view, and the shift paths must be timed with the
+netlist, the SPEF and ``heathfield_shift.sdc``.
+
+``make liberty-check`` holds every arc of each view to the block's own
+timing at its corner, in the timer that sign-off uses, at two loads for
+each output (11.52 fF and 46.08 fF, the table indices nearest 10 and
+46 fF). An arc passes within 2 ps or 1%, whichever is more. On the layout of
+run 13, every
+setup and hold arc agreed to 0.01 ps at all three corners, and the
+clock-to-output arcs of this many of the 853 outputs missed (view minus
+block):
+
+======  ==========================  ==========================
+Corner  11.52 fF                    46.08 fF
+======  ==========================  ==========================
+SS      152 outputs, worst -56.0    37 outputs, worst +13.4
+        ps (``disp_ctrl[25]``)      ps (``disp_ctrl[17]``)
+TT      169 outputs, worst -41.8    44 outputs, worst +14.1
+        ps (``disp_ctrl[17]``)      ps (``disp_ctrl[17]``)
+FF      191 outputs, worst -35.8    44 outputs, worst +15.1
+        ps (``disp_ctrl[17]``)      ps (``disp_ctrl[17]``)
+======  ==========================  ==========================
+
+The timer writes each clock-to-output table as the port buffer driving the
+table's load at its own pin, and leaves out the routed wire from the buffer
+to the pin. Where that wire is long, the view is too fast at light loads
+and too slow at heavy ones. The buffer of ``disp_ctrl[25]``, for example,
+stands about 125 um from its pin. Until this is closed, you must time the
+paths from the block's outputs, ``disp_ctrl`` above all, with the netlist
+and SPEF rather than with the timing views.
+
+The views have no early clock-to-output arc, so a hold check at the chip
+reads the late arc. The block's early arrival lies up to 120.6 ps below it
+at SS, 84.4 ps at TT and 67.5 ps at FF (``inst_ready``), so hold at the
+block's outputs must also be timed with the netlist and SPEF.
+
+Constraints and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mode files are the block's own constraints as sign-off reads them, with
+two changes so that they stand alone. The budgets count from one register
+clock pin, which sign-off finds near the mean clock arrival when it reads
+the file, and which is written out by name. ``set_propagated_clock`` follows
+each clock. Read them with ``heathfield.v`` and a SPEF of the same corner.
+
+The PDK's extraction rules have a single model, so the three SPEF files
+hold the same parasitics.
 
 Open items
 ----------

@@ -217,15 +217,17 @@ stage-margins-selftest: $(CURDIR)/build/tech/dont_use.txt
 outline: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/outline.tcl RUN_LOG_NAME_STEM=outline
 
-# Rebuild from a clean checkout to GDS, run the project's own checks, then sign-off
+# Rebuild from a clean checkout to GDS, write the hand-off views, run the project's own checks, then sign-off
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(FLOW_WORK_DIR) $(SCAN_DIR)
+	rm -rf $(FLOW_WORK_DIR) $(SCAN_DIR) $(VIEWS_DIR)
 	$(MAKE) tech
 	$(MAKE) synth
 	$(MAKE) layout
 	status=0; \
+	$(MAKE) views || status=1; \
+	$(MAKE) liberty-check || status=1; \
 	$(MAKE) check-floorplan HEATHFIELD_CHAINS_STITCHED=1 || status=1; \
 	$(MAKE) stage-margins || status=1; \
 	$(MAKE) scan-shift || status=1; \

@@ -18,7 +18,7 @@ MEASURER ?= openroad -python -exit -no_splash
 ROUTING_DENSITY_RUN ?= the routed layout in build/flow
 ROUTING_DENSITY_TABLE ?= $(CHECKS_DIR)/routing_density/routing_density_table.txt
 
-.PHONY: checks checks-selftest reset-xcheck reset-xcheck-netlist reset-xcheck-final reset-xcheck-selftest \
+.PHONY: liberty-check liberty-check-selftest checks checks-selftest reset-xcheck reset-xcheck-netlist reset-xcheck-final reset-xcheck-selftest \
   vt-share vt-share-synth vt-share-place vt-share-final vt-share-selftest \
   routing-density routing-density-selftest rc-correlation rc-correlation-selftest slack-correlation slack-correlation-extract \
   slack-correlation-selftest channel-use channel-use-selftest
@@ -26,7 +26,7 @@ ROUTING_DENSITY_TABLE ?= $(CHECKS_DIR)/routing_density/routing_density_table.txt
 checks: reset-xcheck reset-xcheck-netlist reset-xcheck-final vt-share routing-density rc-correlation slack-correlation channel-use
 
 checks-selftest: reset-xcheck-selftest vt-share-selftest routing-density-selftest rc-correlation-selftest slack-correlation-selftest \
-  channel-use-selftest
+  channel-use-selftest liberty-check-selftest
 
 # Control outputs known from the first cycle in reset, on the RTL, the synthesized and the final netlist
 reset-xcheck:
@@ -161,3 +161,73 @@ worst-paths:
 	  echo "worst-paths: $$report"; \
 	  python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing/$$report 3 || exit 1; \
 	done
+
+# Timing views against the routed block's own timing at each corner, in the timer that sign-off uses
+LIBERTY_CHECK_VIEWS ?= build/views
+LIBERTY_CHECK_TIMER ?= sta -no_splash -no_init -exit -threads $(CHECK_THREADS)
+LIBERTY_CHECK_CORNERS ?= $(VIEWS_CORNERS)
+liberty_check_plan = python3 scripts/liberty_check.py plan $(1) $(2)/plan.json $(2)/plan.tcl $(VIEWS_PORT_SLEW)
+liberty_check_time = LIBERTY="$(VIEWS_LIBERTY_$(1))" NETLIST=$(LIBERTY_CHECK_VIEWS)/heathfield.v \
+  SPEF=$(LIBERTY_CHECK_VIEWS)/heathfield_$(1).spef SDC=$(LIBERTY_CHECK_VIEWS)/work/model.sdc PLAN=$(2)/plan.tcl \
+  MEASURED=$(2)/measured.txt $(LIBERTY_CHECK_TIMER) scripts/liberty_check.tcl > $(2)/timing.log 2>&1 || \
+  { grep "^liberty_check\|^Error" $(2)/timing.log; false; }
+liberty_check_compare = python3 scripts/liberty_check.py compare $(1)/plan.json $(1)/measured.txt
+
+liberty-check:
+	@status=0; \
+	$(foreach corner,$(LIBERTY_CHECK_CORNERS),\
+	  echo "liberty_check: corner $(corner)"; rm -rf $(CHECKS_DIR)/liberty/$(corner); mkdir -p $(CHECKS_DIR)/liberty/$(corner); \
+	  { $(call liberty_check_plan,$(LIBERTY_CHECK_VIEWS)/heathfield_$(corner).lib,$(CHECKS_DIR)/liberty/$(corner)) && \
+	    $(call liberty_check_time,$(corner),$(CHECKS_DIR)/liberty/$(corner)) && \
+	    $(call liberty_check_compare,$(CHECKS_DIR)/liberty/$(corner)); } 2>&1 | tee $(CHECKS_DIR)/liberty/$(corner)/check.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1;) \
+	exit $$status
+
+# The check must fail on an SS view with one setup arc 10 ps late, timed in full, and on views with a missing
+# arc, a missing port or a broken line, and on a missing view, held to the SS timing of the real check.
+# Each bad view must add its own misses to those of the real view, and nothing else.
+LIBERTY_SELFTEST = $(CHECKS_DIR)/liberty/selftest
+liberty_selftest_added = comm -13 <(sort $(CHECKS_DIR)/liberty/ss/misses.txt) <(sort $(LIBERTY_SELFTEST)/$(1)/misses.txt)
+liberty_selftest_case = \
+  rm -rf $(LIBERTY_SELFTEST)/$(1); mkdir -p $(LIBERTY_SELFTEST)/$(1); \
+  tclsh tests/cases/liberty_bad_view.tcl $(LIBERTY_CHECK_VIEWS)/heathfield_ss.lib $(LIBERTY_SELFTEST)/$(1)/view.lib $(2) && \
+  cp $(CHECKS_DIR)/liberty/ss/measured.txt $(LIBERTY_SELFTEST)/$(1)/measured.txt && \
+  if { $(call liberty_check_plan,$(LIBERTY_SELFTEST)/$(1)/view.lib,$(LIBERTY_SELFTEST)/$(1)) && \
+       $(call liberty_check_compare,$(LIBERTY_SELFTEST)/$(1)); } > $(LIBERTY_SELFTEST)/$(1)/check.log 2>&1; then \
+    echo "liberty-check-selftest: FAIL, the view with $(1) passed"; exit 1; \
+  fi
+
+liberty-check-selftest:
+	test -f $(CHECKS_DIR)/liberty/ss/misses.txt || $(MAKE) liberty-check LIBERTY_CHECK_CORNERS=ss || true
+	test -f $(CHECKS_DIR)/liberty/ss/misses.txt
+	rm -rf $(LIBERTY_SELFTEST)/shifted_arc
+	mkdir -p $(LIBERTY_SELFTEST)/shifted_arc
+	tclsh tests/cases/liberty_bad_view.tcl $(LIBERTY_CHECK_VIEWS)/heathfield_ss.lib $(LIBERTY_SELFTEST)/shifted_arc/view.lib \
+	  shift "wb_data[100]" setup_rising 10
+	if { $(call liberty_check_plan,$(LIBERTY_SELFTEST)/shifted_arc/view.lib,$(LIBERTY_SELFTEST)/shifted_arc) && \
+	     $(call liberty_check_time,ss,$(LIBERTY_SELFTEST)/shifted_arc) && \
+	     $(call liberty_check_compare,$(LIBERTY_SELFTEST)/shifted_arc); } > $(LIBERTY_SELFTEST)/shifted_arc/check.log 2>&1; then \
+	  echo "liberty-check-selftest: FAIL, the shifted arc passed"; exit 1; \
+	fi
+	$(call liberty_selftest_added,shifted_arc) > $(LIBERTY_SELFTEST)/shifted_arc/added.txt
+	cat $(LIBERTY_SELFTEST)/shifted_arc/added.txt
+	test $$(grep -c "^\(light\|heavy\): wb_data\[100\] setup rise is" $(LIBERTY_SELFTEST)/shifted_arc/added.txt) -eq 2
+	test $$(wc -l < $(LIBERTY_SELFTEST)/shifted_arc/added.txt) -eq 2
+	$(call liberty_selftest_case,missing_arc,drop-arc "inst_valid" hold_rising)
+	$(call liberty_selftest_added,missing_arc) | tee $(LIBERTY_SELFTEST)/missing_arc/added.txt
+	test $$(grep -c "inst_valid hold \(rise\|fall\) is missing from the view" $(LIBERTY_SELFTEST)/missing_arc/added.txt) -eq 4
+	test $$(wc -l < $(LIBERTY_SELFTEST)/missing_arc/added.txt) -eq 4
+	$(call liberty_selftest_case,missing_port,drop-pin "disp_ctrl[3]")
+	$(call liberty_selftest_added,missing_port) | tee $(LIBERTY_SELFTEST)/missing_port/added.txt
+	grep "^port disp_ctrl\[3\] of the block is missing from the view" $(LIBERTY_SELFTEST)/missing_port/added.txt
+	test $$(wc -l < $(LIBERTY_SELFTEST)/missing_port/added.txt) -eq 1
+	$(call liberty_selftest_case,broken_line,garble)
+	grep "^liberty_check: FAIL .*cannot parse" $(LIBERTY_SELFTEST)/broken_line/check.log
+	rm -rf $(LIBERTY_SELFTEST)/missing_view
+	mkdir -p $(LIBERTY_SELFTEST)/missing_view
+	if $(call liberty_check_plan,$(LIBERTY_SELFTEST)/missing_view/view.lib,$(LIBERTY_SELFTEST)/missing_view) \
+	    > $(LIBERTY_SELFTEST)/missing_view/check.log 2>&1; then \
+	  echo "liberty-check-selftest: FAIL, the missing view passed"; exit 1; \
+	fi
+	grep "^liberty_check: FAIL .*No such file" $(LIBERTY_SELFTEST)/missing_view/check.log
+	@echo "liberty-check-selftest: PASS, the check failed on the shifted arc, the missing arc, port and view, and the broken line"
