@@ -58,3 +58,6 @@ equivalence_placed_job = sed -e 's|@TOP@|$(1)|' -e "s|@GOLDEN_X@|$(2)|" -e 's|@T
 
 # First output or macro pin that an equivalence report shows to differ: report
 equivalence_first_difference = python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['comparison']['differences'][0]['golden'])" $(1)
+
+# Hand-off views of a layout database: the script reads its settings from the environment
+VIEW_WRITER = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
