@@ -706,6 +706,73 @@ the credits, the clocks in the middle, the reset and the test controls.
 ``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge,
 and the chains are stitched by location in horizontal bands.
 
+The payload macro stands in the north-east corner with its pins facing west.
+Its write data comes from the input register under the instruction pins,
+which are centred on the west quarter of the north edge, so it crosses most
+of the width. Its read data goes to the payload register of every collector,
+which placement puts beside the macro, and from there to the dispatch
+register. The corner is kept because every data path of the macro has more
+than 300 ps of setup slack there, and the places nearer the data flow were
+found to cost routing room and slack elsewhere.
+
+Run 18 measured the routed layout with the macro in the corner, and laid the
+block out again with the macro over the collector control gap at the foot of
+the north band (x 106.758 um, pins facing west), the one place between the
+instruction pins and the middle that routed clean. The table gives both
+routed layouts on extracted wires in the functional mode. The macro has a
+typical timing view only, so the slacks of paths that start or end at it are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path
+     - Wire, corner and gap (um)
+     - Setup at SS, corner and gap (ps)
+     - Hold at FF, corner and gap (ps)
+   * - ``inst_data[45:0]`` pin to input register
+     - 1,632 and 410
+     - 328.2 and 339.4
+     - 21.3 and 21.6
+   * - Input register to macro write data
+     - 6,455 and 3,646
+     - 687.2 and 717.8
+     - 29.7 and 33.2
+   * - Macro read data to collector payload registers
+     - 1,374 and 1,614
+     - 780.6 and 772.6
+     - 190.1 and 195.8
+   * - Collector payload registers to dispatch register
+     - 3,368 and 2,425
+     - 378.3 and 727.9
+     - 15.4 and 14.4
+   * - Select logic to macro read address and enable
+     - 632 and 197
+     - 176.9 and 137.0
+     - 47.0 and 37.5
+   * - Issue buffer to macro write address and enable
+     - 729 and 348
+     - 536.7 and 500.2
+     - 37.3 and 35.7
+
+The data rows sum over the 46 payload bits. Over the gap the write data
+runs half as far, but the block's wire length falls by only 1.7% (383,998 um
+to 377,317 um). Sign-off's power and static drop over the gap (100.8 mW,
+0.98% on VDD and 0.96% on VSS, at the macro) match those of the corner in
+run 12 (100.9 mW, 0.96% and 0.98%). The block's worst setup slack
+falls from 145.8 ps to 130.7 ps, on the instruction port into the credit
+counters of the input stage, and the read address loses 39.9 ps and needs a
+hold buffer on four of its six pins. Routing room decides it. The macro
+blocks M2 to M4 over its area, and three other places between the
+instruction pins and the middle (against the north edge at x 79.758 um with
+the pins facing west or east, and at the foot of the north band at
+x 93.258 um) left two or three gcell edges over capacity just inside the
+macro's edges at global routing. In the flow with the layer RC derived from
+the routing density and the chains stitched again by clock leaf, the place
+over the gap also left two edges over capacity, in the north band at x 33 um
+to 39 um.
+
 Signals use M1 to M7. The power grid uses M1 and M2 rails along the rows and
 vertical M9 straps over the whole core, which are the block's supply pins.
 The M9 straps are 0.49 um wide and alternate VSS and VDD every 1.5 um, placed
@@ -718,6 +785,8 @@ through a stack four cuts wide on every via layer, at a cut pitch of
 M5 and M7 run across their layers' direction. At least one whole VDD strap
 and one whole VSS strap lie over every macro. Static drop is at most 2% on
 VDD and on VSS, with 5 mW in each bank macro and 1 mW in the payload macro.
+The grid script stops if the payload macro's middle is not midway between a
+VSS and a VDD strap.
 
 Verification
 ------------

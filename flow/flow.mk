@@ -103,7 +103,8 @@ flow-checks-selftest: $(FLOW_RESULTS)/3_place.odb
 	@for case in "FLW-0961 SDC_FILE=$(FLOW_CASES)/unmatched_constraint.sdc RUN_SCRIPT=$(CURDIR)/flow/placed_timing.tcl" \
 	    "FLW-0962 SDC_FILE=$(FLOW_CASES)/unconstrained_endpoint.sdc RUN_SCRIPT=$(CURDIR)/flow/placed_timing.tcl" \
 	    "FLW-0952 RUN_SCRIPT=$(FLOW_CASES)/illegal_macro.tcl" \
-	    "FLW-0955 RUN_SCRIPT=$(FLOW_CASES)/unconnected_supply.tcl"; do \
+	    "FLW-0955 RUN_SCRIPT=$(FLOW_CASES)/unconnected_supply.tcl" \
+	    "FLW-0932 RUN_SCRIPT=$(FLOW_CASES)/payload_off_straps.tcl"; do \
 	  set -- $$case; expected=$$1; shift; \
 	  echo "flow-checks-selftest: $$*"; \
 	  if $(FLOW_MAKE) run RUN_LOG_NAME_STEM=selftest_case "$$@" > $(FLOW_WORK_DIR)/selftest_case.log 2>&1; then \

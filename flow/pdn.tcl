@@ -36,6 +36,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Check that the payload macro's middle lies midway between a VSS and a VDD strap
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} continue
+  set middle [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu}]
+  set distances {}
+  foreach {net offset} $straps {
+    set first [expr {$core_left + $offset}]
+    set nearest [expr {$first + round(($middle - $first) / $strap_pitch) * $strap_pitch}]
+    lappend distances [format %.3f [expr {abs($nearest - $middle)}]]
+  }
+  if {[lindex $distances 0] != [lindex $distances 1]} {
+    utl::error FLW 932 "The straps nearest the middle of [$inst getName] lie $distances um from it, not midway."
+  }
+}
+
 # Rails on M1 and M2 and straps on M9 over the whole core
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
