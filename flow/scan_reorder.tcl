@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 # Return the scan flop whose SI a net reaches, directly or through the buffers and inverters that repair put in, or NULL
 proc scan_load {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $nets] > 0} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
