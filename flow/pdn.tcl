@@ -67,16 +67,14 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns
 # An M8 strap over the rows would block the via stacks of every rail within half a micron of it.
 # The M8 straps run on to the far edge of the M9 straps beside a macro, where the rail stacks are two cuts wide.
 # Their vias are kept to the same two columns, since wider ones overlap the cuts of those rail stacks.
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeregfile_32x46} \
+  -halo [lrepeat 4 [expr {$::env(HEATHFIELD_MACRO_HALO) / 2}]]
+add_pdn_stripe -grid macros -layer M8 -width 0.32 -spacing 5.08 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114} -max_columns 2
+
 # Stack vias from the M9 straps to each macro's M4 supply pins.
 # The kit's vias are arrayed here because the generated M5 to M6 via has one cut only, which alone gave a third of the drop.
-# The payload macro's stacks are four columns wide, the most that keeps the wrong-way pads on M5 and M7 within 0.48 and 0.64 um.
-# The bank macros' stacks are two columns wide, because a bank supply row carries less than half the current of a payload row.
-# Two columns leave no V6 cut inside a wider M7 pad, which the deck flags as V6.M7.AUX.2.
-foreach {cell columns} {fakeregfile_128x64 2 fakeregfile_32x46 4} {
-  define_pdn_grid -name $cell -voltage_domains CORE -macro -cells $cell \
-    -halo [lrepeat 4 [expr {$::env(HEATHFIELD_MACRO_HALO) / 2}]]
-  add_pdn_stripe -grid $cell -layer M8 -width 0.32 -spacing 5.08 -pitch 10.8 -offset 2.7
-  add_pdn_connect -grid $cell -layers {M8 M9} -cut_pitch {0.114 0.114} -max_columns 2
-  add_pdn_connect -grid $cell -layers {M4 M9} -cut_pitch {0.114 0.114} \
-    -fixed_vias {VIA45 VIA56 VIA67 VIA78 VIA89} -max_columns $columns
-}
+# Four columns keep the wrong-way pads on M5 and M7 within their widest allowed, 0.48 and 0.64 um.
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} \
+  -fixed_vias {VIA45 VIA56 VIA67 VIA78 VIA89} -max_columns 4
