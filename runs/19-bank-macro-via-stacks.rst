@@ -58,7 +58,18 @@ Worst bank macro, VDD / VSS  3.5 / 3.0 mV        5.7 / 4.3 mV
 Setup SS, hold FF            +151.7, +13.0 ps    +145.8, +12.5 ps
 ===========================  ==================  ==================
 
-The change is kept. Part of the timing difference is the thread count, not
-the grid. Not tried: fewer rail stacks, for example dense M9 straps over the
+The change was kept at first. Part of the timing difference is the thread
+count, not the grid. Once the layer RC of run 15 and the chains of run 17
+were in, the same stacks left 3 gcell edges over capacity at global route,
+two of them at x = 182 um, where 82 bank stacks stand that the grid
+generator had dropped at four columns (PDN-0195), and the clock tree
+stage's WNS was +121.3 ps against +143.3 ps with four columns, both at 8
+threads::
+
+    [ERROR FLW-0980] Global routing left gcell edges over capacity: congestion.rpt 3, ...
+    bbox = (181.8300, 47.3100) - (182.4000, 47.8800) on Layer -
+
+The bank macros went back to four columns, which routed clean, and the
+markers stay at the count of the closing run. Not tried: fewer rail stacks, for example dense M9 straps over the
 macros only and sparser ones over the rows, which would reach most of the
 markers but needs the drop analysed again.
