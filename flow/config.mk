@@ -10,6 +10,7 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/synth/heathfield.v
 export SDC_FILE = $(REPO_DIR)/constraints/func.sdc
 export HEATHFIELD_FUNC_SDC = $(REPO_DIR)/constraints/func.sdc
+export HEATHFIELD_SHIFT_SDC = $(REPO_DIR)/constraints/shift.sdc
 export HEATHFIELD_FLOW_SDC = $(HEATHFIELD_FLOW_DIR)/flow.sdc
 export CORNER = WC
 export ASAP7_USE_VT ?= RVT LVT
@@ -88,3 +89,10 @@ export HOLD_SLACK_MARGIN ?= 15
 # Global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(HEATHFIELD_FLOW_DIR)/global_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HEATHFIELD_FLOW_DIR)/global_route_finish.tcl
+
+# ECO on the routed database
+# The stage repairs slack below these margins in ps, and aims at them where they exceed the flow's own.
+export HEATHFIELD_ECO_SETUP_MARGIN ?= 0
+export HEATHFIELD_ECO_HOLD_MARGIN ?= 0
+# Name sign-off's parasitics folder of the same database here, or leave it empty to extract the wires in the stage.
+export HEATHFIELD_ECO_SPEF_DIR ?=

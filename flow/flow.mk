@@ -22,8 +22,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan scan place placed-timing flow-picture demand-picture check-floorplan check-floorplan-selftest flow-checks-selftest \
-  cts grt route-overflow-selftest route finish layout layout-picture doc-pictures scan-shift scan-shift-selftest stage-margins stage-margins-selftest \
-  outline signoff clean-flow
+  cts grt route-overflow-selftest route finish eco layout layout-picture doc-pictures scan-shift scan-shift-selftest stage-margins \
+  stage-margins-selftest outline signoff clean-flow
 
 # Stage the netlist and constraints, dropping every database made from older ones
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
@@ -160,6 +160,19 @@ $(FLOW_REPORTS)/stage_route.txt: $(FLOW_RESULTS)/6_final.def $(CURDIR)/flow/rout
 
 finish: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/stage_route.txt
 
+# ECO on the routed database, which repairs what the sign-off corners still miss and routes only the changes
+# Its views are the final views of the flow variant eco, so that the stock GDS merge takes them unchanged.
+ECO_RESULTS := $(FLOW_WORK_DIR)/results/asap7/heathfield/eco
+ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco HEATHFIELD_ECO_INPUT=$(FLOW_RESULTS)
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(addprefix $(CURDIR)/flow/,eco.tcl global_route_prepare.tcl stage_report.tcl) \
+    $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc
+	rm -rf $(ECO_RESULTS)
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	test -f $@ || $(ECO_MAKE) do-gds
+	touch $@
+
+eco: $(ECO_RESULTS)/6_final.gds
+
 # Picture of the routed design
 $(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.def $(CURDIR)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_PICTURE_EXE) HEATHFIELD_PICTURE_STAGE=6_final \
@@ -179,20 +192,20 @@ doc-pictures: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/6_final.def $(CURDIR)/
 
 layout: place finish layout-picture
 
-# Shift a pattern through every chain of the routed netlist
+# Shift a pattern through every chain of the final netlist, after the ECO
 SCAN_DIR := $(CURDIR)/build/scan
 SCAN_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MACRO_MODELS := $(CURDIR)/macros/fakeregfile_128x64.v $(CURDIR)/macros/fakeregfile_32x46.v
-scan-shift: $(FLOW_RESULTS)/6_final.def
+scan-shift: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(SCAN_DIR)
-	tclsh scripts/scan_shift.tcl $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt $(SCAN_DIR)/routed \
+	tclsh scripts/scan_shift.tcl $(ECO_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt $(SCAN_DIR)/routed \
 	  $(SCAN_CELL_MODELS) "$(SCAN_MACRO_MODELS)" $(SCAN_SIMULATOR) 2>&1 | tee $(SCAN_DIR)/routed.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # The simulation must fail on chain 3 alone once that chain is cut at its 200th flop
-scan-shift-selftest: $(FLOW_RESULTS)/6_final.def
+scan-shift-selftest: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(SCAN_DIR)/cut
-	tclsh tests/cases/scan_cut_chain.tcl $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt 3 200 $(SCAN_DIR)/cut/heathfield.v
+	tclsh tests/cases/scan_cut_chain.tcl $(ECO_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt 3 200 $(SCAN_DIR)/cut/heathfield.v
 	if tclsh scripts/scan_shift.tcl $(SCAN_DIR)/cut/heathfield.v $(FLOW_RESULTS)/scan_chains.txt $(SCAN_DIR)/cut \
 	    $(SCAN_CELL_MODELS) "$(SCAN_MACRO_MODELS)" $(SCAN_SIMULATOR) > $(SCAN_DIR)/cut.log 2>&1; then \
 	  echo "scan-shift-selftest: FAIL, the cut chain passed"; exit 1; \
@@ -218,7 +231,7 @@ stage-margins-selftest: $(CURDIR)/build/tech/dont_use.txt
 outline: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/outline.tcl RUN_LOG_NAME_STEM=outline
 
-# Rebuild from a clean checkout to GDS, write the hand-off views, run the project's own checks, then sign-off
+# Rebuild from a clean checkout to GDS with the ECO, write the hand-off views, run the project's own checks, then sign-off
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 signoff:
@@ -226,6 +239,7 @@ signoff:
 	$(MAKE) tech
 	$(MAKE) synth
 	$(MAKE) layout
+	$(MAKE) eco
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) liberty-check || status=1; \

@@ -1,8 +1,8 @@
 # Heathfield hand-off views
 
 VIEWS_DIR := $(CURDIR)/build/views
-VIEWS_DATABASE ?= $(CURDIR)/build/flow/results/asap7/heathfield/base/6_final.odb
-VIEWS_GDS ?= $(CURDIR)/build/flow/results/asap7/heathfield/base/6_final.gds
+VIEWS_DATABASE ?= $(CURDIR)/build/flow/results/asap7/heathfield/eco/6_final.odb
+VIEWS_GDS ?= $(CURDIR)/build/flow/results/asap7/heathfield/eco/6_final.gds
 VIEWS_CORNERS = ss tt ff
 VIEWS_MODES = func shift
 VIEWS_LIBERTY_MODE = func

@@ -2,12 +2,14 @@
 
 CHECKS_DIR := build/checks
 CHECK_RESULTS := build/flow/results/asap7/heathfield/base
+CHECK_FINAL_RESULTS := build/flow/results/asap7/heathfield/eco
 CHECK_NETLIST ?= build/synth/heathfield.v
-CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CHECK_FINAL_NETLIST ?= $(CHECK_FINAL_RESULTS)/6_final.v
 CHECK_PLACED ?= $(CHECK_RESULTS)/3_place.def
+CHECK_ROUTED_DEF ?= $(CHECK_FINAL_RESULTS)/6_final.def
+CHECK_FINAL_DB ?= $(CHECK_FINAL_RESULTS)/6_final.odb
+# The estimate reads the flow's own global routes, which the routed database keeps
 CHECK_ROUTED_DB ?= $(CHECK_RESULTS)/5_route.odb
-CHECK_ROUTED_DEF ?= $(CHECK_RESULTS)/6_final.def
-CHECK_FINAL_DB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_LAYER_RC ?= build/tech/layer_rc.tcl
 CHECK_OWN_SPEF = $(CHECKS_DIR)/slack_correlation/extracted.spef
 CHECK_SPEF ?= $(CHECK_OWN_SPEF)

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/heathfield.v"
-def = "build/flow/results/asap7/heathfield/base/6_final.def"
-gds = "build/flow/results/asap7/heathfield/base/6_final.gds"
+def = "build/flow/results/asap7/heathfield/eco/6_final.def"
+gds = "build/flow/results/asap7/heathfield/eco/6_final.gds"
 
 # Kit macros with the project's own models, which carry the LEF's pin names
 [[macro]]
