@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something. Slack is in ps at SS in the
 functional mode, hold at SS and FF, and the area is the flow's standard-cell
 area without macros, except where sign-off's own count is named. A dash means that the run did not reach the
-stage that gives the figure.
+stage that gives the figure. A WNS marked "tree" or "route" is the flow's own at the end of that stage, for a
+run that did not reach sign-off's timing.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +155,120 @@ stage that gives the figure.
      - 0
      - 7,467 (sign-off's count)
      - 13
+   * - Clock tree of the set-up's clock buffers only
+     - global route, stopped on overflow
+     - +126.9 (tree)
+     - 0
+     - -
+     - 1
+     - -
+     - -
+     - 14
+   * - Layer RC from the routing density
+     - sign-off timing
+     - +136.8
+     - 0
+     - - / 10.5
+     - 0
+     - -
+     - -
+     - 15
+   * - Long, high-fanout nets held to M6 and M7
+     - global route, stopped on overflow
+     - +129.0
+     - -
+     - -
+     - 3
+     - -
+     - -
+     - 16
+   * - Long, high-fanout nets held to M4 to M7
+     - route, for diagnosis past the overflow
+     - +125.7 (route)
+     - 0
+     - - / 12.1
+     - 3
+     - -
+     - -
+     - 16
+   * - Scan chains by clock leaf
+     - sign-off timing
+     - +154.8
+     - 0
+     - - / 13.7
+     - 0
+     - -
+     - 9,820
+     - 17
+   * - Payload macro at the north edge, R0
+     - global route, stopped on overflow
+     - +119.7 (tree)
+     - -
+     - -
+     - 3
+     - -
+     - -
+     - 18
+   * - Payload macro at the north edge, MY
+     - global route, stopped on overflow
+     - +147.4 (tree)
+     - -
+     - -
+     - 3
+     - -
+     - -
+     - 18
+   * - Payload macro at the foot of the north band
+     - global route, stopped on overflow
+     - +134.0 (tree)
+     - -
+     - -
+     - 2 to 3
+     - -
+     - -
+     - 18
+   * - Payload macro over the collector control gap
+     - sign-off, nine checks
+     - +130.7 (route)
+     - 0
+     - 39.1 / 13.7
+     - 0
+     - 0
+     - 9,898
+     - 18
+   * - Payload macro over the gap, with runs 15 and 17
+     - global route, stopped on overflow
+     - -
+     - -
+     - -
+     - 2
+     - -
+     - -
+     - 18
+   * - Two-column stacks on the bank macros
+     - sign-off, drc, ir and timing
+     - +145.8
+     - 0
+     - - / 12.5
+     - 0
+     - 0
+     - -
+     - 19
+   * - Two-column stacks with runs 15 and 17
+     - global route, stopped on overflow
+     - +121.3 (tree)
+     - 0
+     - -
+     - 3
+     - -
+     - -
+     - 19
+   * - ECO with a planted 20 ps hold bar
+     - sign-off, most checks
+     - +150.2
+     - 0
+     - 49.4 / 19.5
+     - 0
+     - 0
+     - 7,670 (sign-off's count)
+     - 20
