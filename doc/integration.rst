@@ -411,23 +411,28 @@ example) is taken with ``make views VIEWS_DATABASE=... VIEWS_GDS=...``.
 Files
 ~~~~~
 
-=========================  ===================================================
-File                       Contents
-=========================  ===================================================
-``heathfield.gds``         the merged layout with the standard cells; the two
-                           register-file macros are empty cells, because the
-                           PDK has no layout for them
-``heathfield.lef``         the abstract: pins, supply straps and obstructions
-``heathfield_ss.lib``,     timing views at SS (0.63 V, 100 C), TT (0.70 V,
-``_tt.lib``, ``_ff.lib``   25 C) and FF (0.77 V, 0 C), in the functional mode
-``heathfield.v``           the netlist without supply pins, and without fill,
-                           decap and tap cells
-``heathfield_pg.v``        the netlist with supply pins and every cell
-``heathfield_ss.spef``,    the extracted parasitics of each corner
+==============================  ==============================================
+File                            Contents
+==============================  ==============================================
+``heathfield.gds``              the merged layout with the standard cells; the
+                                two register-file macros are empty cells,
+                                because the PDK has no layout for them
+``heathfield.lef``              the abstract: pins, supply straps and
+                                obstructions
+``heathfield_ss.lib``,          late timing views at SS (0.63 V, 100 C), TT
+``_tt.lib``, ``_ff.lib``        (0.70 V, 25 C) and FF (0.77 V, 0 C), in the
+                                functional mode
+``heathfield_ss_early.lib``,    early timing views of the same corners
+``_tt_early.lib``,
+``_ff_early.lib``
+``heathfield.v``                the netlist without supply pins, and without
+                                fill, decap and tap cells
+``heathfield_pg.v``             the netlist with supply pins and every cell
+``heathfield_ss.spef``,         the extracted parasitics of each corner
 ``_tt.spef``, ``_ff.spef``
-``heathfield_func.sdc``,   the block's constraints of each mode
+``heathfield_func.sdc``,        the block's constraints of each mode
 ``heathfield_shift.sdc``
-=========================  ===================================================
+==============================  ==============================================
 
 Abstract
 ~~~~~~~~
@@ -444,51 +449,49 @@ difference.
 Timing views
 ~~~~~~~~~~~~
 
-Each timing view is written in a session that has only its own corner
-loaded, from the functional mode (``scan_mode`` and ``scan_en`` low). The
-views are nominal. The derates, the clock uncertainty, the port drivers and
-the output load are taken out of the mode before the view is written, so you
-must apply your own derates and clock uncertainty to the block's arcs. The
-setup and hold arcs are single values, which hold for a 20 ps transition at
-every input pin (``VIEWS_PORT_SLEW``). Clock-to-output arcs are tables of the
-output load, and each view has one of them per output, for the late path.
+Each corner has a late view for the maximum analysis and an early view
+(``_early``) for the minimum analysis. Read the early view as the minimum
+library of its corner (``read_liberty -min`` in OpenSTA, for example), so
+that hold at the block's outputs is timed on the early arcs. Both views of a
+corner are written in one session that has only that corner loaded, from
+the functional mode (``scan_mode`` and ``scan_en`` low), and they differ
+only in their clock-to-output arcs.
+
+The views are nominal. The derates, the clock uncertainty, the port drivers
+and the output load are taken out of the mode before the views are
+written, so you must apply your own derates and clock uncertainty to the
+block's arcs. The setup and hold arcs are single values, which hold for a
+20 ps transition at every input pin (``VIEWS_PORT_SLEW``).
+
+Each clock-to-output arc is a table of the load at the pin, from 1.44 fF to
+92.16 fF, and each value is the block's own arrival at the pin with that
+load and the extracted wires, late in the late view and early in the early
+view. The tables therefore include the wire from each output's port buffer
+to its pin, and the output pins carry no capacitance of their own. This
+wire is long at 49 of the ``disp_ctrl`` outputs, whose port buffers stand
+41 um to 133 um from their pins on the layout of run 13, and the delay of
+these outputs rises faster with the load than their buffers alone would
+give. At SS it rises by 2.7 ps per fF (median of the 44 outputs driven by
+``BUFx3_ASAP7_75t_R``), against 2.2 ps per fF for the buffer with its wire
+lumped at its pin.
 
 ``scan_clk``, ``scan_mode`` and ``scan_en`` carry no arc in these views. The
 shift mode has no timing view, and the shift paths must be timed with the
 netlist, the SPEF and ``heathfield_shift.sdc``.
 
-``make liberty-check`` holds every arc of each view to the block's own
-timing at its corner, in the timer that sign-off uses, at two loads for
-each output (11.52 fF and 46.08 fF, the table indices nearest 10 and
-46 fF). An arc passes within 2 ps or 1%, whichever is more. On the layout of
-run 13, every
-setup and hold arc agreed to 0.01 ps at all three corners, and the
-clock-to-output arcs of this many of the 853 outputs missed (view minus
-block):
+``make liberty-check`` holds every arc of both views of each corner to the
+block's own timing at that corner, in the timer that sign-off uses. Each
+output is timed at two loads (11.52 fF and 46.08 fF, the table indices
+nearest 10 and 46 fF), and the view is read there as a timer reads it, with
+the pin's own capacitance added to the load. An arc passes within 2 ps or
+1%, whichever is more. The check also requires the early view to equal the
+late one in every other arc. On the layout of run 13, every setup, hold,
+late and early arc of both views agreed with the block within 0.01 ps at
+all three corners.
 
-======  ==========================  ==========================
-Corner  11.52 fF                    46.08 fF
-======  ==========================  ==========================
-SS      152 outputs, worst -56.0    37 outputs, worst +13.4
-        ps (``disp_ctrl[25]``)      ps (``disp_ctrl[17]``)
-TT      169 outputs, worst -41.8    44 outputs, worst +14.1
-        ps (``disp_ctrl[17]``)      ps (``disp_ctrl[17]``)
-FF      191 outputs, worst -35.8    44 outputs, worst +15.1
-        ps (``disp_ctrl[17]``)      ps (``disp_ctrl[17]``)
-======  ==========================  ==========================
-
-The timer writes each clock-to-output table as the port buffer driving the
-table's load at its own pin, and leaves out the routed wire from the buffer
-to the pin. Where that wire is long, the view is too fast at light loads
-and too slow at heavy ones. The buffer of ``disp_ctrl[25]``, for example,
-stands about 125 um from its pin. Until this is closed, you must time the
-paths from the block's outputs, ``disp_ctrl`` above all, with the netlist
-and SPEF rather than with the timing views.
-
-The views have no early clock-to-output arc, so a hold check at the chip
-reads the late arc. The block's early arrival lies up to 120.6 ps below it
-at SS, 84.4 ps at TT and 67.5 ps at FF (``inst_ready``), so hold at the
-block's outputs must also be timed with the netlist and SPEF.
+The clock-to-output tables are taken from the same timing that the check
+repeats, so for them the check confirms that the tables were written and
+are read at the right loads, and not a separate model of the block.
 
 Constraints and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,7 +22,7 @@ VIEWS_LIBERTY_tt = $(call view_libraries,TT)
 VIEWS_LIBERTY_ff = $(call view_libraries,FF)
 
 VIEWS_FILES = heathfield.gds heathfield.lef heathfield.v heathfield_pg.v \
-  $(foreach corner,$(VIEWS_CORNERS),heathfield_$(corner).lib heathfield_$(corner).spef) \
+  $(foreach corner,$(VIEWS_CORNERS),heathfield_$(corner).lib heathfield_$(corner)_early.lib heathfield_$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),heathfield_$(mode).sdc)
 
 define newline
@@ -37,8 +37,10 @@ endef
 # would misread it: the port drivers, counted into every arc; the output load, added to every table point; the
 # derates, kept in setup and hold but not in clock-to-output; and the clock uncertainty, which the chip's clock carries.
 # The views are therefore nominal, for the chip's own derates. Their setup and hold arcs apply to a VIEWS_PORT_SLEW
-# transition at every input, because the timer writes them for one slew. The router's own views missed the block's
-# timing in the sign-off timer by up to 17 ps on setup (inst_data[72] at SS), so openroad writes them from a DEF.
+# transition at every input, because the timer writes them for one slew. Each corner has a late view and an early
+# one (_early) for the chip's minimum analysis, and their clock-to-output tables are the block's own late and early
+# timing at each load. The router's own views missed the block's timing in the sign-off timer by up to 17 ps on setup
+# (inst_data[72] at SS), so openroad writes them from a DEF.
 views:
 	@test -f $(VIEWS_DATABASE) || { echo "views: FAIL missing $(VIEWS_DATABASE)"; exit 1; }
 	@test -f $(VIEWS_GDS) || { echo "views: FAIL missing $(VIEWS_GDS)"; exit 1; }
@@ -60,6 +62,7 @@ views:
 	$(foreach corner,$(VIEWS_CORNERS),\
 	  DEF=$(VIEWS_DIR)/work/heathfield.def SDC=$(VIEWS_DIR)/work/model.sdc SPEF=$(VIEWS_DIR)/heathfield_$(corner).spef \
 	  LIBERTY="$(VIEWS_LIBERTY_$(corner))" CORNER=$(corner) OUTPUT=$(VIEWS_DIR)/heathfield_$(corner).lib \
+	  EARLY_OUTPUT=$(VIEWS_DIR)/heathfield_$(corner)_early.lib \
 	  $(VIEWS_TIMER) flow/write_view_liberty.tcl 2>&1 | tee $(VIEWS_DIR)/work/liberty_$(corner).log; \
 	  test $${PIPESTATUS[0]} -eq 0$(newline))
 	@cd $(VIEWS_DIR) && for file in $(VIEWS_FILES); do \

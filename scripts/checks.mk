@@ -168,7 +168,7 @@ worst-paths:
 LIBERTY_CHECK_VIEWS ?= build/views
 LIBERTY_CHECK_TIMER ?= sta -no_splash -no_init -exit -threads $(CHECK_THREADS)
 LIBERTY_CHECK_CORNERS ?= $(VIEWS_CORNERS)
-liberty_check_plan = python3 scripts/liberty_check.py plan $(1) $(2)/plan.json $(2)/plan.tcl $(VIEWS_PORT_SLEW)
+liberty_check_plan = python3 scripts/liberty_check.py plan $(1) $(2) $(3)/plan.json $(3)/plan.tcl $(VIEWS_PORT_SLEW)
 liberty_check_time = LIBERTY="$(VIEWS_LIBERTY_$(1))" NETLIST=$(LIBERTY_CHECK_VIEWS)/heathfield.v \
   SPEF=$(LIBERTY_CHECK_VIEWS)/heathfield_$(1).spef SDC=$(LIBERTY_CHECK_VIEWS)/work/model.sdc PLAN=$(2)/plan.tcl \
   MEASURED=$(2)/measured.txt $(LIBERTY_CHECK_TIMER) scripts/liberty_check.tcl > $(2)/timing.log 2>&1 || \
@@ -179,22 +179,28 @@ liberty-check:
 	@status=0; \
 	$(foreach corner,$(LIBERTY_CHECK_CORNERS),\
 	  echo "liberty_check: corner $(corner)"; rm -rf $(CHECKS_DIR)/liberty/$(corner); mkdir -p $(CHECKS_DIR)/liberty/$(corner); \
-	  { $(call liberty_check_plan,$(LIBERTY_CHECK_VIEWS)/heathfield_$(corner).lib,$(CHECKS_DIR)/liberty/$(corner)) && \
+	  { $(call liberty_check_plan,$(LIBERTY_CHECK_VIEWS)/heathfield_$(corner).lib,$(LIBERTY_CHECK_VIEWS)/heathfield_$(corner)_early.lib,\
+	      $(CHECKS_DIR)/liberty/$(corner)) && \
 	    $(call liberty_check_time,$(corner),$(CHECKS_DIR)/liberty/$(corner)) && \
 	    $(call liberty_check_compare,$(CHECKS_DIR)/liberty/$(corner)); } 2>&1 | tee $(CHECKS_DIR)/liberty/$(corner)/check.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1;) \
 	exit $$status
 
 # The check must fail on an SS view with one setup arc 10 ps late, timed in full, and on views with a missing
-# arc, a missing port or a broken line, and on a missing view, held to the SS timing of the real check.
+# arc, a missing port or a broken line, on an early view with one clock-to-output arc 10 ps late, and on a missing
+# view, held to the SS timing of the real check.
 # Each bad view must add its own misses to those of the real view, and nothing else.
 LIBERTY_SELFTEST = $(CHECKS_DIR)/liberty/selftest
+LIBERTY_SELFTEST_LATE = $(LIBERTY_CHECK_VIEWS)/heathfield_ss.lib
+LIBERTY_SELFTEST_EARLY = $(LIBERTY_CHECK_VIEWS)/heathfield_ss_early.lib
 liberty_selftest_added = comm -13 <(sort $(CHECKS_DIR)/liberty/ss/misses.txt) <(sort $(LIBERTY_SELFTEST)/$(1)/misses.txt)
 liberty_selftest_case = \
   rm -rf $(LIBERTY_SELFTEST)/$(1); mkdir -p $(LIBERTY_SELFTEST)/$(1); \
-  tclsh tests/cases/liberty_bad_view.tcl $(LIBERTY_CHECK_VIEWS)/heathfield_ss.lib $(LIBERTY_SELFTEST)/$(1)/view.lib $(2) && \
+  tclsh tests/cases/liberty_bad_view.tcl $(if $(3),$(LIBERTY_SELFTEST_EARLY),$(LIBERTY_SELFTEST_LATE)) \
+    $(LIBERTY_SELFTEST)/$(1)/view.lib $(2) && \
   cp $(CHECKS_DIR)/liberty/ss/measured.txt $(LIBERTY_SELFTEST)/$(1)/measured.txt && \
-  if { $(call liberty_check_plan,$(LIBERTY_SELFTEST)/$(1)/view.lib,$(LIBERTY_SELFTEST)/$(1)) && \
+  if { $(call liberty_check_plan,$(if $(3),$(LIBERTY_SELFTEST_LATE),$(LIBERTY_SELFTEST)/$(1)/view.lib),\
+         $(if $(3),$(LIBERTY_SELFTEST)/$(1)/view.lib,$(LIBERTY_SELFTEST_EARLY)),$(LIBERTY_SELFTEST)/$(1)) && \
        $(call liberty_check_compare,$(LIBERTY_SELFTEST)/$(1)); } > $(LIBERTY_SELFTEST)/$(1)/check.log 2>&1; then \
     echo "liberty-check-selftest: FAIL, the view with $(1) passed"; exit 1; \
   fi
@@ -206,7 +212,7 @@ liberty-check-selftest:
 	mkdir -p $(LIBERTY_SELFTEST)/shifted_arc
 	tclsh tests/cases/liberty_bad_view.tcl $(LIBERTY_CHECK_VIEWS)/heathfield_ss.lib $(LIBERTY_SELFTEST)/shifted_arc/view.lib \
 	  shift "wb_data[100]" setup_rising 10
-	if { $(call liberty_check_plan,$(LIBERTY_SELFTEST)/shifted_arc/view.lib,$(LIBERTY_SELFTEST)/shifted_arc) && \
+	if { $(call liberty_check_plan,$(LIBERTY_SELFTEST)/shifted_arc/view.lib,$(LIBERTY_SELFTEST_EARLY),$(LIBERTY_SELFTEST)/shifted_arc) && \
 	     $(call liberty_check_time,ss,$(LIBERTY_SELFTEST)/shifted_arc) && \
 	     $(call liberty_check_compare,$(LIBERTY_SELFTEST)/shifted_arc); } > $(LIBERTY_SELFTEST)/shifted_arc/check.log 2>&1; then \
 	  echo "liberty-check-selftest: FAIL, the shifted arc passed"; exit 1; \
@@ -214,22 +220,29 @@ liberty-check-selftest:
 	$(call liberty_selftest_added,shifted_arc) > $(LIBERTY_SELFTEST)/shifted_arc/added.txt
 	cat $(LIBERTY_SELFTEST)/shifted_arc/added.txt
 	test $$(grep -c "^\(light\|heavy\): wb_data\[100\] setup rise is" $(LIBERTY_SELFTEST)/shifted_arc/added.txt) -eq 2
-	test $$(wc -l < $(LIBERTY_SELFTEST)/shifted_arc/added.txt) -eq 2
+	grep "^pin wb_data\[100\] setup rise differs between the late and the early view" $(LIBERTY_SELFTEST)/shifted_arc/added.txt
+	test $$(wc -l < $(LIBERTY_SELFTEST)/shifted_arc/added.txt) -eq 3
 	$(call liberty_selftest_case,missing_arc,drop-arc "inst_valid" hold_rising)
 	$(call liberty_selftest_added,missing_arc) | tee $(LIBERTY_SELFTEST)/missing_arc/added.txt
 	test $$(grep -c "inst_valid hold \(rise\|fall\) is missing from the view" $(LIBERTY_SELFTEST)/missing_arc/added.txt) -eq 4
-	test $$(wc -l < $(LIBERTY_SELFTEST)/missing_arc/added.txt) -eq 4
+	test $$(grep -c "^pin inst_valid hold \(rise\|fall\) is in the early view alone" $(LIBERTY_SELFTEST)/missing_arc/added.txt) -eq 2
+	test $$(wc -l < $(LIBERTY_SELFTEST)/missing_arc/added.txt) -eq 6
 	$(call liberty_selftest_case,missing_port,drop-pin "disp_ctrl[3]")
 	$(call liberty_selftest_added,missing_port) | tee $(LIBERTY_SELFTEST)/missing_port/added.txt
 	grep "^port disp_ctrl\[3\] of the block is missing from the view" $(LIBERTY_SELFTEST)/missing_port/added.txt
-	test $$(wc -l < $(LIBERTY_SELFTEST)/missing_port/added.txt) -eq 1
+	grep "^pin disp_ctrl\[3\] is in the early view alone" $(LIBERTY_SELFTEST)/missing_port/added.txt
+	test $$(wc -l < $(LIBERTY_SELFTEST)/missing_port/added.txt) -eq 2
+	$(call liberty_selftest_case,shifted_early_arc,shift "disp_valid" rising_edge 10,early)
+	$(call liberty_selftest_added,shifted_early_arc) | tee $(LIBERTY_SELFTEST)/shifted_early_arc/added.txt
+	test $$(grep -c "^\(light\|heavy\): disp_valid early rise is" $(LIBERTY_SELFTEST)/shifted_early_arc/added.txt) -eq 2
+	test $$(wc -l < $(LIBERTY_SELFTEST)/shifted_early_arc/added.txt) -eq 2
 	$(call liberty_selftest_case,broken_line,garble)
 	grep "^liberty_check: FAIL .*cannot parse" $(LIBERTY_SELFTEST)/broken_line/check.log
 	rm -rf $(LIBERTY_SELFTEST)/missing_view
 	mkdir -p $(LIBERTY_SELFTEST)/missing_view
-	if $(call liberty_check_plan,$(LIBERTY_SELFTEST)/missing_view/view.lib,$(LIBERTY_SELFTEST)/missing_view) \
+	if $(call liberty_check_plan,$(LIBERTY_SELFTEST)/missing_view/view.lib,$(LIBERTY_SELFTEST_EARLY),$(LIBERTY_SELFTEST)/missing_view) \
 	    > $(LIBERTY_SELFTEST)/missing_view/check.log 2>&1; then \
 	  echo "liberty-check-selftest: FAIL, the missing view passed"; exit 1; \
 	fi
 	grep "^liberty_check: FAIL .*No such file" $(LIBERTY_SELFTEST)/missing_view/check.log
-	@echo "liberty-check-selftest: PASS, the check failed on the shifted arc, the missing arc, port and view, and the broken line"
+	@echo "liberty-check-selftest: PASS, the check failed on the shifted setup and early arcs, the missing arc, port and view, and the broken line"

@@ -205,15 +205,17 @@ def read_view(path):
                 for table in timing[3]:
                     if table[0] in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
                         tables[table[0]] = read_table(table, templates, f"pin {pin}")
-                arcs.append({"type": kind, "related": related, "early": "sdf_cond" in timing[2], "tables": tables,
-                             "line": timing[4]})
-            pins[pin] = {"direction": group_attributes.get("direction"), "arcs": arcs}
+                arcs.append({"type": kind, "related": related, "tables": tables, "line": timing[4]})
+            capacitance = numbers(group_attributes.get("capacitance", "0"), f"pin {pin} capacitance")
+            if len(capacitance) != 1:
+                raise ParseError(f"pin {pin} has capacitance '{group_attributes.get('capacitance')}'")
+            pins[pin] = {"direction": group_attributes.get("direction"), "capacitance": capacitance[0], "arcs": arcs}
         return pins
     except (OSError, ParseError) as error:
         fail(f"{path}: {error}")
 
 
-# Name the arcs each port needs: (kind, edge) for setup, hold, late and early
+# Name the arcs each port needs: (kind, edge) for setup, hold and clock-to-output
 def expected_arcs(pin, entry):
     found = {}
     for arc in entry["arcs"]:
@@ -229,7 +231,7 @@ def expected_arcs(pin, entry):
                     raise ParseError(f"pin {pin} has two {check} arcs")
                 found[key] = table
         elif kind == "rising_edge":
-            check = "early" if arc["early"] else "late"
+            check = "late"
             for edge in ("rise", "fall"):
                 table = arc["tables"].get(f"cell_{edge}")
                 if table is None:
@@ -269,7 +271,18 @@ def nearest(values, target, what):
     return min(values, key=lambda value: (abs(value - target), -value))
 
 
-def look_up(table, clock, data, load):
+# Read a table as a timer does at a chip load, with the view pin's own capacitance added to the load
+# A table of the load alone is interpolated, or extrapolated from its end points, between its indices.
+def look_up(table, clock, data, load, capacitance):
+    if load is not None and capacitance and table["axes"] and all(variable in AXIS_LOAD for variable in table["axes"]):
+        indices = sorted(key[0] for key in table["table"])
+        if len(indices) < 2:
+            raise ParseError("a load table with one index cannot take the pin capacitance")
+        total = load + capacitance
+        upper = next((number for number, index in enumerate(indices) if index >= total and number > 0), len(indices) - 1)
+        low, high = indices[upper - 1], indices[upper]
+        low_value, high_value = table["table"][(low,)], table["table"][(high,)]
+        return low_value + (high_value - low_value) * (total - low) / (high - low)
     key = []
     for variable in table["axes"]:
         key.append(clock if variable in AXIS_CLOCK else data if variable in AXIS_DATA else
@@ -279,11 +292,33 @@ def look_up(table, clock, data, load):
     return table["table"][tuple(key)]
 
 
-def plan(view_path, plan_path, tcl_path, slew):
+# The early view must equal the late one but for its clock-to-output arcs, which give the early ones of the block
+def merge_early(pins, arcs, early_pins):
+    differences = []
+    for pin in sorted(set(pins) | set(early_pins)):
+        if pin not in pins or pin not in early_pins:
+            differences.append(f"pin {pin} is in the {'early' if pin in early_pins else 'late'} view alone")
+            continue
+        early_arcs = expected_arcs(pin, early_pins[pin])
+        for (check, edge), table in sorted(early_arcs.items()):
+            if check == "late":
+                arcs[pin][("early", edge)] = table
+            elif (check, edge) not in arcs[pin]:
+                differences.append(f"pin {pin} {check} {edge} is in the early view alone")
+            elif arcs[pin][(check, edge)] != table:
+                differences.append(f"pin {pin} {check} {edge} differs between the late and the early view")
+        if pins[pin]["capacitance"] != early_pins[pin]["capacitance"]:
+            differences.append(f"pin {pin} capacitance differs between the late and the early view")
+    return differences
+
+
+def plan(view_path, early_path, plan_path, tcl_path, slew):
     pins = read_view(view_path)
+    early_pins = read_view(early_path)
     slew = float(slew)
     try:
         arcs = {pin: expected_arcs(pin, entry) for pin, entry in pins.items()}
+        differences = merge_early(pins, arcs, early_pins)
         points = []
         for name, clock_target, data_target, load_target in POINTS:
             clock_values = None
@@ -313,7 +348,8 @@ def plan(view_path, plan_path, tcl_path, slew):
                 else:
                     raise ParseError(f"pin {pin} has direction {direction}")
                 for (check, edge), table in pin_arcs.items():
-                    expected[f"{pin} {check} {edge}"] = look_up(table, clock, transitions.get(pin), loads.get(pin))
+                    expected[f"{pin} {check} {edge}"] = look_up(table, clock, transitions.get(pin), loads.get(pin),
+                                                                pins[pin]["capacitance"])
             points.append({"name": name, "clock": clock, "transitions": transitions, "loads": loads,
                            "expected": expected})
             print(f"liberty_check: point {name}: clock slew {clock} ps, {len(transitions)} input slews, "
@@ -322,7 +358,8 @@ def plan(view_path, plan_path, tcl_path, slew):
         fail(f"{view_path}: {error}")
     directions = {pin: entry["direction"] for pin, entry in pins.items()}
     with open(plan_path, "w") as target:
-        json.dump({"view": view_path, "directions": directions, "points": points}, target, indent=1)
+        json.dump({"view": view_path, "early_view": early_path, "directions": directions, "differences": differences,
+                   "points": points}, target, indent=1)
     with open(tcl_path, "w") as target:
         target.write(f"set quiet {{{' '.join(sorted(QUIET))}}}\n")
         target.write(f"set clock_port {CLOCK}\n")
@@ -360,7 +397,7 @@ def compare(plan_path, measured_path):
         fail(f"{measured_path} lists no ports of the block")
 
     # Check that the view and the block have the same ports
-    misses = []
+    misses = list(planned["differences"])
     for pin in sorted(set(ports) - set(directions)):
         misses.append(f"port {pin} of the block is missing from the view")
     for pin in sorted(set(directions) - set(ports)):
@@ -370,13 +407,10 @@ def compare(plan_path, measured_path):
             misses.append(f"port {pin} is {ports[pin]} in the block and {directions[pin]} in the view")
 
     # Compare every arc at every point
-    # A view with one clock-to-output arc gives the late one, and the early arrival is then only reported.
     worst = {}
-    spread = None
     for point in planned["points"]:
         name = point["name"]
         expected = point["expected"]
-        has_early = any(" early " in key for key in expected)
         checked = 0
         for pin, direction in sorted(ports.items()):
             if pin in QUIET:
@@ -384,13 +418,7 @@ def compare(plan_path, measured_path):
                 if stray:
                     misses.append(f"{name}: {pin} should carry no arc, the view has {stray[0]}")
                 continue
-            checks = ("setup", "hold") if direction == "input" else ("late", "early") if has_early else ("late",)
-            if direction == "output" and not has_early:
-                for edge in ("rise", "fall"):
-                    view = expected.get(f"{pin} late {edge}")
-                    block = measured.get((name, f"{pin} early {edge}"))
-                    if isinstance(view, float) and isinstance(block, float) and (spread is None or view - block > spread[0]):
-                        spread = (view - block, f"{name} {pin} {edge}")
+            checks = ("setup", "hold") if direction == "input" else ("late", "early")
             for check in checks:
                 for edge in ("rise", "fall"):
                     key = f"{pin} {check} {edge}"
@@ -419,12 +447,7 @@ def compare(plan_path, measured_path):
             misses.append(f"{name}: view arc {key} has no counterpart in the block")
         print(f"liberty_check: point {name}: clock slew {point['clock']} ps, {checked} arcs compared")
 
-    if spread is not None:
-        print(f"liberty_check: note: the view has no early clock-to-output arc, and its late arc lies up to "
-              f"{spread[0]:.2f} ps above the block's early arrival ({spread[1]})")
     for check in ("setup", "hold", "late", "early"):
-        if check == "early" and spread is not None:
-            continue
         if check in worst:
             difference, where, view, block = worst[check]
             print(f"liberty_check: worst {check} difference {difference:+.2f} ps at {where} "
@@ -439,13 +462,13 @@ def compare(plan_path, measured_path):
         print(f"liberty_check: and {len(misses) - 50} more")
     if misses:
         fail(f"{len(misses)} misses against {measured_path}")
-    print(f"liberty_check: PASS {planned['view']}")
+    print(f"liberty_check: PASS {planned['view']} and {planned['early_view']}")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 6 and sys.argv[1] == "plan":
+    if len(sys.argv) == 7 and sys.argv[1] == "plan":
         plan(*sys.argv[2:])
     elif len(sys.argv) == 4 and sys.argv[1] == "compare":
         compare(*sys.argv[2:])
     else:
-        fail("usage: liberty_check.py plan VIEW PLAN.json PLAN.tcl SLEW | compare PLAN.json MEASURED.txt")
+        fail("usage: liberty_check.py plan VIEW EARLY_VIEW PLAN.json PLAN.tcl SLEW | compare PLAN.json MEASURED.txt")

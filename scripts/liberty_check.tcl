@@ -66,7 +66,10 @@ proc worst_arrival {arguments} {
 }
 
 # Time every arc at each table point
+# The parasitics are read again at every point after the first, because the timer keeps the port nets reduced for
+# the loads of its first timing and would repeat those delays at the next loads.
 set input_times {}
+set first 1
 dict for {point settings} $points {
     set_input_transition [dict get $settings clock] [get_ports $clock_port]
     dict for {name value} [dict get $settings transitions] {
@@ -75,6 +78,10 @@ dict for {point settings} $points {
     dict for {name value} [dict get $settings loads] {
         set_load $value [get_ports $name]
     }
+    if {!$first} {
+        read_spef $::env(SPEF)
+    }
+    set first 0
     puts "liberty_check: timing point $point, clock slew [dict get $settings clock] ps"
 
     # Time the inputs again only where their slews changed, since the output loads lie behind port buffers
