@@ -28,6 +28,8 @@ proc place_beside {inst bterm} {
 
 set added 0
 set kept 0
+set moved 0
+set far [expr {20 * [$block getDbUnitsPerMicron]}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -35,9 +37,18 @@ foreach bterm [$block getBTerms] {
   set iterms [$net getITerms]
   if {[llength $iterms] == 0} continue
 
-  # Keep a port buffer that is the port's only cell
+  # Keep a port buffer that is the port's only cell, and bring back one that placement pulled away
+  # Global placement pulls a kept buffer towards its logic, which left some disp_ctrl buffers 130 um from their
+  # pins, so the long wire lay outside the buffer and the port saw its resistance and a slow edge.
   if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} {
-    [[lindex $iterms 0] getInst] setDoNotTouch 1
+    set buffer [[lindex $iterms 0] getInst]
+    lassign [port_centre $bterm] x y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    if {abs($buffer_x - $x) + abs($buffer_y - $y) > $far} {
+      place_beside $buffer $bterm
+      incr moved
+    }
+    $buffer setDoNotTouch 1
     incr kept
     continue
   }
@@ -62,4 +73,4 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 global_connect
-utl::info FLW 978 "Port buffers: $kept kept, $added added, all held from repair."
+utl::info FLW 978 "Port buffers: $kept kept, $moved of them brought back beside their ports, $added added, all held from repair."
