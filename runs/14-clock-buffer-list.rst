@@ -35,3 +35,5 @@ that the dont-use list leaves, and the clock cell list stays an output of
 the set-up that no step reads, as the specification's technology set-up
 section says. Not run: detailed routing and sign-off, since global route
 stopped on the overflow.
+
+The worst setup and hold paths of this run were not kept; runs 20, 21 and 23 give them.

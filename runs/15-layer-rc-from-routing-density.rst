@@ -86,3 +86,5 @@ Every stage lost WNS against run 13 but kept its margin. Not run here: the
 other sign-off checks and ``make test``. The extraction for both correlation
 checks stays in openroad, because the router's own extraction keeps no
 shapes by layer (the tools notes give the messages).
+
+The worst setup and hold paths of this run were not kept; runs 20, 21 and 23 give them.

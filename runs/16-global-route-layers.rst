@@ -58,3 +58,5 @@ delay, so a limit near 24 loads would split only two of them. A selection
 of nets by slack at global route, the detailed router's own rule, would be
 the next try. The thresholds of 25 loads and 40 um were read off this one
 layout.
+
+The worst setup and hold paths of this run were not kept; runs 20, 21 and 23 give them.

@@ -94,3 +94,5 @@ Bank 1 macro 3 to the payload macro      7.1%             0           at most 5.
 The macro inputs needed about 270 buffers, not the 3,500 that design review
 item R15 allowed for, because they were only 4.2 ps short at FF before
 repair.
+
+The worst setup and hold paths of this run were not kept; runs 20, 21 and 23 give them.

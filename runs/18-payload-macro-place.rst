@@ -56,3 +56,5 @@ the payload macro's middle is not midway between a VSS and a VDD strap,
 since the drop fix of run 12 rests on that, and ``flow-checks-selftest``
 has a bad case for it. Not run: the whole sign-off and ``make test`` on the
 gap layout.
+
+The worst setup and hold paths of this run were not kept; runs 20, 21 and 23 give them.

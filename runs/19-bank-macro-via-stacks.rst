@@ -73,3 +73,5 @@ The bank macros went back to four columns, which routed clean, and the
 markers stay at the count of the closing run. Not tried: fewer rail stacks, for example dense M9 straps over the
 macros only and sparser ones over the rows, which would reach most of the
 markers but needs the drop analysed again.
+
+The worst setup and hold paths of this run were not kept; runs 20, 21 and 23 give them.

@@ -61,3 +61,19 @@ every scene, so setup is also held at FF and hold at SS. The router's
 fallback for a pin without access (destroy every signal wire and route
 again from the global routes) was never needed and is not tested. The
 whole sign-off was not run on the repaired copy.
+
+Worst paths of the repaired copy, from sign-off's reports by
+``make worst-paths``::
+
+    setup, func, SS
+    +150.2 ps  inst_data[74] -> u_input.held[11]   data 380.0 ps in 11 stages, skew -50.6 ps
+    +154.4 ps  inst_data[74] -> u_input.held[16]   data 376.0 ps in 10 stages, skew -50.6 ps
+    +155.0 ps  inst_data[74] -> u_input.held[19]   data 375.2 ps in 10 stages, skew -50.3 ps
+    hold, func, FF
+    +19.5 ps  u_alias_table.broadcast_onehot[9] -> broadcast_onehot[2]   scan link, skew +26.4 ps
+    +19.7 ps  u_lane2.dispatch_data[75] -> dispatch_data[82]             scan link, skew +26.9 ps
+    +19.8 ps  u_alias_table.broadcast_onehot[19] -> broadcast_onehot[20] scan link, skew +27.1 ps
+
+The input paths are dominated by the 50 ps by which the capturing flops'
+clock arrives before the mean arrival that the port budgets count from,
+and the hold paths by the skew between clock leaves on scan links.
