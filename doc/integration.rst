@@ -67,7 +67,7 @@ Pins
 The pins are placed by flow/pins.tcl. Every signal pin is a rectangle on
 the outline, 0.024 um wide and 0.096 um deep, centred on a track of its
 layer. Positions are pin centres in R0, measured on the routed DEF of the
-layout of run 13.
+layout of run 23 (commit 15cf4a9).
 
 South edge
 ~~~~~~~~~~
@@ -187,8 +187,8 @@ Length                   about y = 2.15 um to 102.61 um, the height of the
 =======================  ==================================================
 
 The grid is built by flow/pdn.tcl and the positions are measured on the
-routed DEF of the layout of run 13. In a copy placed in MY the first VSS
-strap is at x = 2.972 um and the first VDD strap at 4.472 um.
+routed DEF of the layout of run 23 (commit 15cf4a9). In a copy placed in MY
+the first VSS strap is at x = 2.972 um and the first VDD strap at 4.472 um.
 
 The chip's grid must connect to every strap of each net, with vias from the
 layer above M9 or at the ends of the straps, because the block's drop was
@@ -207,15 +207,15 @@ down to the M1 and M2 rails and to the macros' M4 supply pins.
    * - Static drop, VDD
      - 0.96%
      - 2%
-     - 12, 3d25c3a
+     - 23, 15cf4a9
    * - Static drop, worst rail (VSS)
      - 0.98%, 6.8 mV
      - 2%
-     - 13, 7636da3
+     - 23, 15cf4a9
    * - Power of the workload at TT
-     - 100.9 mW
+     - 101.2 mW
      -
-     - 13, 7636da3
+     - 23, 15cf4a9
 
 The drop is the block's own, from its straps to its cells, with 5 mW in
 each bank macro and 1 mW in the payload macro as the specification assumes.
@@ -227,9 +227,10 @@ are estimates.
 Clocks
 ------
 
-``clk`` reaches every register and macro through one clock mux placed just
-inside the core below the clock pins, and then one tree of 573 buffers
-(measured on the layout of run 13). The insertion delays are counted from
+``clk`` reaches every register and macro through one clock mux and then
+one tree of 743 buffers (measured on the layout of run 23). The mux stands
+at x = 93.1 um, y = 40.0 um, where the clock tree builder moved it, so
+``clk`` and ``scan_clk`` run about 63 um inside the block before it. The insertion delays are counted from
 the ``clk`` pin to the register clock pins, midway between the early and
 late arrival, on the routed layout with extracted wires.
 
@@ -242,24 +243,24 @@ late arrival, on the routed layout with extracted wires.
      - FF
      - Run
    * - Register insertion delay, least, mean, most
-     - 299.3, 306.9, 328.0
-     - 158.6, 165.1, 174.7
-     - layout of 13
+     - 363.7, 371.2, 387.9
+     - 191.3, 197.7, 205.6
+     - layout of 23
    * - Macro clock pins, least to most
-     - 324.2 to 338.1
-     - 172.3 to 178.8
-     - layout of 13
+     - 383.1 to 399.3
+     - 202.9 to 211.4
+     - layout of 23
    * - Spread over all registers
-     - 28.7
-     - 16.1
-     - layout of 13
+     - 24.2
+     - 14.3
+     - layout of 23
    * - Port registers (1,406), largest offset from the mean
-     - 3.2
-     - 2.4
-     - layout of 13
+     - 2.5
+     - 3.1
+     - layout of 23
 
 These figures are read from the flow's routed timing report of the layout
-of run 13 (build/flow/reports/asap7/heathfield/base/stage_route.txt). The
+of run 23 (build/flow/reports/asap7/heathfield/base/stage_route.txt). The
 sign-off command's clock check judges the same tree on its own extraction:
 
 .. list-table::
@@ -270,18 +271,22 @@ sign-off command's clock check judges the same tree on its own extraction:
      - Value
      - Limit
      - Run, commit
-   * - Latency, skew
-     - 336 ps, 27.1 ps
+   * - Mean clock arrival at the registers, SS and FF
+     - 374.9 ps, 200.1 ps
      -
-     - 13, 7636da3
+     - 23, 15cf4a9
+   * - Latency (``scan_clk`` at SS), skew
+     - 400 ps, 24.2 ps
+     -
+     - 23, 15cf4a9
    * - Skew of the port registers
-     - 16.2 ps
+     - 9.8 ps
      - 30 ps
-     - 13, 7636da3
+     - 23, 15cf4a9
    * - Clock pin slew at TT
-     - 32.9 ps
+     - 31.5 ps
      - 60 ps
-     - 13, 7636da3
+     - 23, 15cf4a9
 
 Every port budget counts from the mean clock arrival at the block's
 registers, and the registers at the ports lie within a few picoseconds of
@@ -291,7 +296,7 @@ the arrival at the ``clk`` pin plus the mean insertion delay above. In
 practice, let your tree builder treat the ``clk`` pin of each copy as a
 sink with that insertion delay, so the pin is reached earlier than the
 chip's own registers by that amount. The insertion delay changes from
-307 ps at SS to 165 ps at FF, while the chip's registers change by their
+371 ps at SS to 198 ps at FF, while the chip's registers change by their
 own tree's ratio, so check hold at FF on the chip's paths into the block,
 whose minimum input delay is 0.
 
@@ -324,8 +329,9 @@ interface document gives the cycles.
 Scan
 ----
 
-The block has 16 scan chains of 10,628 flops in all, stitched by location
-in horizontal bands, chain 0 in the south. Chain i runs from ``scan_in[i]``
+The block has 16 scan chains of 10,628 flops in all. Each chain takes the
+flops of one horizontal band, chain 0 in the south, and its order follows
+the clock leaves (run 17). Chain i runs from ``scan_in[i]``
 to ``scan_out[i]``. The chains shift on ``scan_clk`` with ``scan_mode`` and
 ``scan_en`` both high, and ``scan_en`` also opens every clock gate.
 
@@ -338,7 +344,7 @@ Chains                     Flops   ``scan_out`` shows
                                    inverted
 =========================  ======  ==========================================
 
-The lengths are those of the layout of run 13. ``make layout`` writes the
+The lengths are those of the layout of run 23. ``make layout`` writes the
 order of every chain, with the flops' names and the inversions before each,
 to build/flow/results/asap7/heathfield/base/scan_chains.txt, and
 ``make scan-shift`` shifts a pattern through all 16 chains of the routed
@@ -387,14 +393,14 @@ paths with the block's Liberty view, which leaves the driver to you.
      - Value
      - Run, commit
    * - Setup slack at SS, ``func``
-     - +151.7 ps
-     - 13, 7636da3
+     - +116.1 ps
+     - 23, 15cf4a9
    * - Hold slack at FF
-     - +13.0 ps
-     - 13, 7636da3
+     - +13.4 ps
+     - 23, 15cf4a9
    * - Setup and hold slack, ``shift``
-     - +6460.5 ps, +13.6 ps
-     - 11, ee37ebd
+     - +6466.4 ps, +13.4 ps
+     - 23, 15cf4a9
 
 Hand-off views
 --------------
@@ -468,12 +474,14 @@ Each clock-to-output arc is a table of the load at the pin, from 1.44 fF to
 load and the extracted wires, late in the late view and early in the early
 view. The tables therefore include the wire from each output's port buffer
 to its pin, and the output pins carry no capacitance of their own. This
-wire is long at 49 of the ``disp_ctrl`` outputs, whose port buffers stand
-41 um to 133 um from their pins on the layout of run 13, and the delay of
-these outputs rises faster with the load than their buffers alone would
-give. At SS it rises by 2.7 ps per fF (median of the 44 outputs driven by
-``BUFx3_ASAP7_75t_R``), against 2.2 ps per fF for the buffer with its wire
-lumped at its pin.
+wire is short, because the flow places every port buffer that stands more
+than 20 um from its pin back beside it. On the layout of run 23 the output
+buffers stand 4.7 um from their pins at the median, 13.6 um at the 95th
+percentile and 20.7 um at most. At SS the delay rises by 2.2 ps per fF
+(median of the 36 outputs driven by ``BUFx3_ASAP7_75t_R``, rising edge,
+11.52 fF to 46.08 fF), which is what the buffer with its wire lumped at its
+pin gave on the layout of run 13. There, 49 of the ``disp_ctrl`` buffers
+stood 41 um to 133 um from their pins, and the delay rose by 2.7 ps per fF.
 
 ``scan_clk``, ``scan_mode`` and ``scan_en`` carry no arc in these views. The
 shift mode has no timing view, and the shift paths must be timed with the
@@ -485,7 +493,7 @@ output is timed at two loads (11.52 fF and 46.08 fF, the table indices
 nearest 10 and 46 fF), and the view is read there as a timer reads it, with
 the pin's own capacitance added to the load. An arc passes within 2 ps or
 1%, whichever is more. The check also requires the early view to equal the
-late one in every other arc. On the layout of run 13, every setup, hold,
+late one in every other arc. On the layout of run 23, every setup, hold,
 late and early arc of both views agreed with the block within 0.01 ps at
 all three corners.
 
@@ -508,28 +516,39 @@ hold the same parasitics.
 Open items
 ----------
 
-The sign-off command passes (run 13), but the block is not signed off,
-because two of the project's own targets are missed. Both stand in
-``signoff/pending``.
+The sign-off command passes on the clean rebuild of run 23 (commit 15cf4a9),
+every check that the project runs beside it passes, and ``signoff/pending``
+is empty, so the block is signed off. These weaknesses and estimates remain,
+and your own analysis of the chip must allow for them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 26 16 18
+   :widths: 45 55
 
-   * - Open item
-     - Figure
-     - Limit
-     - Run, commit
-   * - Extracted capacitance of M5 and M7 against the technology set-up
-     - -16.3%, -14.0%
-     - 10%
-     - 13, 7636da3
-   * - Estimated against extracted slack of
-       ``u_collector_control.dispatch_control[45]``, one of the 1,000
-       worst endpoints
-     - +63.2 ps (estimate pessimistic)
-     - 58.8 ps, 5% of the period
-     - 13, 7636da3
-
-The Technology set-up section of the specification gives both with the
-rest of the correlation and margin figures.
+   * - Weakness or estimate
+     - What it means for you
+   * - The register-file macros have a typical timing view only
+     - Every timing, power and drop figure that includes them is an
+       estimate.
+   * - The design rules are checked on 47 of the die's 231 windows
+     - A violation in a window that was not drawn would not be seen.
+   * - LVS traces the metal and vias of the GDS to the cells' pins and
+       extracts no device, because the PDK has no LVS deck, and the macros
+       have no layout
+     - The connections of the macros are checked at their abstract pins
+       only.
+   * - Equivalence with the RTL is proven in the functional mode only, with
+       ``scan_en`` low and ``scan_out`` left out
+     - The shift mode is simulated by ``make scan-shift`` on the final
+       netlist, and not proven.
+   * - The clock mux is not glitch-free
+     - Change ``scan_mode`` only while both ``clk`` and ``scan_clk`` are
+       stopped.
+   * - The timing views are nominal, with no derate or clock uncertainty,
+       and their clock-to-output tables come from the block's own timing
+     - Apply your own derates and uncertainty. The Liberty check confirms
+       that the tables are written and read correctly, and does not check
+       them against a separate model.
+   * - The shift mode has no timing view
+     - Time the shift paths with the netlist, the SPEF and
+       ``heathfield_shift.sdc``.

@@ -321,8 +321,11 @@ Clock         Port          Period                               Mode
 ``scan_clk``  ``scan_clk``  10 ns                                ``shift``
 ============  ============  ===================================  ==============
 
-One ``clock_mux`` cell next to the clock pins selects ``scan_clk`` when
-``scan_mode`` is high, and every register and macro is clocked below it. In
+One ``clock_mux`` cell selects ``scan_clk`` when ``scan_mode`` is high, and
+every register and macro is clocked below it. The flow places the mux below
+the clock pins, and the clock tree builder then moves it towards the middle
+of its loads (to x = 93.1 um, y = 40.0 um in run 23), so ``clk`` runs about
+63 um on M7 from its pin to the mux. In
 ``func`` mode ``scan_mode`` and ``scan_en`` are 0, and in ``shift`` mode both
 are 1. Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
 35 ps of setup and 8 ps of hold uncertainty. The macros have only a typical
@@ -404,8 +407,8 @@ margins.tcl       setup margin of each stage      repair at placement, clock
                                                   ``make stage-margins``
 ================  ==============================  ===========================
 
-The values below are those that the set-up gave for the layout of run 13
-(commit 7636da3).
+The values below are those that the set-up gave for the layout of run 23
+(commit 15cf4a9).
 
 Cells
 ~~~~~
@@ -425,11 +428,12 @@ inverters of drive 4 and up that the dont-use list leaves: ten buffers
 (``BUFx4`` to ``BUFx24``) and sixteen inverters (``CKINVDCx5p33`` to
 ``CKINVDCx20`` and ``INVx4`` to ``INVx13``). The clock tree step does not
 read the list, and the tree builder chooses among all buffers that the
-dont-use list leaves. The tree of the layout of run 13 holds 573 buffers,
-133 of them ``BUFx2`` and ``BUFx3``. Run 14 gave the tree builder the RVT
-buffers of the list only: the tree came out about 25 ps later, its WNS
-after repair fell from +150.9 ps to +126.9 ps, and global routing
-overflowed, so the list stays a reference for the clock cells.
+dont-use list leaves. The tree of the layout of run 23 holds 743 buffers,
+76 of them ``BUFx2`` and ``BUFx3``. Run 14 gave the tree builder the RVT
+buffers of the list only, on the layout of run 13, whose tree held 573
+buffers: the tree came out about 25 ps later, its WNS after repair fell
+from +150.9 ps to +126.9 ps, and global routing overflowed, so the list
+stays a reference for the clock cells.
 
 Layer RC
 ~~~~~~~~
@@ -525,9 +529,7 @@ less the set-up's, over the set-up's, so a negative error means that the
 set-up is pessimistic, and a positive slack difference means that the
 estimate is.
 
-The figures are those of run 13 (commit 7636da3). The median, the 90th
-percentile and the count of the slack differences were measured on the
-layout of run 13, with the same worst and largest differences.
+The figures are those of run 23 (commit 15cf4a9).
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +543,7 @@ layout of run 13, with the same worst and largest differences.
      - Result
    * - M2 resistance (ohm/um)
      - 29.71
-     - 30.08
+     - 30.06
      - +1.2%
      - 10%
      - met
@@ -565,7 +567,7 @@ layout of run 13, with the same worst and largest differences.
      - met
    * - M6 resistance
      - 11.88
-     - 11.93
+     - 11.94
      - +0.5%
      - 10%
      - met
@@ -576,94 +578,93 @@ layout of run 13, with the same worst and largest differences.
      - 10%
      - met
    * - M2 capacitance (fF/um)
-     - 0.1546
-     - 0.1493
-     - -3.4%
-     - 10%
-     - met
-   * - M3 capacitance
-     - 0.1346
-     - 0.1326
-     - -1.5%
-     - 10%
-     - met
-   * - M4 capacitance
-     - 0.1515
-     - 0.1501
-     - -0.9%
-     - 10%
-     - met
-   * - M5 capacitance
-     - 0.1496
-     - 0.1251
-     - -16.3%
-     - 10%
-     - missed
-   * - M6 capacitance
-     - 0.1466
-     - 0.1390
+     - 0.1579
+     - 0.1498
      - -5.1%
      - 10%
      - met
-   * - M7 capacitance
-     - 0.1435
-     - 0.1234
-     - -14.0%
+   * - M3 capacitance
+     - 0.1342
+     - 0.1335
+     - -0.5%
      - 10%
-     - missed
+     - met
+   * - M4 capacitance
+     - 0.1516
+     - 0.1553
+     - +2.4%
+     - 10%
+     - met
+   * - M5 capacitance
+     - 0.1308
+     - 0.1265
+     - -3.3%
+     - 10%
+     - met
+   * - M6 capacitance
+     - 0.1374
+     - 0.1415
+     - +2.9%
+     - 10%
+     - met
+   * - M7 capacitance
+     - 0.1186
+     - 0.1253
+     - +5.7%
+     - 10%
+     - met
    * - Worst slack (ps)
-     - +143.8
-     - +150.7
-     - +6.8
+     - +112.0
+     - +117.9
+     - +5.9
      - 58.8
      - met
    * - Endpoint slack difference, median of its size (ps)
      -
      -
-     - 14.4
+     - 16.1
      -
      -
    * - Endpoint slack difference, 90th percentile of its size (ps)
      -
      -
-     - 21.2
+     - 28.2
      -
      -
    * - Largest endpoint slack difference (ps), at
-       ``u_collector_control.dispatch_control[45]``
-     - +179.6
-     - +242.7
-     - +63.2
+       ``u_alias_table.valid[18]``
+     - +183.0
+     - +235.0
+     - +52.0
      - 58.8
-     - missed
+     - met
    * - Endpoints beyond 58.8 ps (5% of the period)
      -
      -
-     - 1 of 1,061
+     - 0 of 1,064
      - 0
-     - missed
+     - met
    * - Placement WNS at SS (ps), loss into the clock tree
-     - +134.6
-     - +150.9
-     - -16.3
+     - +124.2
+     - +130.8
+     - -6.6
      - 59
      - met
    * - Clock tree WNS at SS, loss into global route
-     - +150.9
-     - +145.2
-     - +5.8
+     - +130.8
+     - +111.9
+     - +19.0
      - 47
      - met
    * - Global route WNS at SS, loss into detailed route
-     - +145.2
-     - +145.8
-     - -0.6
+     - +111.9
+     - +109.1
+     - +2.8
      - 35
      - met
 
 Each stage's WNS is above its own margin (the limit of the last three
-rows), and each loss is within it. The capacitance of M5 and M7 and the
-largest endpoint difference are open items of ``signoff/pending``.
+rows), and each loss is within it.
 
 Floorplan
 ---------
@@ -703,8 +704,9 @@ every corner. The south edge carries, from the west, lane 0's ``disp_a``,
 ``disp_b``, ``disp_c`` and ``wb_data`` bits, lane by lane to lane 3, then the
 control pins, then lanes 4 to 7. The north edge carries the instruction port,
 the credits, the clocks in the middle, the reset and the test controls.
-``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge,
-and the chains are stitched by location in horizontal bands.
+``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge.
+Each chain takes the flops of one horizontal band, and after the clock tree
+is built its flops are stitched again by clock leaf (run 17).
 
 The payload macro stands in the north-east corner with its pins facing west.
 Its write data comes from the input register under the instruction pins,
