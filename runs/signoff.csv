@@ -7,7 +7,7 @@ heathfield,bench_banks_hash2_bank0_per_200,100
 heathfield,bench_banks_hash2_split_per_200,200
 heathfield,bench_banks_hash3_bank0_per_200,100
 heathfield,bench_banks_hash3_split_per_200,200
-heathfield,bench_cycles,1725
+heathfield,bench_cycles,1757
 heathfield,bench_dispatch_per_kcycle,1000
 heathfield,bench_fairness_worst_wakeup_cycles,3
 heathfield,bench_reset_hash0_bank0_per_200,100
@@ -16,15 +16,15 @@ heathfield,bench_stream_with_loads_latency14_per_kcycle,1000
 heathfield,bench_stream_with_loads_per_kcycle,1000
 heathfield,bench_stream_with_waiting_per_kcycle,1000
 heathfield,bench_taglimit_stream_per_kcycle,1000
-heathfield,cell_area_um2,7467.32
+heathfield,cell_area_um2,7394.68
 heathfield,core_area_um2,20610.3
 heathfield,die_area_um2,21949.3
 heathfield,excepted_endpoints,0
 heathfield,exceptions,4
-heathfield,hold_slack_ns,0.012992
+heathfield,hold_slack_ns,0.013402
 heathfield,period_ns,1.176
-heathfield,power_mw,100.891
-heathfield,setup_slack_ns,0.151666
-heathfield,synth_cells,34240
+heathfield,power_mw,101.163
+heathfield,setup_slack_ns,0.11614
+heathfield,synth_cells,33759
 heathfield,timed_endpoints,46030
-heathfield,wire_length_um,383999
+heathfield,wire_length_um,399820
