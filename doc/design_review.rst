@@ -6,8 +6,8 @@ plan alone, by working concrete cases through it. A second reading of the
 plan against the requirements added the cases C1 to C4, and the layout at
 RTL freeze added C5. Each fault is listed here with the case that shows it, its severity, the fix, and
 the bench run or layout run that covers it. Bench runs are named by their
-``+test`` argument, and every one of them passes on the frozen RTL (run 11
-in runs/).
+``+test`` argument, and every one of them passes on the frozen RTL (runs 11
+and 23 in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +131,8 @@ in runs/).
      - One macro's 7 mA through a few via stacks is half the drop budget.
      - note
      - A VDD and a VSS strap cross every macro.
-     - sign-off drop analysis: 4.00% on VDD at the payload macro (run 11),
-       a miss that is open
+     - sign-off drop analysis: 4.00% on VDD at the payload macro (run 11);
+       0.96% on VDD and 0.98% on VSS with the stacks of run 12 (run 23)
    * - C1
      - A load out for 100 cycles with a store waiting on it and eight short
        instructions in between let a later load's tag wrap past the store's,
