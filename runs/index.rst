@@ -272,3 +272,30 @@ run that did not reach sign-off's timing.
      - 0
      - 7,670 (sign-off's count)
      - 20
+   * - Closing sign-off with the new set-up
+     - SIGNOFF PASS; Liberty check failed
+     - +136.0
+     - 0
+     - 33.9 / 14.3
+     - 0
+     - 0
+     - 7,377 (sign-off's count)
+     - 21
+   * - Port buffers beside their pins
+     - route
+     - +109.1 (route)
+     - 0
+     - - / 13.8
+     - 0
+     - -
+     - -
+     - 22
+   * - Release 1.0
+     - SIGNOFF PASS, every own check passed
+     - +116.1
+     - 0
+     - 38.1 / 13.4
+     - 0
+     - 0
+     - 7,395 (sign-off's count)
+     - 23
