@@ -81,7 +81,7 @@ fell by 20 ps against run 21, together with a later clock tree (latency
 400 ps against 359 ps) after the port buffers moved. It keeps 116 ps.
 
 ``signoff/pending`` is empty, so the block is signed off at this commit.
-The release bars then ran on the same build, in 13 minutes, and compared
+The release bars then ran on the same build, in 11 minutes, and compared
 the recorded figures::
 
     $ signoff run signoff/heathfield.toml --release --out build/signoff/release
