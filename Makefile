@@ -5,6 +5,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include scripts/checks.mk
 -include scripts/equivalence.mk
+-include scripts/formal.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth

@@ -199,6 +199,11 @@ a load never reaches rename with 12 result entries held by memory
 instructions. The memory limit therefore never cancels a rename, and its
 check in rename is kept as a guard.
 
+``make memory-limit-proof`` proves this by k-induction on issue select and the
+alias table, with the rest of the block as free inputs. It assumes that at
+most one entry is chosen in a cycle, and that rename goes ahead as collector
+control decides, with its collector and waiting limit terms left free.
+
 Register alias table
 ~~~~~~~~~~~~~~~~~~~~
 
