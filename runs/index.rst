@@ -299,3 +299,12 @@ run that did not reach sign-off's timing.
      - 0
      - 7,395 (sign-off's count)
      - 23
+   * - Memory limit proof (no layout)
+     - proof and cover pass, self-test fails as it must
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24
