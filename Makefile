@@ -6,6 +6,8 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/equivalence.mk
 -include scripts/formal.mk
+-include eco/in_order/in_order.mk
+-include flow/in_order.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth

@@ -1,0 +1,45 @@
+include = "signoff/heathfield_in_order.limits.toml"
+design = "eco/in_order/design.json"
+
+[files]
+synth = "build/in_order/synth/heathfield.v"
+def = "build/flow/results/asap7/heathfield/in_order/6_final.def"
+gds = "build/flow/results/asap7/heathfield/in_order/6_final.gds"
+
+# Kit macros with the project's own models, which carry the LEF's pin names
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and the in_order flop is spliced in by the ECO"
+
+[power]
+workload = "test=workload"
+
+# Outline of release 1.0
+[[goal]]
+figure = "die_width_um"
+min = 209.51
+max = 209.53
+
+[[goal]]
+figure = "die_height_um"
+min = 104.75
+max = 104.77
