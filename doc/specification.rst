@@ -842,3 +842,40 @@ Every run drives ``scan_in`` with a changing pattern in functional mode, so
 each check of a run also shows that ``scan_in`` has no effect. At its end the
 testbench holds every other input still for 24 cycles, in which no output
 may change, ``scan_out`` included.
+
+In-order debug mode (release 1.1)
+---------------------------------
+
+Netlist edit
+~~~~~~~~~~~~
+
+Release 1.1 is built by a netlist edit on the routed release 1.0 database
+(flow variant ``in_order``). The synthesized cones of the patched RTL are not
+copied, because they hold the whole select path and the rename register. The
+edit adds the ``in_order`` scan flop beside the input stage's configuration
+registers, on their clock leaf and spliced into their scan chain between two
+of them, and one two-input gate for each issue buffer entry. Each gate takes
+the entry's inverted memory bit and the flop's inverted output, and drives only
+the input of the ordering term that the memory bit reaches, so the memory
+limit and the rename register still see the memory bit itself. Where synthesis
+left the memory bit no branch of its own into the ordering term, the gate is
+placed on that entry's eligibility instead.
+
+The planned figures of the edit were set before the first layout run. They
+are the goals of the release 1.1 sign-off and are not changed to fit a run.
+
+==================  =======  ==================================================
+Figure              Planned  Made of
+==================  =======  ==================================================
+Cells added         40       the flop, the gate at its input, 32 entry gates,
+                             and up to 6 buffers on the ``in_order`` net
+Cells removed       0        filler cells aside
+Cells moved         0        every release 1.0 cell is locked
+Cells resized       0        the timing ECO stage resizes only if timing needs it
+Nets rerouted       150      73 nets whose pins change (32 memory-bit nets, 32
+                             gate outputs, the ``in_order`` net, the flop's data
+                             net, the 4 nets into its input gate, the scan link
+                             into the flop, the clock leaf and the scan enable
+                             net), the buffer nets, and neighbours that the
+                             router lays again
+==================  =======  ==================================================
