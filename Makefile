@@ -8,6 +8,7 @@ include tools/tools.mk
 -include scripts/formal.mk
 -include eco/in_order/in_order.mk
 -include flow/in_order.mk
+-include scripts/in_order_checks.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth
