@@ -4,10 +4,14 @@ Heathfield-OC design review
 The plan was reviewed before design work, from the requirements and the
 plan alone, by working concrete cases through it. A second reading of the
 plan against the requirements added the cases C1 to C4, and the layout at
-RTL freeze added C5. Each fault is listed here with the case that shows it, its severity, the fix, and
-the bench run or layout run that covers it. Bench runs are named by their
-``+test`` argument, and every one of them passes on the frozen RTL (runs 11
-and 23 in runs/).
+RTL freeze added C5. The release 1.1 change, the in-order debug mode as a
+functional ECO on the routed layout, was reviewed in the same way from the
+requirements, the plan's release 1.1 section and the released specification
+and interface, and added E1 to E4. Each fault is listed here with the case
+that shows it, its severity, the fix, and the bench run or layout run that
+covers it. Bench runs are named by their ``+test`` argument. Every run of
+release 1.0 passes on the frozen RTL (runs 11 and 23 in runs/), and the
+checks of E1 to E4 are recorded in the run record of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +175,58 @@ and 23 in runs/).
      - None needed. The pins are placed on M5 at the track pitch, and the
        router reaches every one.
      - global route with no overflow and 0 router violations (run 09)
+   * - E1
+     - (release 1.1) With the ``in_order`` bit set, the chosen entry changes,
+       so the next state of the rename register, ``rename_valid``, the
+       round-robin pointer and the payload read address change. Copying
+       the patched RTL's synthesized cones of these registers into the
+       routed database replaces about a thousand placed cells, the select
+       paths of about +120 ps among them, breaks the frozen placement and
+       lays out the binding paths again without global placement and
+       repair.
+     - serious
+     - The ECO is a netlist edit on the routed database. It adds the
+       register and one gate per entry on the branch of the memory bit that
+       feeds the ordering term alone, or one gate on each eligibility where
+       synthesis left no such branch, and it is proved equal to the patched
+       RTL. Only the new cells are excepted from ``[frozen]``.
+     - ``[frozen]`` placement and the cells-added goal of
+       signoff/heathfield_in_order.toml, and ``make eq-in-order`` (run
+       record of release 1.1)
+   * - E2
+     - (release 1.1) Release 1.0 ignores bit 10, and its testbench fills bits
+       73:10 of every configuration packet at random. On the patched RTL
+       about half of its traffic after a configuration packet would run in
+       order, so a passing release 1.0 bench would not show release 1.0
+       behaviour with the bit clear. A decode built to the release 1.0
+       interface may also send bit 10 high.
+     - serious
+     - The patched testbench drives bit 10 to 0 in the release 1.0 runs,
+       and the new runs drive it explicitly. The interface and integration
+       notes tell decode to drive bit 10 to 0 unless it wants the mode.
+     - ``make in-order-rtl-equivalence``, and the twelve runs of release 1.0
+       with bit 10 at 0 on the patched RTL (run record of release 1.1)
+   * - E3
+     - (release 1.1) The chains run west to east and the new register sits
+       in the north-west, so appending it to a chain end adds two links of
+       about 190 um across clock leaves and rewires a ``scan_out`` net that
+       carries a 530 ps budget.
+     - minor
+     - The register is spliced into the chain between two configuration
+       registers on its own clock leaf.
+     - scan shift simulation through every chain of the ECO layout (``make
+       in-order-checks``), and hold at FF in the release 1.1 sign-off (run
+       record of release 1.1)
+   * - E4
+     - (release 1.1) An entry selected in the cycle before the bit takes
+       effect, while an older entry of its warp is cancelled in rename and
+       parked, is renamed after the bit is set and reaches the port ahead
+       of the older one. A testbench that checks every dispatch after the
+       packet fails there.
+     - note
+     - The guarantee is stated at the ports. An instruction accepted after a
+       packet that sets the bit, with no packet that clears it accepted
+       before its dispatch, is dispatched after every older instruction of
+       its warp.
+     - ``in_order`` and ``in_order_switch``, checked in that form (run
+       record of release 1.1)

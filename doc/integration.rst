@@ -438,6 +438,9 @@ File                            Contents
 ``_tt.spef``, ``_ff.spef``
 ``heathfield_func.sdc``,        the block's constraints of each mode
 ``heathfield_shift.sdc``
+``heathfield_shift_ss.lib``,    late and early timing views of the shift mode
+``_ss_early.lib``,              at SS and FF (release 1.1, written for the
+``_ff.lib``, ``_ff_early.lib``  databases of both releases)
 ==============================  ==============================================
 
 Abstract
@@ -483,9 +486,11 @@ percentile and 20.7 um at most. At SS the delay rises by 2.2 ps per fF
 pin gave on the layout of run 13. There, 49 of the ``disp_ctrl`` buffers
 stood 41 um to 133 um from their pins, and the delay rose by 2.7 ps per fF.
 
-``scan_clk``, ``scan_mode`` and ``scan_en`` carry no arc in these views. The
-shift mode has no timing view, and the shift paths must be timed with the
-netlist, the SPEF and ``heathfield_shift.sdc``.
+``scan_clk``, ``scan_mode`` and ``scan_en`` carry no arc in these views.
+Release 1.0 as made from commit 15cf4a9 has no timing view of the shift mode,
+so its shift paths must be timed with the netlist, the SPEF and
+``heathfield_shift.sdc``. From release 1.1 on, ``make views`` also writes
+shift-mode views for either database, as the Release 1.1 section describes.
 
 ``make liberty-check`` holds every arc of both views of each corner to the
 block's own timing at that corner, in the timer that sign-off uses. Each
@@ -549,6 +554,83 @@ and your own analysis of the chip must allow for them.
      - Apply your own derates and uncertainty. The Liberty check confirms
        that the tables are written and read correctly, and does not check
        them against a separate model.
-   * - The shift mode has no timing view
+   * - Release 1.0 as made from commit 15cf4a9 has no timing view of the
+       shift mode
      - Time the shift paths with the netlist, the SPEF and
-       ``heathfield_shift.sdc``.
+       ``heathfield_shift.sdc``, or with the shift-mode views that release
+       1.1 adds for both releases.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the in-order debug mode, in which every warp dispatches in
+program order, for compiler and chip bring-up. Bit 10 of a configuration
+packet sets and clears it. The Heathfield-OC interface document gives the bit,
+its register, its timing and the guarantee at the ports, and the
+Heathfield-OC specification, section "In-order debug mode (release 1.1)",
+gives the design. Release 1.1 is made as an ECO on the routed layout of
+release 1.0 (``make eco-in-order``), and its figures are given in the run
+record of release 1.1.
+
+Change for decode
+~~~~~~~~~~~~~~~~~
+
+Release 1.0 ignores bit 10 of a configuration packet, and release 1.1 reads
+it. Drive bit 10 to 0 in every configuration packet unless you want the
+in-order debug mode. A decode built to the interface of release 1.0 may send
+any value there, and a 1 then makes every warp dispatch in program order, at
+a rate for which no target is set. Bits 73:11 stay ignored. A packet that
+changes only bit 10 leaves the input register at once, with no drain, and a
+reset turns the mode off.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+The ports, the pins and their positions, the outline, the macros and the
+supply grid of release 1.1 are those of release 1.0, so the outline, pin and
+power tables of this document hold for both releases. The other figures of
+this document are those of release 1.0. A copy of release 1.1 can take the
+place of a copy of release 1.0 without any change to the chip's floorplan,
+routing or grid, but you must time the chip again with the views of release
+1.1. The port budgets, the modes and their constraints are unchanged. Every
+release 1.0 cell keeps its place. The edit adds one scan flop with one gate at
+its input, one gate for each issue buffer entry and a few buffers, and the
+clock tree gains only the new flop's clock pin on an existing leaf.
+
+One scan chain is one flop longer. Take the flop order and the inversions of
+release 1.1 from its own chain record,
+build/flow/results/asap7/heathfield/in_order/scan_chains.txt, which
+``make eco-in-order`` writes, because the record of release 1.0 does not fit
+the layout of release 1.1.
+
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+You build the views of release 1.1 from its final routed database with::
+
+    make in-order-views
+
+The views are written to build/in_order/views, and they are the same set of
+files, with the same names, as those of release 1.0 in build/views, the
+shift-mode views included. ``make in-order-liberty-check`` holds the timing
+views of release 1.1 to the block's own timing, as ``make liberty-check``
+does for release 1.0. Because the file names are the same, keep the views of
+the two releases in separate folders.
+
+Shift-mode timing views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift-mode views let you time the chip's scan paths into ``scan_in`` and
+out of ``scan_out`` against the block. ``make views`` and ``make
+in-order-views`` write them for their own database, at SS and FF, each corner
+as a late view and an early view (the ``heathfield_shift_*.lib`` files of the
+table in Files). They are written from ``heathfield_shift.sdc`` in the same
+way as the functional views are written from ``heathfield_func.sdc``, one
+corner a session, with the derates, the clock uncertainty, the port drivers
+and the output load taken out. Their clock is ``scan_clk``. ``scan_mode`` and
+``scan_en`` are held at 1 by the mode's case analysis and carry no arc. Read
+each early view as the minimum library of its corner, as for the functional
+views, and apply your own derates and clock uncertainty. Their library name
+differs from that of the functional views. ``make liberty-check`` holds every
+arc of the shift-mode views to the block's own timing in the shift mode at
+that corner, as it does for the functional views.

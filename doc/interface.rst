@@ -83,24 +83,34 @@ Configuration packet (bit 74 = 1)
 Bits       Field           Meaning
 =========  ==============  ====================================================
 74         ``kind``        1
-73:10      none            ignored
+73:11      none            ignored
+10         ``in_order``    1 sets the in-order debug mode, 0 clears it
+                           (release 1.1, ignored in release 1.0)
 9:8        ``hash``        bank hash function, 0 to 3
 7:0        ``enable``      bit w enables warp w
 =========  ==============  ====================================================
 
 A configuration packet takes no credit and no buffer entry.
 
+Release 1.0 ignores bit 10, so a decode built to its interface may send
+any value there. From release 1.1 on, decode must drive bit 10 to 0 in every
+configuration packet unless it wants the in-order debug mode, because a 1
+now changes the dispatch order.
+
 Configuration registers
 -----------------------
 
-The two configuration registers are written only by configuration packets and
-cannot be read back.
+The configuration registers are written only by configuration packets and
+cannot be read back. Release 1.0 has the first two, and release 1.1 adds
+``in_order``.
 
 =================  =====  ======  =============================================
 Register           Bits   Reset   Meaning
 =================  =====  ======  =============================================
 ``warp_enable``    8      0xFF    packets of a disabled warp are dropped
 ``hash_select``    2      0       selects the bank of each register
+``in_order``       1      0       every warp dispatches in program order
+(release 1.1)                     (see In-order debug mode below)
 =================  =====  ======  =============================================
 
 Register r of warp w is held in bank ``r[0] ^ hash(w, r[4:1])`` at row
@@ -184,6 +194,28 @@ Instructions are dispatched out of program order, with these guarantees:
   number of cycles once its operands are ready, because dispatch select grants
   the oldest ready collector.
 
+In-order debug mode (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The in-order debug mode lets you tell a fault of out-of-order issue apart from
+a fault of the program during compiler and chip bring-up. While the
+``in_order`` register is 1, the in-order rule holds: an entry issues only when
+it is the oldest of its warp in the issue buffer and no instruction of its
+warp is in rename or in a collector. Every warp therefore dispatches in
+program order. At the ports, an instruction accepted after a configuration
+packet that sets the bit, with no packet that clears it accepted before the
+instruction is dispatched, is dispatched after every older instruction of its
+warp.
+
+An instruction that the block selected before the bit took effect may still
+pass an older one. For example, a younger instruction selected in the cycle
+before, while an older one was cancelled in rename and parked, reaches the
+port first. The guarantees of Dispatch order hold in both modes. While the
+register is 0 the block behaves exactly as release 1.0.
+
+No target is set on the dispatch rate in this mode. The rate measured by the
+in_order run is given in the release 1.1 run record.
+
 Writeback port
 --------------
 
@@ -222,7 +254,8 @@ Cycle      What is seen
            low, ``wb_valid`` is ignored, and the control registers are cleared
 k+1        out of reset: ``inst_ready`` is high, so a packet offered in this
            cycle is accepted, decode holds four credits per warp, every warp is
-           enabled and hash function 0 is selected
+           enabled, hash function 0 is selected, and (release 1.1) the
+           in-order debug mode is off
 =========  ====================================================================
 
 A reset discards every instruction in the block, so decode and the lanes must
@@ -286,6 +319,38 @@ which a new entry of its warp is       against it.
 written
 Credit owed by rename and by a         Both are owed and returned one per
 dropped packet in one cycle            cycle.
+``in_order`` set in mid-traffic        The packet leaves the input register at
+(release 1.1)                          once, with no drain. Once the bit has
+                                       taken effect, every buffered entry
+                                       issues under the in-order rule.
+                                       Instructions already selected go on as
+                                       usual, so one of them may still pass an
+                                       older instruction of its warp.
+``in_order`` cleared in mid-traffic    The packet leaves at once, with no
+(release 1.1)                          drain. Once the bit has taken effect,
+                                       the rules of release 1.0 apply to every
+                                       buffered entry, so younger entries may
+                                       pass older ones again.
+``in_order`` set by a packet that      The bit takes effect at the end of the
+changes the hash (release 1.1)         packet's first cycle in the input
+                                       register, as the warp enables do. The
+                                       packet then waits there for the drain,
+                                       the buffered entries issue under the
+                                       in-order rule, and the hash changes
+                                       when the block is empty.
+``in_order`` set while a warp is       The mode applies to every warp. The
+disabled (release 1.1)                 disabled warp's buffered entries issue
+                                       under the in-order rule and complete,
+                                       and its packets are still dropped with
+                                       their credit returned. Once a later
+                                       packet enables the warp, its
+                                       instructions follow the mode that is
+                                       set then.
+Reset while ``in_order`` is set        The register is cleared with the other
+(release 1.1)                          control registers, so the block leaves
+                                       reset in the out-of-order mode. Decode
+                                       must send a packet with bit 10 set to
+                                       return to the in-order mode.
 =====================================  ========================================
 
 Configuration timing
@@ -301,3 +366,9 @@ changes, at the end of the first cycle from t+1 on in which no instruction is
 left in the issue buffer, in rename, in a collector, in the dispatch register
 or in a result entry. Software must treat every register as undefined after a
 hash change.
+
+In release 1.1 the ``in_order`` register takes bit 10 of the packet at the end
+of cycle t+1, as the warp enables do, and the packet leaves the input register
+as above, at the end of cycle t+1 or after the drain that a hash change needs.
+Setting the bit only narrows which instructions may issue, and clearing it
+restores the rules of release 1.0, so ``in_order`` alone needs no drain.

@@ -803,63 +803,142 @@ gives the expected operands of every dispatched instruction. The testbench
 plays decode, with credits, and the eight lanes, which compute results and
 return them out of order. Its runs are:
 
-============  ================================================================
-Run           Checks
-============  ================================================================
-workload      all eight warps, two sources in different banks, results after
-              8 cycles, ``disp_ready`` high; prints the dispatch count of a
-              1,000-cycle steady window, which must be 1000
-chains        dependence chains within and across warps, an accumulate chain
-              whose writebacks land in the next writer's rename cycle, and a
-              dependent written in its producer's rename cycle
-memory        store after a load whose result is late, then a load, checking
-              memory order with the tags spread, and a load and a store held
-              behind a younger instruction of their warp that waits in a
-              collector
-banks         bank conflicts, every register of every warp written and read
-              back under each hash function, and two collectors meeting on
-              one bank, the younger on the port one cycle after the older
-backpressure  random ``disp_ready``, and lanes that wait for ``disp_valid``
-config        warp disable and enable and hash changes in mid-traffic, and a
-              dropped packet in the cycle of a rename of the same warp
-reset         reset in mid-traffic with every port checked around assertion
-              and release, and a packet in the first cycle out of reset
-taglimit      one warp held at its tag span by a late load while the others
-              keep dispatching, with its tags checked
-results       all result entries held by late loads, waiting dependents
-              beside an independent stream, and a long lane latency, each
-              reporting the stream's rate. Then an independent writer in
-              every buffer entry, which must pass held stores and the memory
-              limit, loads in every result entry followed by the limit of 12,
-              and a load at the limit, which must reach the port in the cycle
-              that the interface gives after a load's result
-errors        a writeback for a free entry and a packet without a credit
-fairness      a woken instruction against an unbroken full-rate stream from
-              the other warps
-============  ================================================================
+================  ============================================================
+Run               Checks
+================  ============================================================
+workload          all eight warps, two sources in different banks, results
+                  after 8 cycles, ``disp_ready`` high; prints the dispatch
+                  count of a 1,000-cycle steady window, which must be 1000
+chains            dependence chains within and across warps, an accumulate
+                  chain whose writebacks land in the next writer's rename
+                  cycle, and a dependent written in its producer's rename
+                  cycle
+memory            store after a load whose result is late, then a load,
+                  checking memory order with the tags spread, and a load and a
+                  store held behind a younger instruction of their warp that
+                  waits in a collector
+banks             bank conflicts, every register of every warp written and
+                  read back under each hash function, and two collectors
+                  meeting on one bank, the younger on the port one cycle after
+                  the older
+backpressure      random ``disp_ready``, and lanes that wait for
+                  ``disp_valid``
+config            warp disable and enable and hash changes in mid-traffic, and
+                  a dropped packet in the cycle of a rename of the same warp
+reset             reset in mid-traffic with every port checked around
+                  assertion and release, and a packet in the first cycle out
+                  of reset
+taglimit          one warp held at its tag span by a late load while the
+                  others keep dispatching, with its tags checked
+results           all result entries held by late loads, waiting dependents
+                  beside an independent stream, and a long lane latency, each
+                  reporting the stream's rate. Then an independent writer in
+                  every buffer entry, which must pass held stores and the
+                  memory limit, loads in every result entry followed by the
+                  limit of 12, and a load at the limit, which must reach the
+                  port in the cycle that the interface gives after a load's
+                  result
+errors            a writeback for a free entry and a packet without a credit
+fairness          a woken instruction against an unbroken full-rate stream
+                  from the other warps
+random            fourteen segments of random traffic, each with its own
+                  register range, memory share, lane latencies and
+                  ``disp_ready`` pattern, some with random data on the
+                  writeback port while ``wb_valid`` is low, and with random
+                  configuration packets and resets between segments (seed 3)
+in_order          all eight warps in the in-order debug mode, with the order
+(release 1.1)     of every warp checked in the port-level form of the
+                  interface and every operand checked, and the dispatch count
+                  of a 1,000-cycle steady window printed, for which no target
+                  is set
+in_order_switch   the bit set and cleared in mid-traffic, and set while a warp
+(release 1.1)     is disabled, with the order checked in the port-level form
+in_order_reset    reset while the bit is set, after which the block must
+(release 1.1)     dispatch out of order again, as with the bit at 0
+in_order_hash     one packet that sets the bit and changes the hash function,
+(release 1.1)     with the drain that the hash change needs
+in_order_memory   loads at the memory limit of 12 in the in-order debug mode,
+(release 1.1)     where only memory instructions count and only loads are held
+================  ============================================================
 
-Every run drives ``scan_in`` with a changing pattern in functional mode, so
-each check of a run also shows that ``scan_in`` has no effect. At its end the
-testbench holds every other input still for 24 cycles, in which no output
-may change, ``scan_out`` included.
+The first twelve runs are those of release 1.0, whose testbench fills bits
+73:10 of a configuration packet at random. The patched testbench of release
+1.1 drives bit 10 to 0 in those twelve runs, and the five runs marked release
+1.1 drive it explicitly. Every run drives ``scan_in`` with a changing pattern
+in functional mode, so each check of a run also shows that ``scan_in`` has no
+effect. At its end the testbench holds every other input still for 24 cycles,
+in which no output may change, ``scan_out`` included.
 
 In-order debug mode (release 1.1)
 ---------------------------------
 
+Release 1.1 adds a debug mode in which every warp dispatches in program order,
+so that during compiler and chip bring-up a fault of out-of-order issue can be
+told apart from a fault of the program. Bit 10 of a configuration packet sets
+and clears it. The interface document gives the packet, the register, the
+configuration timing and the guarantee at the ports. While the mode is off,
+the block behaves exactly as release 1.0.
+
+The release 1.0 RTL and testbench stay as they are. The changes of release
+1.1 to the RTL, the reference model and the testbench are patches that
+``make in-order-sources`` applies to a copy under build/in_order. The target
+fails on any hunk that does not apply exactly. ``make in-order-synth``
+synthesizes the patched copy.
+
+Register in the input stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input stage holds a third configuration register, ``in_order``, next to
+``warp_enable`` and ``hash_select``. It is written from bit 10 of the input
+register in every cycle in which the input register holds a configuration
+packet, exactly as ``warp_enable`` is. It therefore takes a packet's value at
+the end of the packet's first cycle there, also while a hash change holds the
+packet for the drain. The reset register clears it. Setting it only narrows
+eligibility and clearing it restores the rules of release 1.0, so it needs no
+drain of its own.
+
+Issue select in this mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``in_order`` is 1, every entry must meet the memory rule's ordering
+condition to be eligible: it has no older entry, and no instruction of its
+warp is in rename or in a collector. The second condition of the list in the
+Issue select section above then applies to every entry, and every other
+condition is unchanged. Within a warp only the oldest entry can be eligible,
+and only while no other instruction of the warp is in rename or in a
+collector, so the warp's instructions are renamed, collected and steered one
+at a time in program order. A parked or cancelled entry is therefore passed by
+no younger entry of its warp.
+
+An entry that was selected before the register was set may still pass an older
+one. For example, an entry selected in the cycle before the bit takes effect,
+while an older one is cancelled in rename and parked, is renamed after the bit
+is set and reaches the port first. This is why the interface states the
+guarantee for instructions accepted after the packet that sets the bit.
+
+The memory limit is unchanged from release 1.0. Only memory instructions count
+toward the limit of 12 result entries, and only loads are held by it, because
+the mode reaches only the ordering term, and the limit and the rename register
+still see the memory bit itself. ``make in-order-memory-limit-proof`` repeats
+the proof of the limit on the patched issue select, with ``in_order`` free in
+every cycle and under the same assumptions as in release 1.0.
+
 Netlist edit
 ~~~~~~~~~~~~
 
-Release 1.1 is built by a netlist edit on the routed release 1.0 database
-(flow variant ``in_order``). The synthesized cones of the patched RTL are not
-copied, because they hold the whole select path and the rename register. The
-edit adds the ``in_order`` scan flop beside the input stage's configuration
-registers, on their clock leaf and spliced into their scan chain between two
-of them, and one two-input gate for each issue buffer entry. Each gate takes
-the entry's inverted memory bit and the flop's inverted output, and drives only
-the input of the ordering term that the memory bit reaches, so the memory
-limit and the rename register still see the memory bit itself. Where synthesis
-left the memory bit no branch of its own into the ordering term, the gate is
-placed on that entry's eligibility instead.
+Release 1.1 is built by a netlist edit on the routed release 1.0 database (flow
+variant ``in_order``). ``make eco-in-order`` makes it from the final routed
+database of release 1.0, and builds release 1.0 first if that database is
+missing. The synthesized cones of the patched RTL are not copied, because they
+hold the whole select path and the rename register, about a thousand placed
+cells on the paths that bind setup. The edit adds the ``in_order`` scan flop
+beside the input stage's configuration registers, on their clock leaf and
+spliced into their scan chain between two of them, and one two-input gate for
+each issue buffer entry. Each gate takes the entry's inverted memory bit and
+the flop's inverted output, and drives only the input of the ordering term that
+the memory bit reaches, so the memory limit and the rename register still see
+the memory bit itself. Where synthesis left the memory bit no branch of its own
+into the ordering term, the gate is placed on that entry's eligibility instead.
 
 The planned figures of the edit were set before the first layout run. They
 are the goals of the release 1.1 sign-off and are not changed to fit a run.
@@ -879,3 +958,89 @@ Nets rerouted       150      73 nets whose pins change (32 memory-bit nets, 32
                              net), the buffer nets, and neighbours that the
                              router lays again
 ==================  =======  ==================================================
+
+The new cells are placed with every release 1.0 cell locked. The nets whose
+pins change are routed again, first globally and then in detail, and the
+block is filled and written to GDS, with a database saved after each step.
+The timing ECO stage of release 1.0 then runs on the result and repairs it
+only if timing needs it. ``make eq-in-order`` proves the netlist after
+placement and the final netlist equal to the patched RTL.
+
+Place in the floorplan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``in_order`` flop stands in the north-west, beside the input stage's
+configuration registers, and is clocked from their clock tree leaf. It is
+spliced into their scan chain between two of them on that leaf, so no chain
+end, ``scan_out`` net or long scan link changes. Appended to a chain end, it
+would have added two links of about 190 um across clock leaves and rewired a
+``scan_out`` net. The chain that takes it grows by one flop, and the chain
+record of the ``in_order`` variant gives the new order. The entry gates stand
+next to the select logic that they feed in the north band.
+
+Every release 1.0 cell keeps its place and size. The pins, the macros, the
+outline, the rows and the M8 and M9 grid are those of release 1.0, and the
+clock tree differs only by the new flop's clock pin on an existing leaf. The
+edit touches the select paths, which had +120.3 ps and +123.8 ps of setup at
+SS in run 23. The worst path of run 23 (+116.1 ps) is an ``inst_data`` input
+path that the edit does not touch. The worst hold paths of run 23 (+13.4 ps
+at FF) are scan links between flops on different clock leaves, and the new
+links stay within one leaf.
+
+Checks
+~~~~~~
+
+Release 1.1 is checked by these runs and proofs, beside the sign-off of the
+layout under its own configuration (signoff/heathfield_in_order.toml), whose
+``[frozen]`` table starts from the routed release 1.0 database and whose goals
+are the planned figures above. Their results are given in the run record of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - What it shows
+   * - The twelve runs of release 1.0 on the patched RTL
+     - With bit 10 driven to 0, the patched block must pass every check of
+       release 1.0, and the workload must still print 1000 dispatches in its
+       1,000-cycle window.
+   * - ``make in-order-rtl-equivalence``
+     - The patched RTL with the ``in_order`` register held at 0 is proved
+       equivalent to the release 1.0 RTL, at every output and register of
+       release 1.0.
+   * - The runs ``in_order``, ``in_order_switch``, ``in_order_reset``,
+       ``in_order_hash`` and ``in_order_memory``
+     - The mode must meet the guarantee at the ports and the rules above, as
+       the Verification section lists. The runs are an extra bench of the
+       release 1.1 configuration, because the design's own bench keeps the
+       twelve runs of release 1.0.
+   * - Coverage and mutants of the patched RTL
+     - All runs together must reach 90% of the lines and of the branches,
+       and the mutants that sign-off draws must be caught at its bars.
+   * - ``make in-order-bench-selftest``
+     - Each new check must fail on a copy of the patched RTL with a fault in
+       the changed logic. These faults are the mutants drawn on the changed
+       logic, each listed with the run that catches it.
+   * - ``make in-order-memory-limit-proof``
+     - The memory limit is proved on the patched issue select with
+       ``in_order`` free.
+   * - ``make eq-in-order``
+     - The edited netlist, after placement and in its final form, is proved
+       equivalent to the patched RTL.
+   * - ``make in-order-checks``
+     - The project's own checks of release 1.0 on the layout of release 1.1:
+       floorplan and scan targets, scan shift through every chain with the
+       new chain record, four-state reset, SLVT share, layer RC and slack
+       correlation, and the timing of the routed layout on extracted wires.
+       The placement, clock tree and global route stages have no run of
+       their own in the ECO, so their stage margins do not apply.
+   * - ``make in-order-views`` and ``make in-order-liberty-check``
+     - The hand-off views of release 1.1, the same set as those of release
+       1.0, with every arc of the timing views held to the block's own
+       timing.
+   * - ``make drc-windows``
+     - Sign-off runs the kit's design rules on a draw of the die's windows.
+       This target repeats the check with further draws until every window
+       has been checked once, or counts the windows left.
