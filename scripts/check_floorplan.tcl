@@ -47,12 +47,15 @@ proc pin_box {name} {
 }
 
 # Sort the instances into macros, taps and the other cells
+# Filler and decap cells of a routed layout take no part in utilization.
 set macros {}
 set taps {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  } elseif {[$master isBlock]} {
     lappend macros $inst
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     lappend taps $inst
@@ -422,14 +425,15 @@ result clock_gates [expr {$gates > 0 && $gate_faults == 0}] \
 
 # Check the chains, which are stitched after global placement
 # Return whether a net reaches a scan input, directly or through port buffers
+# Follow the port buffer and the hold buffers that routing-stage repair adds behind it, as the re-stitch does
 proc reaches_scan_input {net} {
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set next "NULL"
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return 1
       }
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }
