@@ -28,6 +28,12 @@ placed_def=build/flow/results/asap7/heathfield/base/3_place.def
 # Sign-off of the sources: lock, design description, bench, coverage and mutants
 step function signoff run signoff/heathfield.toml --only lock,design,bench,coverage,mutants --out build/signoff/test-function
 
+# Release 1.1: the patched sources, their sign-off of the sources, and their proof against release 1.0
+step in-order-sources make in-order-sources
+step in-order-function signoff run signoff/heathfield_in_order.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/test-in-order-function
+step in-order-rtl-equivalence make in-order-rtl-equivalence
+
 # Synthesis and equivalence with the RTL
 step synthesis make synth
 step equivalence make eq
