@@ -33,6 +33,7 @@ step in-order-sources make in-order-sources
 step in-order-function signoff run signoff/heathfield_in_order.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/test-in-order-function
 step in-order-rtl-equivalence make in-order-rtl-equivalence
+step in-order-bench-selftest make in-order-bench-selftest
 
 # Synthesis and equivalence with the RTL
 step synthesis make synth

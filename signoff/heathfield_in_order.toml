@@ -33,6 +33,24 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 [power]
 workload = "test=workload"
 
+# Runs of the in-order debug mode, beside the twelve runs of release 1.0
+[[extra_bench]]
+top = "heathfield_tb"
+files = [
+  "macros/fakeregfile_128x64.v",
+  "macros/fakeregfile_32x46.v",
+  "build/in_order/model/heathfield_model.sv",
+  "build/in_order/tb/heathfield_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=in_order",
+  "+test=in_order_switch",
+  "+test=in_order_reset",
+  "+test=in_order_hash",
+  "+test=in_order_memory",
+]
+
 # Outline of release 1.0
 [[goal]]
 figure = "die_width_um"

@@ -33,3 +33,8 @@ IN_ORDER_SYNTH_DIR := $(IN_ORDER_DIR)/synth
 .PHONY: in-order-synth
 in-order-synth: $(IN_ORDER_DIR)/sources.stamp
 	$(MAKE) synth SOURCES="$(IN_ORDER_SOURCES)" SYNTH_DIR=$(IN_ORDER_SYNTH_DIR)
+
+# Each new bench check must fail on a bad edit of the patched RTL, listed in tests/in_order/bad_inputs.txt
+.PHONY: in-order-bench-selftest
+in-order-bench-selftest: $(IN_ORDER_DIR)/sources.stamp
+	SIMULATOR="$(BENCH_SIMULATE)" tests/in_order/bench_selftest.sh $(IN_ORDER_DIR)/bench_selftest $(IN_ORDER_DIR)
