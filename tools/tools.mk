@@ -47,6 +47,9 @@ SCAN_SIMULATOR = $(POPPY) sim --top scan_shift_tb -nospecify --timescale 1ns/1ps
 # Four-state reset simulation: the script appends the file list
 RESET_XCHECK_SIMULATE = $(POPPY) sim --threads $(THREADS) --top reset_xcheck_tb -nospecify -f
 
+# Bench runs outside sign-off: the script appends the file list and the plusargs
+BENCH_SIMULATE = $(POPPY) sim --threads $(THREADS) --top heathfield_tb -nospecify --timescale 1ns/1ps -f
+
 # Netlist of a layout database without its tap cells: database, netlist, work folder
 write_layout_netlist = echo 'write_verilog -remove_cells {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L} $(2)' > $(3)/write_netlist.tcl && \
                        $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) -db $(1) $(3)/write_netlist.tcl
