@@ -61,3 +61,35 @@ max = 209.53
 figure = "die_height_um"
 min = 104.75
 max = 104.77
+
+# Layout ECO on the routed release 1.0 database, started from its DEF because the sign-off's reader
+# refuses the router's database (schema revision 0.139 against 0.129)
+[frozen]
+start = "build/flow/results/asap7/heathfield/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # The new register is a new sink on the clock leaf of the two configuration registers that it sits between
+  "u_input.in_order$_SDFFE_PP0P_",
+]
+reason = "release 1.1 adds the in_order register, its next-state gate, one memory gate for each issue-buffer entry and their buffers to the routed release 1.0 layout, and clocks the register from the leaf of its neighbours in the scan chain"
+
+# Planned figures of the netlist edit
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
