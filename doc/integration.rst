@@ -634,3 +634,13 @@ views, and apply your own derates and clock uncertainty. Their library name
 differs from that of the functional views. ``make liberty-check`` holds every
 arc of the shift-mode views to the block's own timing in the shift mode at
 that corner, as it does for the functional views.
+
+The functional inputs (``inst_data``, ``wb_*``, ``disp_ready``, ``rst_n``)
+also carry setup and hold arcs to ``scan_clk`` in these views, because the
+kit's scan flops check D whatever SE is. You can disable them in your shift
+analysis. With SE held at 1, the timer passes no rising edge through the
+kit's ICG cells, whose falling clock arc is conditional, so every register
+behind a clock gate would go untimed. The shift-mode views, and the Liberty
+check of them, are therefore written from run-time copies of the kit's
+sequential libraries with that condition removed. Time the shift mode with
+the same change.

@@ -1,11 +1,11 @@
-# Heathfield timing view of one corner
+# Heathfield timing view of one mode and corner
 
 proc fail {message} {
     puts "views: FAIL $message"
     exit 1
 }
 
-foreach name {DEF SDC SPEF LIBERTY CORNER OUTPUT EARLY_OUTPUT} {
+foreach name {DEF SDC SPEF LIBERTY MODE CORNER OUTPUT EARLY_OUTPUT} {
     if {![info exists ::env($name)]} { fail "$name is not set" }
 }
 set platform [file join $::env(FLOW_HOME) platforms asap7]
@@ -27,15 +27,21 @@ foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t
 read_def $::env(DEF)
 read_spef $::env(SPEF)
 
-# Read the functional mode against the built tree
+# Read the mode against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# Find the clock port of the mode, to which every arc of the view is related
+set clocks [all_clocks]
+if {[llength $clocks] != 1} { fail "the mode has [llength $clocks] clocks, not one" }
+set clock_port [get_full_name [lindex [get_property [lindex $clocks 0] sources] 0]]
+puts "views: $::env(MODE) mode, clock port $clock_port"
+
 # Write the block as one cell
 set name [file rootname [file tail $::env(OUTPUT)]]
-write_timing_model -library_name $name -cell_name heathfield $::env(OUTPUT).raw
+write_timing_model -library_name $name -cell_name [[ord::get_db_block] getName] $::env(OUTPUT).raw
 set source [open $::env(OUTPUT).raw]
 set text [read $source]
 close $source
@@ -84,9 +90,9 @@ foreach load $loads {
 }
 
 # Write an output pin with its clock-to-output arc from the block's late or early timing
-proc output_pin {pin timing check template axis} {
+proc output_pin {pin timing check template axis clock_port} {
     set lines [list "    pin(\"$pin\") \{" "      direction : output;" "      capacitance : 0.0000;" "      timing() \{" \
-        "        related_pin : \"clk\";" "        timing_type : rising_edge;"]
+        "        related_pin : \"$clock_port\";" "        timing_type : rising_edge;"]
     foreach table {cell_rise rise_transition cell_fall fall_transition} {
         set key "$pin $check $table"
         if {![dict exists $timing $key] || [llength [dict get $timing $key]] != [llength [split $axis ,]]} {
@@ -112,7 +118,7 @@ foreach check {late early} {
             while {[lindex $lines $index] ne "    \}"} {
                 if {[incr index] >= [llength $lines]} { fail "pin $pin has no end" }
             }
-            lappend written {*}[output_pin $pin $timing $check $template $axis]
+            lappend written {*}[output_pin $pin $timing $check $template $axis $clock_port]
             incr replaced
             continue
         }
@@ -128,6 +134,6 @@ foreach {check path} [list late $::env(OUTPUT) early $::env(EARLY_OUTPUT)] {
     set target [open $path w]
     puts -nonewline $target $view($check)
     close $target
-    puts "views: wrote $path, $check, at $::env(CORNER), [format %.2f $voltage] V, $area um2"
+    puts "views: wrote $path, $check, $::env(MODE) mode at $::env(CORNER), [format %.2f $voltage] V, $area um2"
 }
 file delete $::env(OUTPUT).raw

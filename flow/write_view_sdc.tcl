@@ -5,7 +5,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {DATABASE SDC OUTPUT CORNERS THREADS} {
+foreach name {DATABASE SDC OUTPUT NAME CORNERS THREADS} {
     if {![info exists ::env($name)]} { fail "$name is not set" }
 }
 foreach path [list $::env(DATABASE) $::env(SDC)] {
@@ -25,7 +25,7 @@ foreach corner $::env(CORNERS) {
 }
 read_db $::env(DATABASE)
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $views/heathfield_$corner.spef
+    read_spef -corner $corner $views/$::env(NAME)_$corner.spef
 }
 
 # Read the mode against the built tree

@@ -5,7 +5,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {DATABASE VIEWS LIBERTY CORNERS RC_MODELS THREADS} {
+foreach name {DATABASE VIEWS NAME LIBERTY CORNERS RC_MODELS THREADS} {
     if {![info exists ::env($name)]} { fail "$name is not set" }
 }
 set rules [file join $::env(FLOW_HOME) platforms asap7 rcx_patterns.rules]
@@ -14,6 +14,7 @@ foreach path [list $::env(DATABASE) $rules {*}$::env(LIBERTY)] {
 }
 set_thread_count $::env(THREADS)
 set views $::env(VIEWS)
+set name $::env(NAME)
 
 # Read the libraries and the final database
 foreach library $::env(LIBERTY) {
@@ -27,7 +28,7 @@ write_abstract_lef -bloat_occupied_layers $views/work/abstract.lef
 
 # Free M9 for the chip grid, which lands on the block's supply straps there
 set source [open $views/work/abstract.lef]
-set target [open $views/heathfield.lef w]
+set target [open $views/$name.lef w]
 set skip 0
 set in_obs 0
 while {[gets $source line] >= 0} {
@@ -38,7 +39,7 @@ while {[gets $source line] >= 0} {
 }
 close $source
 close $target
-puts "views: wrote $views/heathfield.lef"
+puts "views: wrote $views/$name.lef"
 
 # List every pin shape of the database for the abstract check
 set pins [open $views/work/database_pins.txt w]
@@ -60,7 +61,7 @@ foreach bterm [$block getBTerms] {
 close $pins
 
 # Write the layout for the timing views, which are written outside the router
-write_def $views/work/heathfield.def
+write_def $views/work/$name.def
 
 # Leave the fill, decap and tap cells out of the timing netlist, since they have no Liberty cell
 set physical_only {}
@@ -70,18 +71,18 @@ foreach library [[ord::get_db] getLibs] {
         if {[llength [get_lib_cells -quiet [$master getName]]] == 0} { lappend physical_only [$master getName] }
     }
 }
-puts "views: left out of heathfield.v: [lsort $physical_only]"
-write_verilog -remove_cells $physical_only $views/heathfield.v
-write_verilog -include_pwr_gnd $views/heathfield_pg.v
+puts "views: left out of $name.v: [lsort $physical_only]"
+write_verilog -remove_cells $physical_only $views/$name.v
+write_verilog -include_pwr_gnd $views/${name}_pg.v
 
 # Extract the routed wires once a corner
 foreach {corner model} $::env(RC_MODELS) {
     if {$corner ni $::env(CORNERS)} { fail "no corner $corner" }
     define_process_corner -ext_model_index $model X
     extract_parasitics -ext_model_file $rules
-    write_spef $views/heathfield_$corner.spef
-    puts "views: wrote $views/heathfield_$corner.spef with model $model of the rules"
+    write_spef $views/${name}_$corner.spef
+    puts "views: wrote $views/${name}_$corner.spef with model $model of the rules"
 }
 foreach corner $::env(CORNERS) {
-    if {![file isfile $views/heathfield_$corner.spef]} { fail "no extraction model for $corner" }
+    if {![file isfile $views/${name}_$corner.spef]} { fail "no extraction model for $corner" }
 }

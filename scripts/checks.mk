@@ -165,84 +165,133 @@ worst-paths:
 	done
 
 # Timing views against the routed block's own timing at each corner, in the timer that sign-off uses
+# Each view is checked in the mode it was written from, on the libraries it was written with.
 LIBERTY_CHECK_VIEWS ?= build/views
+LIBERTY_CHECK_DIR ?= $(CHECKS_DIR)/liberty
 LIBERTY_CHECK_TIMER ?= sta -no_splash -no_init -exit -threads $(CHECK_THREADS)
 LIBERTY_CHECK_CORNERS ?= $(VIEWS_CORNERS)
-liberty_check_plan = python3 scripts/liberty_check.py plan $(1) $(2) $(3)/plan.json $(3)/plan.tcl $(VIEWS_PORT_SLEW)
-liberty_check_time = LIBERTY="$(VIEWS_LIBERTY_$(1))" NETLIST=$(LIBERTY_CHECK_VIEWS)/heathfield.v \
-  SPEF=$(LIBERTY_CHECK_VIEWS)/heathfield_$(1).spef SDC=$(LIBERTY_CHECK_VIEWS)/work/model.sdc PLAN=$(2)/plan.tcl \
-  MEASURED=$(2)/measured.txt $(LIBERTY_CHECK_TIMER) scripts/liberty_check.tcl > $(2)/timing.log 2>&1 || \
-  { grep "^liberty_check\|^Error" $(2)/timing.log; false; }
+LIBERTY_CHECK_SHIFT_CORNERS ?= $(VIEWS_SHIFT_CORNERS)
+LIBERTY_CHECK_SET = $(foreach corner,$(LIBERTY_CHECK_CORNERS),func:$(corner)) \
+  $(foreach corner,$(LIBERTY_CHECK_SHIFT_CORNERS),shift:$(corner))
+liberty_check_view = $(LIBERTY_CHECK_VIEWS)/$(VIEWS_NAME)_$(call view_tag,$(1))
+liberty_check_plan = python3 scripts/liberty_check.py plan $(1) $(2) $(3)/plan.json $(3)/plan.tcl $(VIEWS_PORT_SLEW) $(4)
+liberty_check_time = { \
+  LIBERTY="$(or $(3),$(call view_mode_libraries,$(call view_mode,$(1)),$(call view_corner,$(1)),$(LIBERTY_CHECK_VIEWS)))" \
+  NETLIST=$(LIBERTY_CHECK_VIEWS)/$(VIEWS_NAME).v SPEF=$(LIBERTY_CHECK_VIEWS)/$(VIEWS_NAME)_$(call view_corner,$(1)).spef \
+  SDC=$(LIBERTY_CHECK_VIEWS)/work/model_$(call view_mode,$(1)).sdc PLAN=$(2)/plan.tcl MEASURED=$(2)/measured.txt \
+  $(LIBERTY_CHECK_TIMER) scripts/liberty_check.tcl > $(2)/timing.log 2>&1 || \
+  { grep "^liberty_check\|^Error" $(2)/timing.log; false; }; }
 liberty_check_compare = python3 scripts/liberty_check.py compare $(1)/plan.json $(1)/measured.txt
 
 liberty-check:
 	@status=0; \
-	$(foreach corner,$(LIBERTY_CHECK_CORNERS),\
-	  echo "liberty_check: corner $(corner)"; rm -rf $(CHECKS_DIR)/liberty/$(corner); mkdir -p $(CHECKS_DIR)/liberty/$(corner); \
-	  { $(call liberty_check_plan,$(LIBERTY_CHECK_VIEWS)/heathfield_$(corner).lib,$(LIBERTY_CHECK_VIEWS)/heathfield_$(corner)_early.lib,\
-	      $(CHECKS_DIR)/liberty/$(corner)) && \
-	    $(call liberty_check_time,$(corner),$(CHECKS_DIR)/liberty/$(corner)) && \
-	    $(call liberty_check_compare,$(CHECKS_DIR)/liberty/$(corner)); } 2>&1 | tee $(CHECKS_DIR)/liberty/$(corner)/check.log; \
+	$(foreach view,$(LIBERTY_CHECK_SET),\
+	  echo "liberty_check: $(call view_mode,$(view)) mode at $(call view_corner,$(view))"; \
+	  rm -rf $(LIBERTY_CHECK_DIR)/$(call view_tag,$(view)); mkdir -p $(LIBERTY_CHECK_DIR)/$(call view_tag,$(view)); \
+	  { $(call liberty_check_plan,$(call liberty_check_view,$(view)).lib,$(call liberty_check_view,$(view))_early.lib,\
+	      $(LIBERTY_CHECK_DIR)/$(call view_tag,$(view)),$(call view_mode,$(view))) && \
+	    $(call liberty_check_time,$(view),$(LIBERTY_CHECK_DIR)/$(call view_tag,$(view))) && \
+	    $(call liberty_check_compare,$(LIBERTY_CHECK_DIR)/$(call view_tag,$(view))); } 2>&1 | \
+	    tee $(LIBERTY_CHECK_DIR)/$(call view_tag,$(view))/check.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1;) \
 	exit $$status
 
+# Liberty check of the release 1.1 ECO views, into a folder of their own
+.PHONY: in-order-liberty-check
+in-order-liberty-check:
+	$(MAKE) liberty-check LIBERTY_CHECK_VIEWS=$(IN_ORDER_VIEWS_DIR) LIBERTY_CHECK_DIR=build/in_order/checks/liberty
+
 # The check must fail on an SS view with one setup arc 10 ps late, timed in full, and on views with a missing
 # arc, a missing port or a broken line, on an early view with one clock-to-output arc 10 ps late, and on a missing
-# view, held to the SS timing of the real check.
+# view, held to the SS timing of the real check. In the shift mode at FF it must fail on a scan input's hold arc
+# 10 ps short and on a scan output's early arc 10 ps short, on the functional view, whose arcs belong to clk, and on
+# the block timed with the kit's clock gates, which leave the registers behind them untimed.
 # Each bad view must add its own misses to those of the real view, and nothing else.
-LIBERTY_SELFTEST = $(CHECKS_DIR)/liberty/selftest
-LIBERTY_SELFTEST_LATE = $(LIBERTY_CHECK_VIEWS)/heathfield_ss.lib
-LIBERTY_SELFTEST_EARLY = $(LIBERTY_CHECK_VIEWS)/heathfield_ss_early.lib
-liberty_selftest_added = comm -13 <(sort $(CHECKS_DIR)/liberty/ss/misses.txt) <(sort $(LIBERTY_SELFTEST)/$(1)/misses.txt)
+LIBERTY_SELFTEST = $(LIBERTY_CHECK_DIR)/selftest
+liberty_selftest_added = comm -13 <(sort $(LIBERTY_CHECK_DIR)/$(call view_tag,$(2))/misses.txt) \
+  <(sort $(LIBERTY_SELFTEST)/$(1)/misses.txt)
 liberty_selftest_case = \
   rm -rf $(LIBERTY_SELFTEST)/$(1); mkdir -p $(LIBERTY_SELFTEST)/$(1); \
-  tclsh tests/cases/liberty_bad_view.tcl $(if $(3),$(LIBERTY_SELFTEST_EARLY),$(LIBERTY_SELFTEST_LATE)) \
+  tclsh tests/cases/liberty_bad_view.tcl $(call liberty_check_view,$(4))$(if $(3),_early).lib \
     $(LIBERTY_SELFTEST)/$(1)/view.lib $(2) && \
-  cp $(CHECKS_DIR)/liberty/ss/measured.txt $(LIBERTY_SELFTEST)/$(1)/measured.txt && \
-  if { $(call liberty_check_plan,$(if $(3),$(LIBERTY_SELFTEST_LATE),$(LIBERTY_SELFTEST)/$(1)/view.lib),\
-         $(if $(3),$(LIBERTY_SELFTEST)/$(1)/view.lib,$(LIBERTY_SELFTEST_EARLY)),$(LIBERTY_SELFTEST)/$(1)) && \
+  cp $(LIBERTY_CHECK_DIR)/$(call view_tag,$(4))/measured.txt $(LIBERTY_SELFTEST)/$(1)/measured.txt && \
+  if { $(call liberty_check_plan,$(if $(3),$(call liberty_check_view,$(4)).lib,$(LIBERTY_SELFTEST)/$(1)/view.lib),\
+         $(if $(3),$(LIBERTY_SELFTEST)/$(1)/view.lib,$(call liberty_check_view,$(4))_early.lib),$(LIBERTY_SELFTEST)/$(1),\
+         $(call view_mode,$(4))) && \
        $(call liberty_check_compare,$(LIBERTY_SELFTEST)/$(1)); } > $(LIBERTY_SELFTEST)/$(1)/check.log 2>&1; then \
     echo "liberty-check-selftest: FAIL, the view with $(1) passed"; exit 1; \
   fi
 
 liberty-check-selftest:
-	test -f $(CHECKS_DIR)/liberty/ss/misses.txt || $(MAKE) liberty-check LIBERTY_CHECK_CORNERS=ss || true
-	test -f $(CHECKS_DIR)/liberty/ss/misses.txt
+	test -f $(LIBERTY_CHECK_DIR)/ss/misses.txt -a -f $(LIBERTY_CHECK_DIR)/shift_ff/misses.txt || \
+	  $(MAKE) liberty-check LIBERTY_CHECK_CORNERS=ss LIBERTY_CHECK_SHIFT_CORNERS=ff || true
+	test -f $(LIBERTY_CHECK_DIR)/ss/misses.txt
+	test -f $(LIBERTY_CHECK_DIR)/shift_ff/misses.txt
+	@echo "liberty-check-selftest: functional mode at SS"
 	rm -rf $(LIBERTY_SELFTEST)/shifted_arc
 	mkdir -p $(LIBERTY_SELFTEST)/shifted_arc
-	tclsh tests/cases/liberty_bad_view.tcl $(LIBERTY_CHECK_VIEWS)/heathfield_ss.lib $(LIBERTY_SELFTEST)/shifted_arc/view.lib \
+	tclsh tests/cases/liberty_bad_view.tcl $(call liberty_check_view,func:ss).lib $(LIBERTY_SELFTEST)/shifted_arc/view.lib \
 	  shift "wb_data[100]" setup_rising 10
-	if { $(call liberty_check_plan,$(LIBERTY_SELFTEST)/shifted_arc/view.lib,$(LIBERTY_SELFTEST_EARLY),$(LIBERTY_SELFTEST)/shifted_arc) && \
-	     $(call liberty_check_time,ss,$(LIBERTY_SELFTEST)/shifted_arc) && \
+	if { $(call liberty_check_plan,$(LIBERTY_SELFTEST)/shifted_arc/view.lib,$(call liberty_check_view,func:ss)_early.lib,\
+	       $(LIBERTY_SELFTEST)/shifted_arc,func) && \
+	     $(call liberty_check_time,func:ss,$(LIBERTY_SELFTEST)/shifted_arc) && \
 	     $(call liberty_check_compare,$(LIBERTY_SELFTEST)/shifted_arc); } > $(LIBERTY_SELFTEST)/shifted_arc/check.log 2>&1; then \
 	  echo "liberty-check-selftest: FAIL, the shifted arc passed"; exit 1; \
 	fi
-	$(call liberty_selftest_added,shifted_arc) > $(LIBERTY_SELFTEST)/shifted_arc/added.txt
+	$(call liberty_selftest_added,shifted_arc,func:ss) > $(LIBERTY_SELFTEST)/shifted_arc/added.txt
 	cat $(LIBERTY_SELFTEST)/shifted_arc/added.txt
 	test $$(grep -c "^\(light\|heavy\): wb_data\[100\] setup rise is" $(LIBERTY_SELFTEST)/shifted_arc/added.txt) -eq 2
 	grep "^pin wb_data\[100\] setup rise differs between the late and the early view" $(LIBERTY_SELFTEST)/shifted_arc/added.txt
 	test $$(wc -l < $(LIBERTY_SELFTEST)/shifted_arc/added.txt) -eq 3
-	$(call liberty_selftest_case,missing_arc,drop-arc "inst_valid" hold_rising)
-	$(call liberty_selftest_added,missing_arc) | tee $(LIBERTY_SELFTEST)/missing_arc/added.txt
+	$(call liberty_selftest_case,missing_arc,drop-arc "inst_valid" hold_rising,,func:ss)
+	$(call liberty_selftest_added,missing_arc,func:ss) | tee $(LIBERTY_SELFTEST)/missing_arc/added.txt
 	test $$(grep -c "inst_valid hold \(rise\|fall\) is missing from the view" $(LIBERTY_SELFTEST)/missing_arc/added.txt) -eq 4
 	test $$(grep -c "^pin inst_valid hold \(rise\|fall\) is in the early view alone" $(LIBERTY_SELFTEST)/missing_arc/added.txt) -eq 2
 	test $$(wc -l < $(LIBERTY_SELFTEST)/missing_arc/added.txt) -eq 6
-	$(call liberty_selftest_case,missing_port,drop-pin "disp_ctrl[3]")
-	$(call liberty_selftest_added,missing_port) | tee $(LIBERTY_SELFTEST)/missing_port/added.txt
+	$(call liberty_selftest_case,missing_port,drop-pin "disp_ctrl[3]",,func:ss)
+	$(call liberty_selftest_added,missing_port,func:ss) | tee $(LIBERTY_SELFTEST)/missing_port/added.txt
 	grep "^port disp_ctrl\[3\] of the block is missing from the view" $(LIBERTY_SELFTEST)/missing_port/added.txt
 	grep "^pin disp_ctrl\[3\] is in the early view alone" $(LIBERTY_SELFTEST)/missing_port/added.txt
 	test $$(wc -l < $(LIBERTY_SELFTEST)/missing_port/added.txt) -eq 2
-	$(call liberty_selftest_case,shifted_early_arc,shift "disp_valid" rising_edge 10,early)
-	$(call liberty_selftest_added,shifted_early_arc) | tee $(LIBERTY_SELFTEST)/shifted_early_arc/added.txt
+	$(call liberty_selftest_case,shifted_early_arc,shift "disp_valid" rising_edge 10,early,func:ss)
+	$(call liberty_selftest_added,shifted_early_arc,func:ss) | tee $(LIBERTY_SELFTEST)/shifted_early_arc/added.txt
 	test $$(grep -c "^\(light\|heavy\): disp_valid early rise is" $(LIBERTY_SELFTEST)/shifted_early_arc/added.txt) -eq 2
 	test $$(wc -l < $(LIBERTY_SELFTEST)/shifted_early_arc/added.txt) -eq 2
-	$(call liberty_selftest_case,broken_line,garble)
+	$(call liberty_selftest_case,broken_line,garble,,func:ss)
 	grep "^liberty_check: FAIL .*cannot parse" $(LIBERTY_SELFTEST)/broken_line/check.log
 	rm -rf $(LIBERTY_SELFTEST)/missing_view
 	mkdir -p $(LIBERTY_SELFTEST)/missing_view
-	if $(call liberty_check_plan,$(LIBERTY_SELFTEST)/missing_view/view.lib,$(LIBERTY_SELFTEST_EARLY),$(LIBERTY_SELFTEST)/missing_view) \
-	    > $(LIBERTY_SELFTEST)/missing_view/check.log 2>&1; then \
+	if $(call liberty_check_plan,$(LIBERTY_SELFTEST)/missing_view/view.lib,$(call liberty_check_view,func:ss)_early.lib,\
+	    $(LIBERTY_SELFTEST)/missing_view,func) > $(LIBERTY_SELFTEST)/missing_view/check.log 2>&1; then \
 	  echo "liberty-check-selftest: FAIL, the missing view passed"; exit 1; \
 	fi
 	grep "^liberty_check: FAIL .*No such file" $(LIBERTY_SELFTEST)/missing_view/check.log
-	@echo "liberty-check-selftest: PASS, the check failed on the shifted setup and early arcs, the missing arc, port and view, and the broken line"
+	@echo "liberty-check-selftest: shift mode at FF"
+	$(call liberty_selftest_case,short_scan_hold,shift "scan_in[7]" hold_rising -10,,shift:ff)
+	$(call liberty_selftest_added,short_scan_hold,shift:ff) | tee $(LIBERTY_SELFTEST)/short_scan_hold/added.txt
+	test $$(grep -c "^\(light\|heavy\): scan_in\[7\] hold rise is" $(LIBERTY_SELFTEST)/short_scan_hold/added.txt) -eq 2
+	grep "^pin scan_in\[7\] hold rise differs between the late and the early view" $(LIBERTY_SELFTEST)/short_scan_hold/added.txt
+	test $$(wc -l < $(LIBERTY_SELFTEST)/short_scan_hold/added.txt) -eq 3
+	$(call liberty_selftest_case,short_scan_output,shift "scan_out[3]" rising_edge -10,early,shift:ff)
+	$(call liberty_selftest_added,short_scan_output,shift:ff) | tee $(LIBERTY_SELFTEST)/short_scan_output/added.txt
+	test $$(grep -c "^\(light\|heavy\): scan_out\[3\] early rise is" $(LIBERTY_SELFTEST)/short_scan_output/added.txt) -eq 2
+	test $$(wc -l < $(LIBERTY_SELFTEST)/short_scan_output/added.txt) -eq 2
+	rm -rf $(LIBERTY_SELFTEST)/functional_view
+	mkdir -p $(LIBERTY_SELFTEST)/functional_view
+	if $(call liberty_check_plan,$(call liberty_check_view,func:ff).lib,$(call liberty_check_view,func:ff)_early.lib,\
+	    $(LIBERTY_SELFTEST)/functional_view,shift) > $(LIBERTY_SELFTEST)/functional_view/check.log 2>&1; then \
+	  echo "liberty-check-selftest: FAIL, the functional view passed as a shift view"; exit 1; \
+	fi
+	grep "^liberty_check: FAIL .*related to clk, not scan_clk" $(LIBERTY_SELFTEST)/functional_view/check.log
+	rm -rf $(LIBERTY_SELFTEST)/kit_clock_gates
+	mkdir -p $(LIBERTY_SELFTEST)/kit_clock_gates
+	cp $(LIBERTY_CHECK_DIR)/shift_ff/plan.json $(LIBERTY_CHECK_DIR)/shift_ff/plan.tcl $(LIBERTY_SELFTEST)/kit_clock_gates/
+	if { $(call liberty_check_time,shift:ff,$(LIBERTY_SELFTEST)/kit_clock_gates,$(VIEWS_LIBERTY_ff)) && \
+	     $(call liberty_check_compare,$(LIBERTY_SELFTEST)/kit_clock_gates); } > $(LIBERTY_SELFTEST)/kit_clock_gates/check.log 2>&1; then \
+	  echo "liberty-check-selftest: FAIL, the block timed with the kit's clock gates passed"; exit 1; \
+	fi
+	$(call liberty_selftest_added,kit_clock_gates,shift:ff) > $(LIBERTY_SELFTEST)/kit_clock_gates/added.txt
+	grep -m 4 "^\(light\|heavy\): scan_in\[[0-9]*\] hold rise has no path in the block" $(LIBERTY_SELFTEST)/kit_clock_gates/added.txt
+	echo "liberty-check-selftest: $$(wc -l < $(LIBERTY_SELFTEST)/kit_clock_gates/added.txt) misses with the kit's clock gates"
+	@echo "liberty-check-selftest: PASS, the check failed on the shifted setup and early arcs, the missing arc, port and view," \
+	  "the broken line, the short scan hold and scan output arcs, the functional view in the shift mode and the kit's clock gates"

@@ -6,7 +6,6 @@ import re
 import sys
 
 CELL = "heathfield"
-CLOCK = "clk"
 ABSOLUTE_PS = 2.0
 RELATIVE = 0.01
 
@@ -14,9 +13,13 @@ RELATIVE = 0.01
 # Each is moved to the nearest index that every table of the port has, on a tie the larger one.
 POINTS = [("light", 40.0, 40.0, 10.0), ("heavy", 160.0, 160.0, 46.0)]
 
-# Ports that carry no setup, hold or clock-to-output arc in the functional mode
-# clk has only its own checks, scan_clk is stopped by the clock mux, and scan_mode and scan_en are held by case analysis.
-QUIET = {"clk", "scan_clk", "scan_mode", "scan_en"}
+# Clock of each mode, and the ports that carry no setup, hold or clock-to-output arc in it
+# The clock has only its own checks, the other clock is stopped by the clock mux, and scan_mode and scan_en are held by
+# case analysis.
+MODES = {
+    "func": {"clock": "clk", "quiet": {"clk", "scan_clk", "scan_mode", "scan_en"}},
+    "shift": {"clock": "scan_clk", "quiet": {"clk", "scan_clk", "scan_mode", "scan_en"}},
+}
 
 
 def fail(message):
@@ -216,7 +219,7 @@ def read_view(path):
 
 
 # Name the arcs each port needs: (kind, edge) for setup, hold and clock-to-output
-def expected_arcs(pin, entry):
+def expected_arcs(pin, entry, clock):
     found = {}
     for arc in entry["arcs"]:
         kind = arc["type"]
@@ -240,12 +243,12 @@ def expected_arcs(pin, entry):
                 if key in found:
                     raise ParseError(f"pin {pin} has two {check} clock-to-output arcs")
                 found[key] = table
-        elif pin == CLOCK and kind in ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"):
+        elif pin == clock and kind in ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"):
             continue
         else:
             raise ParseError(f"pin {pin} has an arc of type {kind} at line {arc['line']}, which the check does not know")
-        if arc["related"] != CLOCK:
-            raise ParseError(f"pin {pin} has a {kind} arc related to {arc['related']}, not {CLOCK}")
+        if arc["related"] != clock:
+            raise ParseError(f"pin {pin} has a {kind} arc related to {arc['related']}, not {clock}")
     return found
 
 
@@ -293,13 +296,13 @@ def look_up(table, clock, data, load, capacitance):
 
 
 # The early view must equal the late one but for its clock-to-output arcs, which give the early ones of the block
-def merge_early(pins, arcs, early_pins):
+def merge_early(pins, arcs, early_pins, clock):
     differences = []
     for pin in sorted(set(pins) | set(early_pins)):
         if pin not in pins or pin not in early_pins:
             differences.append(f"pin {pin} is in the {'early' if pin in early_pins else 'late'} view alone")
             continue
-        early_arcs = expected_arcs(pin, early_pins[pin])
+        early_arcs = expected_arcs(pin, early_pins[pin], clock)
         for (check, edge), table in sorted(early_arcs.items()):
             if check == "late":
                 arcs[pin][("early", edge)] = table
@@ -312,13 +315,16 @@ def merge_early(pins, arcs, early_pins):
     return differences
 
 
-def plan(view_path, early_path, plan_path, tcl_path, slew):
+def plan(view_path, early_path, plan_path, tcl_path, slew, mode):
+    if mode not in MODES:
+        fail(f"unknown mode {mode}")
+    clock = MODES[mode]["clock"]
     pins = read_view(view_path)
     early_pins = read_view(early_path)
     slew = float(slew)
     try:
-        arcs = {pin: expected_arcs(pin, entry) for pin, entry in pins.items()}
-        differences = merge_early(pins, arcs, early_pins)
+        arcs = {pin: expected_arcs(pin, entry, clock) for pin, entry in pins.items()}
+        differences = merge_early(pins, arcs, early_pins, clock)
         points = []
         for name, clock_target, data_target, load_target in POINTS:
             clock_values = None
@@ -327,7 +333,7 @@ def plan(view_path, early_path, plan_path, tcl_path, slew):
                     if has_axis(table, AXIS_CLOCK):
                         values = axis_values(table, AXIS_CLOCK)
                         clock_values = values if clock_values is None else clock_values & values
-            clock = slew if clock_values is None else nearest(clock_values, clock_target, "clock slew axis")
+            clock_slew = slew if clock_values is None else nearest(clock_values, clock_target, "clock slew axis")
             transitions = {}
             loads = {}
             expected = {}
@@ -348,21 +354,21 @@ def plan(view_path, early_path, plan_path, tcl_path, slew):
                 else:
                     raise ParseError(f"pin {pin} has direction {direction}")
                 for (check, edge), table in pin_arcs.items():
-                    expected[f"{pin} {check} {edge}"] = look_up(table, clock, transitions.get(pin), loads.get(pin),
+                    expected[f"{pin} {check} {edge}"] = look_up(table, clock_slew, transitions.get(pin), loads.get(pin),
                                                                 pins[pin]["capacitance"])
-            points.append({"name": name, "clock": clock, "transitions": transitions, "loads": loads,
+            points.append({"name": name, "clock": clock_slew, "transitions": transitions, "loads": loads,
                            "expected": expected})
-            print(f"liberty_check: point {name}: clock slew {clock} ps, {len(transitions)} input slews, "
-                  f"{len(loads)} output loads, {len(expected)} arcs")
+            print(f"liberty_check: point {name}: {mode} mode, clock {clock} at {clock_slew} ps, "
+                  f"{len(transitions)} input slews, {len(loads)} output loads, {len(expected)} arcs")
     except ParseError as error:
         fail(f"{view_path}: {error}")
     directions = {pin: entry["direction"] for pin, entry in pins.items()}
     with open(plan_path, "w") as target:
-        json.dump({"view": view_path, "early_view": early_path, "directions": directions, "differences": differences,
-                   "points": points}, target, indent=1)
+        json.dump({"view": view_path, "early_view": early_path, "mode": mode, "directions": directions,
+                   "differences": differences, "points": points}, target, indent=1)
     with open(tcl_path, "w") as target:
-        target.write(f"set quiet {{{' '.join(sorted(QUIET))}}}\n")
-        target.write(f"set clock_port {CLOCK}\n")
+        target.write(f"set quiet {{{' '.join(sorted(MODES[mode]['quiet']))}}}\n")
+        target.write(f"set clock_port {clock}\n")
         for point in points:
             target.write(f"dict set points {point['name']} clock {point['clock']}\n")
             for kind in ("transitions", "loads"):
@@ -374,6 +380,9 @@ def compare(plan_path, measured_path):
     with open(plan_path) as source:
         planned = json.load(source)
     directions = planned["directions"]
+    if planned.get("mode") not in MODES:
+        fail(f"{plan_path} names no known mode")
+    quiet = MODES[planned["mode"]]["quiet"]
 
     # Read the block's ports and timing
     ports = {}
@@ -408,12 +417,13 @@ def compare(plan_path, measured_path):
 
     # Compare every arc at every point
     worst = {}
+    compared = 0
     for point in planned["points"]:
         name = point["name"]
         expected = point["expected"]
         checked = 0
         for pin, direction in sorted(ports.items()):
-            if pin in QUIET:
+            if pin in quiet:
                 stray = [key for key in expected if key.split()[0] == pin]
                 if stray:
                     misses.append(f"{name}: {pin} should carry no arc, the view has {stray[0]}")
@@ -445,6 +455,7 @@ def compare(plan_path, measured_path):
         stale = [key for key in expected if (name, key) not in measured]
         for key in stale[:5]:
             misses.append(f"{name}: view arc {key} has no counterpart in the block")
+        compared += checked
         print(f"liberty_check: point {name}: clock slew {point['clock']} ps, {checked} arcs compared")
 
     for check in ("setup", "hold", "late", "early"):
@@ -460,15 +471,18 @@ def compare(plan_path, measured_path):
         print(f"liberty_check: MISS {miss}")
     if len(misses) > 50:
         print(f"liberty_check: and {len(misses) - 50} more")
+    largest = max((abs(entry[0]) for entry in worst.values()), default=0.0)
+    print(f"liberty_check: {planned['mode']} mode, {compared} arcs compared, {len(misses)} misses, "
+          f"largest difference {largest:.2f} ps")
     if misses:
         fail(f"{len(misses)} misses against {measured_path}")
     print(f"liberty_check: PASS {planned['view']} and {planned['early_view']}")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 7 and sys.argv[1] == "plan":
+    if len(sys.argv) == 8 and sys.argv[1] == "plan":
         plan(*sys.argv[2:])
     elif len(sys.argv) == 4 and sys.argv[1] == "compare":
         compare(*sys.argv[2:])
     else:
-        fail("usage: liberty_check.py plan VIEW EARLY_VIEW PLAN.json PLAN.tcl SLEW | compare PLAN.json MEASURED.txt")
+        fail("usage: liberty_check.py plan VIEW EARLY_VIEW PLAN.json PLAN.tcl SLEW MODE | compare PLAN.json MEASURED.txt")
