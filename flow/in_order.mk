@@ -9,7 +9,7 @@ IN_ORDER_FANOUT ?= 16
 IN_ORDER_MAKE = $(FLOW_MAKE) FLOW_VARIANT=in_order HEATHFIELD_ECO_INPUT=$(ECO_RESULTS) \
   HEATHFIELD_IN_ORDER_ROUTED=$(IN_ORDER_ROUTED) HEATHFIELD_IN_ORDER_FANOUT=$(IN_ORDER_FANOUT)
 
-.PHONY: eco-in-order eq-in-order in-order-pins-selftest in-order-scan-shift in-order-scan-shift-selftest in-order-timing
+.PHONY: in-order-layout eco-in-order eq-in-order in-order-pins-selftest in-order-chain-record-selftest in-order-timing
 
 # Synthesize the patched sources when their netlist is missing or older
 $(IN_ORDER_NETLIST): $(IN_ORDER_DIR)/sources.stamp
@@ -59,9 +59,21 @@ $(IN_ORDER_RESULTS)/6_final.gds: $(IN_ORDER_ROUTED)/6_final.gds $(addprefix $(CU
 	touch $@
 
 # Build release 1.0 first where its synthesized netlist is missing, since no rule makes that file
-eco-in-order:
+in-order-layout:
 	test -f $(FLOW_NETLIST) || $(MAKE) tech synth
 	$(MAKE) --no-print-directory $(IN_ORDER_RESULTS)/6_final.gds
+
+# Release 1.1 from the routed release 1.0 database: the layout ECO, its equivalence, views and checks, then sign-off
+IN_ORDER_SIGNOFF_OUT ?= build/signoff/in_order
+eco-in-order:
+	$(MAKE) in-order-layout
+	status=0; \
+	$(MAKE) eq-in-order || status=1; \
+	$(MAKE) in-order-views || status=1; \
+	$(MAKE) in-order-liberty-check || status=1; \
+	$(MAKE) in-order-checks || status=1; \
+	signoff run signoff/heathfield_in_order.toml $(SIGNOFF_FLAGS) --out $(IN_ORDER_SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 # The pin check must fail when one entry's gate is left out
 in-order-pins-selftest: $(ECO_RESULTS)/6_final.gds $(IN_ORDER_NETLIST)
@@ -122,25 +134,18 @@ eq-in-order-selftest: $(IN_ORDER_RESULTS)/6_final.gds
 	$(call in_order_proof,$(IN_ORDER_EQ_DIR)/selftest,1,$@)
 	@echo "eq-in-order-selftest: PASS, the first difference is at $$($(call equivalence_first_difference,$(IN_ORDER_EQ_DIR)/selftest/report.json))"
 
-# Shift a pattern through every chain of the ECO's final netlist with its own chain record
-in-order-scan-shift: $(IN_ORDER_RESULTS)/6_final.gds
-	mkdir -p $(SCAN_DIR)/in_order
-	tclsh scripts/scan_shift.tcl $(IN_ORDER_RESULTS)/6_final.v $(IN_ORDER_RESULTS)/scan_chains.txt $(SCAN_DIR)/in_order \
-	  $(SCAN_CELL_MODELS) "$(SCAN_MACRO_MODELS)" $(SCAN_SIMULATOR) 2>&1 | tee $(SCAN_DIR)/in_order.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-
-# The simulation must fail on the spliced chain alone with the 1.0 chain record, which lacks the new register
-in-order-scan-shift-selftest: $(IN_ORDER_RESULTS)/6_final.gds
+# The shift simulation must fail on the spliced chain alone with the 1.0 chain record, which lacks the new register
+in-order-chain-record-selftest: $(IN_ORDER_RESULTS)/6_final.gds
 	mkdir -p $(SCAN_DIR)/in_order_old_record
 	chain=$$(awk '$$1 == "chain" {chain = $$2} $$1 == "flop" && $$4 ~ /^u_input[.]in_order[$$]/ {print chain}' \
 	  $(IN_ORDER_RESULTS)/scan_chains.txt); test -n "$$chain"; \
 	if tclsh scripts/scan_shift.tcl $(IN_ORDER_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt $(SCAN_DIR)/in_order_old_record \
 	    $(SCAN_CELL_MODELS) "$(SCAN_MACRO_MODELS)" $(SCAN_SIMULATOR) > $(SCAN_DIR)/in_order_old_record.log 2>&1; then \
-	  echo "in-order-scan-shift-selftest: FAIL, the 1.0 chain record passed"; exit 1; \
+	  echo "in-order-chain-record-selftest: FAIL, the 1.0 chain record passed"; exit 1; \
 	fi; \
 	grep -E "^scan_shift: chain $$chain, [0-9]+ flops, [1-9][0-9]* misses" $(SCAN_DIR)/in_order_old_record.log; \
 	test $$(grep -cE "^scan_shift: chain [0-9]+, [0-9]+ flops, 0 misses" $(SCAN_DIR)/in_order_old_record.log) -eq 15; \
-	echo "in-order-scan-shift-selftest: PASS, the 1.0 chain record failed on chain $$chain and passed the other 15"
+	echo "in-order-chain-record-selftest: PASS, the 1.0 chain record failed on chain $$chain and passed the other 15"
 
 # Worst setup and hold of both modes, and the worst paths through the new cells, on the final database
 in-order-timing: $(IN_ORDER_RESULTS)/6_final.gds
