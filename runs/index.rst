@@ -308,3 +308,30 @@ run that did not reach sign-off's timing.
      - -
      - -
      - 24
+   * - In-order sources (no layout)
+     - bench, coverage, mutants and both proofs pass; 8 bad edits fail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25
+   * - In-order layout ECO
+     - route; frozen and goals pass
+     - +116.3
+     - 0
+     - - / 13.4
+     - -
+     - 0
+     - 7,398 (sign-off's count)
+     - 26
+   * - Shift-mode timing views (no layout)
+     - Liberty check of 10 views passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 27
