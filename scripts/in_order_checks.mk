@@ -196,7 +196,6 @@ in-order-guides-selftest:
 	@echo "in-order-guides-selftest: PASS, the placement and the moved register failed for want of global routes"
 
 # Three worst setup paths at SS and hold paths at FF of the ECO's sign-off, beside those of release 1.0's
-IN_ORDER_SIGNOFF_OUT ?= build/signoff/heathfield_in_order
 IN_ORDER_CHECK_RELEASE_OUT ?= build/signoff/full
 in-order-worst-paths:
 	mkdir -p $(IN_ORDER_CHECKS_DIR)/worst_paths
