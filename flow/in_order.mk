@@ -9,7 +9,7 @@ IN_ORDER_FANOUT ?= 16
 IN_ORDER_MAKE = $(FLOW_MAKE) FLOW_VARIANT=in_order HEATHFIELD_ECO_INPUT=$(ECO_RESULTS) \
   HEATHFIELD_IN_ORDER_ROUTED=$(IN_ORDER_ROUTED) HEATHFIELD_IN_ORDER_FANOUT=$(IN_ORDER_FANOUT)
 
-.PHONY: in-order-layout eco-in-order eq-in-order in-order-pins-selftest in-order-chain-record-selftest in-order-timing
+.PHONY: in-order-layout in-order-picture eco-in-order eq-in-order in-order-pins-selftest in-order-chain-record-selftest in-order-timing
 
 # Synthesize the patched sources when their netlist is missing or older
 $(IN_ORDER_NETLIST): $(IN_ORDER_DIR)/sources.stamp
@@ -150,3 +150,9 @@ in-order-chain-record-selftest: $(IN_ORDER_RESULTS)/6_final.gds
 # Worst setup and hold of both modes, and the worst paths through the new cells, on the final database
 in-order-timing: $(IN_ORDER_RESULTS)/6_final.gds
 	$(IN_ORDER_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_in_order_timing.tcl RUN_LOG_NAME_STEM=7_timing
+
+# Picture of the release 1.1 layout for the documents, the ECO's new cells in red
+in-order-picture: $(IN_ORDER_RESULTS)/6_final.gds $(CURDIR)/flow/in_order_picture.py
+	mkdir -p $(CURDIR)/doc/images
+	$(or $(PYTHON_EXE),python3) flow/in_order_picture.py $(IN_ORDER_RESULTS)/6_final.gds $(IN_ORDER_RESULTS)/6_final.def \
+	  $(IN_ORDER_RESULTS)/eco_cells.txt $(CURDIR)/doc/images/in_order.png
