@@ -11,7 +11,7 @@ and interface, and added E1 to E4. Each fault is listed here with the case
 that shows it, its severity, the fix, and the bench run or layout run that
 covers it. Bench runs are named by their ``+test`` argument. Every run of
 release 1.0 passes on the frozen RTL (runs 11 and 23 in runs/), and the
-checks of E1 to E4 are recorded in the run record of release 1.1.
+checks of E1 to E4 are recorded in runs 25, 26 and 29.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +191,8 @@ checks of E1 to E4 are recorded in the run record of release 1.1.
        synthesis left no such branch, and it is proved equal to the patched
        RTL. Only the new cells are excepted from ``[frozen]``.
      - ``[frozen]`` placement and the cells-added goal of
-       signoff/heathfield_in_order.toml, and ``make eq-in-order`` (run
-       record of release 1.1)
+       signoff/heathfield_in_order.toml, and ``make eq-in-order`` (runs 26
+       and 29)
    * - E2
      - (release 1.1) Release 1.0 ignores bit 10, and its testbench fills bits
        73:10 of every configuration packet at random. On the patched RTL
@@ -205,7 +205,7 @@ checks of E1 to E4 are recorded in the run record of release 1.1.
        and the new runs drive it explicitly. The interface and integration
        notes tell decode to drive bit 10 to 0 unless it wants the mode.
      - ``make in-order-rtl-equivalence``, and the twelve runs of release 1.0
-       with bit 10 at 0 on the patched RTL (run record of release 1.1)
+       with bit 10 at 0 on the patched RTL (runs 25 and 29)
    * - E3
      - (release 1.1) The chains run west to east and the new register sits
        in the north-west, so appending it to a chain end adds two links of
@@ -215,8 +215,8 @@ checks of E1 to E4 are recorded in the run record of release 1.1.
      - The register is spliced into the chain between two configuration
        registers on its own clock leaf.
      - scan shift simulation through every chain of the ECO layout (``make
-       in-order-checks``), and hold at FF in the release 1.1 sign-off (run
-       record of release 1.1)
+       in-order-checks``), and hold at FF in the release 1.1 sign-off (runs
+       26 and 29)
    * - E4
      - (release 1.1) An entry selected in the cycle before the bit takes
        effect, while an older entry of its warp is cancelled in rename and
@@ -228,5 +228,5 @@ checks of E1 to E4 are recorded in the run record of release 1.1.
        packet that sets the bit, with no packet that clears it accepted
        before its dispatch, is dispatched after every older instruction of
        its warp.
-     - ``in_order`` and ``in_order_switch``, checked in that form (run
-       record of release 1.1)
+     - ``in_order`` and ``in_order_switch``, checked in that form (runs 25
+       and 29)

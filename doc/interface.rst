@@ -213,8 +213,10 @@ before, while an older one was cancelled in rename and parked, reaches the
 port first. The guarantees of Dispatch order hold in both modes. While the
 register is 0 the block behaves exactly as release 1.0.
 
-No target is set on the dispatch rate in this mode. The rate measured by the
-in_order run is given in the release 1.1 run record.
+No target is set on the dispatch rate in this mode. The in_order run measured
+1000 dispatches in a 1,000-cycle window with all eight warps sending (run 25).
+Eight warps served round robin hide the one-at-a-time limit within a warp, so
+a stream of fewer warps, or of dependent instructions, dispatches less often.
 
 Writeback port
 --------------
