@@ -959,6 +959,10 @@ Nets rerouted       150      73 nets whose pins change (32 memory-bit nets, 32
                              router lays again
 ==================  =======  ==================================================
 
+Run 29 met every planned figure: 37 cells added (the flop, its input gate,
+32 memory gates and 3 buffers), none removed, moved or resized, and 89 nets
+rerouted, of which 13 are neighbours that the router laid again.
+
 The new cells are placed with every release 1.0 cell locked. The nets whose
 pins change are routed again, first globally and then in detail, and the
 block is filled and written to GDS, with a database saved after each step.

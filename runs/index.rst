@@ -335,3 +335,12 @@ run that did not reach sign-off's timing.
      - -
      - -
      - 27
+   * - Release 1.1
+     - SIGNOFF PASS, every own check passed, release bars passed
+     - +116.3
+     - 0
+     - 38.1 / 13.4
+     - -
+     - 0
+     - 7,398 (sign-off's count)
+     - 29

@@ -28,3 +28,32 @@ heathfield,setup_slack_ns,0.11614
 heathfield,synth_cells,33759
 heathfield,timed_endpoints,46030
 heathfield,wire_length_um,399820
+heathfield_in_order,bench_banks_hash0_bank0_per_200,100
+heathfield_in_order,bench_banks_hash0_split_per_200,200
+heathfield_in_order,bench_banks_hash1_bank0_per_200,100
+heathfield_in_order,bench_banks_hash1_split_per_200,200
+heathfield_in_order,bench_banks_hash2_bank0_per_200,100
+heathfield_in_order,bench_banks_hash2_split_per_200,200
+heathfield_in_order,bench_banks_hash3_bank0_per_200,100
+heathfield_in_order,bench_banks_hash3_split_per_200,200
+heathfield_in_order,bench_cycles,1757
+heathfield_in_order,bench_dispatch_per_kcycle,1000
+heathfield_in_order,bench_fairness_worst_wakeup_cycles,3
+heathfield_in_order,bench_reset_hash0_bank0_per_200,100
+heathfield_in_order,bench_stream_long_latency_per_kcycle,1000
+heathfield_in_order,bench_stream_with_loads_latency14_per_kcycle,1000
+heathfield_in_order,bench_stream_with_loads_per_kcycle,1000
+heathfield_in_order,bench_stream_with_waiting_per_kcycle,1000
+heathfield_in_order,bench_taglimit_stream_per_kcycle,1000
+heathfield_in_order,cell_area_um2,7398.43
+heathfield_in_order,core_area_um2,20610.3
+heathfield_in_order,die_area_um2,21949.3
+heathfield_in_order,excepted_endpoints,0
+heathfield_in_order,exceptions,4
+heathfield_in_order,hold_slack_ns,0.013402
+heathfield_in_order,period_ns,1.176
+heathfield_in_order,power_mw,101.165
+heathfield_in_order,setup_slack_ns,0.116315
+heathfield_in_order,synth_cells,33918
+heathfield_in_order,timed_endpoints,46034
+heathfield_in_order,wire_length_um,400069
