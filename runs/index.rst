@@ -335,6 +335,15 @@ run that did not reach sign-off's timing.
      - -
      - -
      - 27
+   * - DRC windows of release 1.1, 37 seeded draws
+     - drc on 216 of 231 windows, 0 judged
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 28
    * - Release 1.1
      - SIGNOFF PASS, every own check passed, release bars passed
      - +116.3
