@@ -115,3 +115,17 @@ ECO's own worst path through the new cells is +123.9 ps at SS (run 26)::
 
 The DRC deck of this run checked its fixed draw of 47 windows; run 28
 counts the windows of the seeded draws on the same GDS.
+
+Release 1.0 still builds
+------------------------
+
+``make signoff`` for release 1.0 then ran in a clean checkout of commit
+20fda16, with the shift-mode views and the floorplan check of release 1.1.
+It took 43 min 1 s. The final DEF is byte-identical to run 23's, every check
+that the project runs beside sign-off passed (stage margins 124.2, 130.8,
+111.9 and 109.1 ps as in run 23, and the Liberty check of all ten views with
+9,672 arcs each and no miss), and sign-off compared the recorded figures of
+release 1.0::
+
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS heathfield: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
