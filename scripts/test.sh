@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=""
+logs=build/test
+mkdir -p "$logs"
 
 # Run one step and count it
 step() {
@@ -13,7 +15,7 @@ step() {
     shift
     echo "test: $name: $*"
     local start=$SECONDS
-    if "$@"; then
+    if "$@" 2>&1 | tee "$logs/$name.log"; then
         passed=$((passed + 1))
         echo "test: $name: PASS ($((SECONDS - start)) s)"
     else
@@ -50,6 +52,13 @@ step early signoff run signoff/heathfield.toml --early "$placed_def" --out build
 
 # Floorplan and scan targets of the placed design
 step floorplan make check-floorplan
+
+# Repeat the end of each failed step's output, so that a short excerpt of
+# the whole log still shows why it failed
+for name in $failures; do
+    echo "test: the last 60 lines of $name ($logs/$name.log):"
+    tail -n 60 "$logs/$name.log"
+done
 
 echo "test: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
