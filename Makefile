@@ -9,6 +9,7 @@ include tools/tools.mk
 -include eco/in_order/in_order.mk
 -include flow/in_order.mk
 -include scripts/in_order_checks.mk
+-include flow/grade_938.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth
@@ -23,16 +24,17 @@ TECH_DIR = $(BUILD)/tech
 SYNTH_DIR = $(BUILD)/synth
 EQ_DIR = $(realpath $(BUILD))/eq
 STA_DIR = $(BUILD)/sta
+TECH_SDC ?= constraints/func.sdc
 
 .PHONY: tech synth eq sta-synth
 
 # Technology set-up from the kit
 tech:
 	rm -f $(TECH_DIR)/*.txt $(TECH_DIR)/*.tcl
-	tclsh tech/setup.tcl $(TECH_DIR) constraints/func.sdc
+	tclsh tech/setup.tcl $(TECH_DIR) $(TECH_SDC)
 
-$(TECH_DIR)/dont_use.txt: tech/setup.tcl constraints/func.sdc
-	tclsh tech/setup.tcl $(TECH_DIR) constraints/func.sdc
+$(TECH_DIR)/dont_use.txt: tech/setup.tcl $(TECH_SDC)
+	tclsh tech/setup.tcl $(TECH_DIR) $(TECH_SDC)
 
 # Synthesis at SS in the functional mode
 synth: $(TECH_DIR)/dont_use.txt

@@ -1048,3 +1048,146 @@ release 1.1.
      - Sign-off runs the kit's design rules on a draw of the die's windows.
        This target repeats the check with further draws until every window
        has been checked once, or counts the windows left.
+
+938 MHz speed grade (release 2.0)
+---------------------------------
+
+The GPU's faster bin runs the shader clock at 937.5 MHz, a quarter of the
+3.75 GHz write clock of LPDDR5X-7500, and places the block in the same 16
+places. Release 2.0 builds the release 1.1 function again, from synthesis to
+GDS, at that clock and in the release 1.0 footprint. The RTL is the locked
+release 1.0 RTL with the in-order patch, at ``COLLECTORS`` = 8, and the bench
+is that of release 1.1, so the grade is reached by synthesis, floorplan,
+clock tree, threshold choice and repair alone. The grade has its own
+sign-off level, ``heathfield_938``, its own design description
+(design_938.json, with ``clk`` at 1.066 ns), its own constraints in
+constraints/grade_938/, its own technology set-up in build/grade_938/tech,
+and the flow variant ``grade_938``. ``make grade-938`` builds it.
+
+Clock and budgets
+~~~~~~~~~~~~~~~~~
+
+The period is 1/937.5 MHz = 1066.7 ps, rounded down to 1066 ps. Decode and
+the execution lanes are built for the same bin, so each side of an interface
+keeps its share of the cycle, and each port budget is the release 1.0 budget
+times 1066/1176, rounded up to the picosecond. The macros' power for the
+drop analysis scales with the clock and is rounded up to 0.1 mW.
+
+===============================  ==============  ====================  ==========
+Item                             Release 1.0     Scaled                Grade
+===============================  ==============  ====================  ==========
+``clk`` period                   1176 ps                               1066 ps
+Writeback input delay            590 ps          534.8 ps              535 ps
+Instruction input delay,         530 ps          480.4 ps              481 ps
+``inst_ready`` output delay
+Dispatch input and output delay  470 ps          426.0 ps              427 ps
+Credit output delay              530 ps          480.4 ps              481 ps
+Other ports, ``func``            590 ps, 530 ps  534.8 ps, 480.4 ps    535, 481 ps
+Bank macro power                 5 mW            5.51 mW               5.6 mW
+Payload macro power              1 mW            1.10 mW               1.2 mW
+===============================  ==============  ====================  ==========
+
+The uncertainties (35 ps setup, 8 ps hold), the corners, the 5% OCV, the
+macros' 10% derate, the port driver and load, and the scan clock with its
+3.0 ns port delays are unchanged.
+
+Stage margins and correlation bar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage margins keep their shares of the period: 5% at placement (53 ps),
+4% after the clock tree (43 ps) and 3% at global route (32 ps). The
+technology set-up writes them from the grade's constraints into
+build/grade_938/tech/margins.tcl, so that the margins and repair targets of
+release 1.0 stay as they were. The slack correlation bar is 5% of 1066 ps,
+53.3 ps. Release 1.0 reached 52.0 ps at ``u_alias_table.valid[18]``, so the
+figure is tracked from the first grade run.
+
+Footprint
+~~~~~~~~~
+
+The die (209.52 um by 104.76 um), the core (inset 2.16 um), every signal pin
+shape, the pin order and the M8 and M9 straps (pitch, width and offsets, so
+the supply pins of the abstract) are those of release 1.0, because the grade
+runs the same pin, macro and grid scripts on the same outline. The macros
+stand in their release 1.0 places.
+
+Utilization ceiling
+~~~~~~~~~~~~~~~~~~~
+
+Repair at the shorter period, the threshold mix and the spare cells raise
+utilization past the 46% starting target, so the grade's floorplan check
+holds placed utilization to a ceiling in its place. The ceiling is taken
+from the routed congestion of release 1.0, as rebuilt in run 29 (byte-identical
+to run 23):
+
+* At global route the standard cells took 7,493 um2 (47.8% with the macros'
+  2,349 um2, in a core of 20,610 um2), and the tightest region, at
+  (140.2, 93.5) um, reached 88% of what detailed routing can fill, with no
+  gcell edge over capacity.
+* The routing demand of a region grows with the cells in it, so the tightest
+  region fills at 7,493 / 0.88 = 8,515 um2 of cells at global route.
+* From placement to global route the cell area grew by 4.8% (7,149 to
+  7,493 um2), and the grade is taken to grow alike, so the placed cells may
+  take 8,515 / 1.048 = 8,125 um2.
+* Placed utilization may therefore reach (8,125 + 2,349) / 20,610 = 50.8%.
+
+The grade's floorplan check fails a placement above 51% (50.8% rounded to the
+nearest point).
+
+Clock tree
+~~~~~~~~~~
+
+In run 23 the rename and select paths carried about 945 ps of data in 24
+stages, and their capture clock arrived 55 to 60 ps before the launch clock
+as the timer sees it. The registers' mean insertion was 371 ps at SS and
+their spread 24 ps, so most of that skew is the 5% early and late derate on
+about 340 ps of latency that launch and capture do not share. The grade's
+tree is therefore built to share most of its latency:
+
+* The clock mux and its select inverter are fixed below the clock pins, with
+  a buffer beside each of ``clk`` and ``scan_clk``, before global placement
+  ends, so that no later step moves them.
+* A trunk of ``BUFx16f`` buffers, one at least every 20 um, runs from the mux
+  to the middle of the registers, and the tree is built below the trunk.
+* The tree takes its cells from a written list: ``BUFx16f`` at its root and
+  LVT buffers from ``BUFx2`` to ``BUFx16f`` below it, so that small drives
+  can balance the leaves (run 14 balanced worse without them).
+* Clock wires are estimated with the set-up's routed clock RC.
+* The macros' clock pins are hung on the register tree, as in release 1.0.
+
+Targets at SS, measured by ``make grade-938-clock-targets``:
+
+=================================================  ==========  ===========
+Figure                                             Target      Release 1.0
+=================================================  ==========  ===========
+Mean insertion delay to the registers              300 ps      371 ps
+Spread of insertion over the port registers        30 ps
+Latency below the last common point of launch      150 ps      about 340 ps
+and capture, on the 1,000 worst setup paths
+=================================================  ==========  ===========
+
+A tree trial on the first placed grade layout shows these before the targets
+are taken into closure.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps every register to an LVT flop, for the shorter
+clock-to-output and setup on the rename and select paths, and may use LVT,
+RVT and SLVT cells. The flow's repair and the clock tree take LVT first and
+may use SLVT. SLVT stays at most 25% of the cells.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.0 has no spare cells, so a later fix of its logic needs new base
+layers. The grade places 32 groups on a grid of 8 columns and 4 rows, each
+of two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, an ``AOI21x1``, an
+``OAI21x1``, an ``AOI22x1``, an ``OAI22x1``, a ``BUFx2`` and two ``SDFHx1``
+in RVT, with one ``TIELOx1`` that ties every input low. That is 448 cells,
+about 1% of the placed cells, and every standard cell lies within 25 um of a
+group. The outputs are left open, the spare flops are on no scan chain and
+no clock tree, and every spare is named ``spare_G_KIND_N``. They are put at
+their group's grid point after the first global placement, and
+legalization then places them like any cell. A metal-only ECO on the release 2.0 layout takes
+its gates from the nearest group.

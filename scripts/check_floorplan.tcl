@@ -75,11 +75,19 @@ foreach inst $macros {
   set macro_area [expr {$macro_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set target $::env(HEATHFIELD_TARGET_UTILIZATION)
-set tolerance 4.0
-result utilization [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s%% within %.0f points" \
-    $utilization $cell_area $macro_area $core_area $target $tolerance]
+# A speed grade in the release 1.0 outline holds utilization to a ceiling in place of the starting target.
+if {[info exists ::env(HEATHFIELD_UTILIZATION_CEILING)]} {
+  set ceiling $::env(HEATHFIELD_UTILIZATION_CEILING)
+  result utilization [expr {$utilization <= $ceiling}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), ceiling %s%%" \
+      $utilization $cell_area $macro_area $core_area $ceiling]
+} else {
+  set target $::env(HEATHFIELD_TARGET_UTILIZATION)
+  set tolerance 4.0
+  result utilization [expr {abs($utilization - $target) <= $tolerance}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s%% within %.0f points" \
+      $utilization $cell_area $macro_area $core_area $target $tolerance]
+}
 
 # Check the die and core outline
 set ratio [expr {double([$die dx]) / [$die dy]}]
