@@ -6,9 +6,20 @@ set platform [file join $env(FLOW_HOME) platforms asap7]
 set_thread_count $threads
 puts "synthesis: COLLECTORS=$collectors, $threads threads, [llength $sources] sources"
 
+# Threshold flavors and constraints, release 1.0's unless the make target names others
+set flavors {LVT RVT}
+if {[info exists env(HEATHFIELD_SYNTH_FLAVORS)]} {
+    set flavors $env(HEATHFIELD_SYNTH_FLAVORS)
+}
+set sdc constraints/func.sdc
+if {[info exists env(HEATHFIELD_SYNTH_SDC)]} {
+    set sdc $env(HEATHFIELD_SYNTH_SDC)
+}
+puts "synthesis: flavors $flavors, constraints $sdc"
+
 # Standard cells at SS, then the macros
 # The first library sets the units (ps, fF), and the macros' views are in ns and pF.
-foreach flavor {LVT RVT} {
+foreach flavor $flavors {
     foreach family {AO INVBUF OA SEQ SIMPLE} {
         read_liberty [glob [file join $platform lib NLDM asap7sc7p5t_${family}_${flavor}_SS_nldm_*.lib*]]
     }
@@ -25,6 +36,9 @@ source [file join $tech layer_rc.tcl]
 set channel [open [file join $tech dont_use.txt]]
 set_dont_use [split [string trim [read $channel]] \n]
 close $channel
+if {[info exists env(HEATHFIELD_SYNTH_DONT_USE)]} {
+    set_dont_use $env(HEATHFIELD_SYNTH_DONT_USE)
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # Keep every register of the RTL, with its own polarity
@@ -36,7 +50,7 @@ set_design_rules -same_polarity
 set_reset_inputs rst_n
 
 read_rtl -top heathfield -parameter COLLECTORS=$collectors {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # Build
 synthesize -stages [file join $out stages]

@@ -11,9 +11,11 @@ export OPENROAD_EXE = $(LAYPNR)
 export NUM_CORES = $(THREADS)
 
 # Kit libraries at SS, with the macros last because the first library sets the units
+# Release 1.0 and 1.1 take LVT and RVT cells; the 938 MHz grade adds SLVT.
+SS_FLAVORS ?= LVT RVT
 KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_FAMILIES = AO INVBUF OA SEQ SIMPLE
-SS_LIBS = $(foreach flavor,LVT RVT,$(foreach family,$(CELL_FAMILIES),$(wildcard $(KIT_LIB)/asap7sc7p5t_$(family)_$(flavor)_SS_nldm_*.lib*))) \
+SS_LIBS = $(foreach flavor,$(SS_FLAVORS),$(foreach family,$(CELL_FAMILIES),$(wildcard $(KIT_LIB)/asap7sc7p5t_$(family)_$(flavor)_SS_nldm_*.lib*))) \
           $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeregfile_32x46.lib
 
 # Synthesis: output folder, technology folder, COLLECTORS, threads, sources
