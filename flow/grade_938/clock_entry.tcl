@@ -52,7 +52,7 @@ proc place_fixed {inst x y} {
   }
   $inst setOrient [$row getOrient]
   $inst setLocation $x $row_y
-  $inst setPlacementStatus FIXED
+  $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
   return [expr {$x + $width}]
 }

@@ -58,7 +58,7 @@ foreach iterm $sinks {
 }
 detailed_placement
 foreach buffer $trunk {
-  $buffer setPlacementStatus FIXED
+  $buffer setPlacementStatus FIRM
   $buffer setDoNotTouch 1
 }
 utl::info FLW 1104 [format "Clock trunk: %d %s from the mux to (%.1f, %.1f) um, the middle of %d registers; %d sinks below it." \
