@@ -70,7 +70,11 @@ $(GRADE_RESULTS)/3_place.odb: $(GRADE_RESULTS)/3_3_place_gp.odb $(addprefix $(CU
 	rm -f $(GRADE_RESULTS)/3_4_* $(GRADE_RESULTS)/3_5_* $(GRADE_RESULTS)/3_place.* $(GRADE_RESULTS)/[4-6]_*
 	$(GRADE_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-grade-938-place: $(GRADE_RESULTS)/3_place.odb
+# Placed timing at SS in functional mode, which stops on unconstrained endpoints and unmatched constraints
+$(GRADE_REPORTS)/3_placed_timing.rpt: $(GRADE_RESULTS)/3_place.odb $(CURDIR)/flow/placed_timing.tcl $(CURDIR)/$(GRADE_SDC)
+	$(GRADE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=3_7_placed_timing
+
+grade-938-place: $(GRADE_RESULTS)/3_place.odb $(GRADE_REPORTS)/3_placed_timing.rpt
 
 # Clock tree from the trunk, with the macros on the register tree and repair against the tree
 $(GRADE_RESULTS)/4_cts.odb: $(GRADE_RESULTS)/3_place.odb $(addprefix $(CURDIR)/flow/,grade_938/cts_prepare.tcl cts_prepare.tcl \
@@ -82,7 +86,7 @@ grade-938-cts: $(GRADE_RESULTS)/4_cts.odb
 
 # Global routing with repair on the routes
 $(GRADE_RESULTS)/5_1_grt.odb: $(GRADE_RESULTS)/4_cts.odb $(addprefix $(CURDIR)/flow/,global_route_prepare.tcl global_route_finish.tcl)
-	rm -f $(GRADE_RESULTS)/5_* $(GRADE_RESULTS)/6_*
+	rm -f $(GRADE_RESULTS)/5_* $(GRADE_RESULTS)/6_* $(GRADE_REPORTS)/congestion*.rpt
 	$(GRADE_MAKE) do-5_1_grt
 
 grade-938-grt: $(GRADE_RESULTS)/5_1_grt.odb

@@ -22,8 +22,24 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
 estimate_parasitics -placement
 
 # Fail on unconstrained endpoints, unclocked registers, missing port delays and loops
-if {![check_setup -verbose]} {
-  utl::error FLW 962 "The constraints leave part of the design untimed, as listed above."
+# Spare flops have their clock tied low on purpose, so an unclocked pin is accepted only where it is the clock pin
+# of a spare_* flop on its group's tie net.
+utl::teeStringBegin
+set complete [check_setup -verbose]
+set setup_messages [utl::teeStringEnd]
+if {!$complete} {
+  set other [regexp -all -inline -line {^(?!\s*spare_\d+_sdfh_\d+/CLK$)(?!Warning: There (is|are) \d+ unclocked register).*\S.*$} $setup_messages]
+  foreach pin [regexp -all -inline -line {^\s*spare_\d+_sdfh_\d+/CLK$} $setup_messages] {
+    regexp {(spare_(\d+)_\S+)/CLK} $pin -> name group
+    set net [[[ord::get_db_block] findInst $name] findITerm CLK]
+    if {[[$net getNet] getName] ne "spare_${group}_tie_low"} {
+      lappend other $pin
+    }
+  }
+  if {[llength $other] > 0} {
+    utl::error FLW 962 "The constraints leave part of the design untimed, as listed above."
+  }
+  utl::info FLW 963 "The only unclocked registers are the spare flops, whose clocks are tied low."
 }
 
 # Report slack, the worst paths and the electrical limits

@@ -43,9 +43,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend chains $flops
 }
 set stitched [tcl::mathop::+ {*}[lmap flops $chains {llength $flops}]]
+# Spare flops stay off the chains
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

@@ -172,7 +172,13 @@ foreach chain_flops $chains {
   }
 
   # Replace the constant on scan_out by the chain's last flop
-  set scan_out [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  # Buffer removal in global placement can leave the scan outputs on the one tie net, so give this port a net of its own.
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set scan_out [$bterm getNet]
+  if {[llength [$scan_out getBTerms]] > 1} {
+    set scan_out [odb::dbNet_create $block "scan_out_chain_$chain"]
+    $bterm connect $scan_out
+  }
   foreach iterm [$scan_out getITerms] {
     set driver [$iterm getInst]
     $iterm disconnect

@@ -25,3 +25,6 @@ export HEATHFIELD_CLOCK_TRUNK_CELL ?= BUFx16f_ASAP7_75t_L
 export CTS_ARGS = -repair_clock_nets -max_skew 25 -no_gate_clones \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list "BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
+
+# Pad each cell by three sites in global placement
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 3

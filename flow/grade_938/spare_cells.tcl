@@ -31,13 +31,59 @@ proc clear_of_macros {x y halo} {
   return $x
 }
 
+# Map the cell area of the global placement in bins of 3 um
+set bin [expr {3 * $dbu}]
+set density [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  lassign [$inst getLocation] x y
+  set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
+  dict incr density $key [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+# Return the cell area in the 3 by 3 bins about a point
+proc area_near {density bin x y} {
+  set area 0
+  for {set dx -1} {$dx <= 1} {incr dx} {
+    for {set dy -1} {$dy <= 1} {incr dy} {
+      set key [list [expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]]
+      if {[dict exists $density $key]} {
+        incr area [dict get $density $key]
+      }
+    }
+  }
+  return $area
+}
+
+# Stand each group at the emptiest point within 6 um of its grid point, clear of the macros
+# The tightest routing of release 1.0 lay in the alias table, where a grid point falls; moving a group by up to
+# 6 um keeps every point of the core within 25 um of a group.
+set reach [expr {6 * $dbu}]
+set step [expr {int(1.5 * $dbu)}]
 set count 0
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set group [expr {$row * $columns + $column}]
-    set x [expr {int([$core xMin] + ($column + 0.5) * [$core dx] / $columns)}]
-    set y [expr {int([$core yMin] + ($row + 0.5) * [$core dy] / $rows)}]
-    set x [clear_of_macros $x $y $halo]
+    set grid_x [expr {int([$core xMin] + ($column + 0.5) * [$core dx] / $columns)}]
+    set grid_y [expr {int([$core yMin] + ($row + 0.5) * [$core dy] / $rows)}]
+    set best ""
+    for {set x [expr {$grid_x - $reach}]} {$x <= $grid_x + $reach} {incr x $step} {
+      for {set y [expr {$grid_y - $reach}]} {$y <= $grid_y + $reach} {incr y $step} {
+        if {[clear_of_macros $x $y $halo] != $x} continue
+        set area [area_near $density $bin $x $y]
+        set distance [expr {abs($x - $grid_x) + abs($y - $grid_y)}]
+        if {$best eq "" || $area < [lindex $best 0] || ($area == [lindex $best 0] && $distance < [lindex $best 1])} {
+          set best [list $area $distance $x $y]
+        }
+      }
+    }
+    if {$best eq ""} {
+      set x [clear_of_macros $grid_x $grid_y $halo]
+      set y $grid_y
+    } else {
+      lassign $best -> -> x y
+    }
 
     # Tie every input of the group low from one tie cell
     set tie [odb::dbInst_create $block $tie_master "spare_${group}_tie"]
