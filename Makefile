@@ -10,6 +10,7 @@ include tools/tools.mk
 -include flow/in_order.mk
 -include scripts/in_order_checks.mk
 -include flow/grade_938.mk
+-include scripts/grade_938_scripts.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth
