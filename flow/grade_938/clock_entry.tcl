@@ -80,6 +80,13 @@ foreach port {clk scan_clk} {
   lappend buffers $buffer
 }
 
+# Take the mux in the flavour of the tree's cells
+set mux_master [$db findMaster $::env(HEATHFIELD_CLOCK_MUX_CELL)]
+if {$mux_master eq "NULL"} {
+  utl::error FLW 1105 "No cell $::env(HEATHFIELD_CLOCK_MUX_CELL) for the clock mux."
+}
+$mux swapMaster $mux_master
+
 # Fix the buffers in the top row below the pins, then the mux and its select inverter beside them
 lassign [pin_centre clk] clk_x
 lassign [pin_centre scan_clk] scan_clk_x

@@ -22,7 +22,10 @@ export PRE_CTS_TCL = $(HEATHFIELD_GRADE_DIR)/cts_prepare.tcl
 
 # Clock cells by a written list: a strong trunk, and drives from 2 up in the tree so that the leaves can balance
 export HEATHFIELD_CLOCK_TRUNK_CELL ?= BUFx16f_ASAP7_75t_L
-export CTS_ARGS = -repair_clock_nets -max_skew 25 -no_gate_clones \
+export HEATHFIELD_CLOCK_TRUNK_SPACING ?= 60
+export HEATHFIELD_CLOCK_TRUNK_BRANCHES ?= 1
+export HEATHFIELD_CLOCK_MUX_CELL ?= AO22x2_ASAP7_75t_L
+export CTS_ARGS = -repair_clock_nets -max_skew 45 -no_gate_clones \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list "BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
 

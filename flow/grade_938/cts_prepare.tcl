@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 set middle_x [expr {int($sum_x / $registers)}]
 set middle_y [expr {int($sum_y / $registers)}]
 
-# Run a trunk of strong buffers from the clock mux to the middle, one every 20 um or less
+# Run a trunk of strong buffers from the clock mux to the middle, at most HEATHFIELD_CLOCK_TRUNK_SPACING um apart
 # The tree is then built below the trunk's last net alone, so that launch and capture share the trunk.
 set mux [$block findInst u_clock_mux.u_mux]
 set root [[$mux findITerm Y] getNet]
@@ -34,7 +34,7 @@ set mux_box [$mux getBBox]
 set start_x [expr {([$mux_box xMin] + [$mux_box xMax]) / 2}]
 set start_y [$mux_box yMin]
 set length [expr {abs($middle_x - $start_x) + abs($middle_y - $start_y)}]
-set stages [expr {max(2, int(ceil($length / (20.0 * $dbu))) + 1)}]
+set stages [expr {max(2, int(ceil($length / ($::env(HEATHFIELD_CLOCK_TRUNK_SPACING) * $dbu))) + 1)}]
 set trunk_master [$db findMaster $::env(HEATHFIELD_CLOCK_TRUNK_CELL)]
 set net $root
 set trunk {}
@@ -52,14 +52,54 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   lappend trunk $buffer
   set net $next
 }
+
+# Split the sinks into columns of equal width, each below a branch buffer at the middle of its sinks
+# The tree below each branch spans a column of the die, not the whole width, so launch and capture in one column
+# share the branch, and paths across columns share the trunk and one branch level.
+set columns $::env(HEATHFIELD_CLOCK_TRUNK_BRANCHES)
+set core [$block getCoreArea]
+set column_sinks [dict create]
 foreach iterm $sinks {
-  $iterm disconnect
-  $iterm connect $net
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set column [expr {min($columns - 1, int(($x - [$core xMin]) * $columns / [$core dx]))}]
+  dict lappend column_sinks $column $iterm
+}
+set branches {}
+if {$columns > 1} {
+  dict for {column members} $column_sinks {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set buffer [odb::dbInst_create $block $trunk_master "clock_branch_$column"]
+    set branch_net [odb::dbNet_create $block "clock_branch_$column"]
+    $branch_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch_net
+    $buffer setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
+    $buffer setPlacementStatus PLACED
+    lappend trunk $buffer
+    lappend branches $buffer
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+  }
+} else {
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
 detailed_placement
 foreach buffer $trunk {
   $buffer setPlacementStatus FIRM
   $buffer setDoNotTouch 1
 }
-utl::info FLW 1104 [format "Clock trunk: %d %s from the mux to (%.1f, %.1f) um, the middle of %d registers; %d sinks below it." \
-  $stages [$trunk_master getName] [expr {$middle_x / double($dbu)}] [expr {$middle_y / double($dbu)}] $registers [llength $sinks]]
+utl::info FLW 1104 [format "Clock trunk: %d %s from the mux to (%.1f, %.1f) um, the middle of %d registers; %d sinks below it in %d branches." \
+  $stages [$trunk_master getName] [expr {$middle_x / double($dbu)}] [expr {$middle_y / double($dbu)}] $registers [llength $sinks] \
+  [expr {max(1, [llength $branches])}]]
