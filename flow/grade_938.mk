@@ -110,3 +110,17 @@ $(GRADE_REPORTS)/stage_route.txt: $(GRADE_RESULTS)/6_final.def $(CURDIR)/flow/ro
 	$(GRADE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl RUN_LOG_NAME_STEM=6_7_routed_timing
 
 grade-938-finish: $(GRADE_RESULTS)/6_final.gds $(GRADE_REPORTS)/stage_route.txt
+
+# ECO on the routed database, which repairs what the sign-off corners still miss and routes only the changes,
+# into the folder grade_938/eco
+GRADE_ECO_RESULTS := $(GRADE_RESULTS)/eco
+GRADE_ECO_MAKE = $(GRADE_MAKE) FLOW_VARIANT=grade_938/eco HEATHFIELD_ECO_INPUT=$(GRADE_RESULTS)
+.PHONY: grade-938-eco
+$(GRADE_ECO_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_final.gds $(addprefix $(CURDIR)/flow/,eco.tcl global_route_prepare.tcl stage_report.tcl) \
+    $(CURDIR)/$(GRADE_SDC) $(CURDIR)/$(GRADE_SHIFT_SDC)
+	rm -rf $(GRADE_ECO_RESULTS)
+	$(GRADE_ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	test -f $@ || $(GRADE_ECO_MAKE) do-gds
+	touch $@
+
+grade-938-eco: grade-938-finish $(GRADE_ECO_RESULTS)/6_final.gds

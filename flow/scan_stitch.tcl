@@ -172,11 +172,12 @@ foreach chain_flops $chains {
   }
 
   # Replace the constant on scan_out by the chain's last flop
-  # Buffer removal in global placement can leave the scan outputs on the one tie net, so give this port a net of its own.
+  # Buffer removal in global placement can leave the scan outputs on the one tie net, so give this port a net of
+  # its own, named as the port, since a netlist writer would otherwise join the port to the shared net of that name.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set scan_out [$bterm getNet]
-  if {[llength [$scan_out getBTerms]] > 1} {
-    set scan_out [odb::dbNet_create $block "scan_out_chain_$chain"]
+  if {[llength [$scan_out getBTerms]] > 1 && [$scan_out getName] ne [$bterm getName]} {
+    set scan_out [odb::dbNet_create $block [$bterm getName]]
     $bterm connect $scan_out
   }
   foreach iterm [$scan_out getITerms] {

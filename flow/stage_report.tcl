@@ -39,7 +39,7 @@ proc port_register_pins {} {
         set clock [$inst findITerm CLK]
         if {$clock ne "NULL"} {
           if {![string match ICG* [$master getName]]} {
-            dict set registers "[$inst getName]/CLK" 1
+            dict set registers [string map {\\ {}} "[$inst getName]/CLK"] 1
           }
           continue
         }
@@ -100,7 +100,8 @@ proc heathfield_stage_report {stage} {
       set mean [::clock_arrival::mean $pins]
       set worst 0.0
       dict for {pin time} $pins {
-        if {[dict exists $port_pins [get_full_name $pin]]} {
+        # The database escapes the brackets of bus registers and the timer does not, so compare the names without escapes
+        if {[dict exists $port_pins [string map {\\ {}} [get_full_name $pin]]]} {
           set worst [expr {max($worst, abs($time - $mean))}]
         }
       }

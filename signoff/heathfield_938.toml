@@ -3,8 +3,8 @@ design = "design_938.json"
 
 [files]
 synth = "build/grade_938/synth/heathfield.v"
-def = "build/flow/results/asap7/heathfield/grade_938/6_final.def"
-gds = "build/flow/results/asap7/heathfield/grade_938/6_final.gds"
+def = "build/flow/results/asap7/heathfield/grade_938/eco/6_final.def"
+gds = "build/flow/results/asap7/heathfield/grade_938/eco/6_final.gds"
 
 # Kit macros with the project's own models, which carry the LEF's pin names
 [[macro]]
