@@ -43,7 +43,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   set x [expr {int($start_x + $share * ($middle_x - $start_x))}]
   set y [expr {int($start_y + $share * ($middle_y - $start_y))}]
   set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_$stage"]
-  set next [odb::dbNet_create $block "clock_trunk_$stage"]
+  set next [odb::dbNet_create $block "clock_trunk_net_$stage"]
   $next setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $next
@@ -76,7 +76,7 @@ if {$columns > 1} {
       set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
     }
     set buffer [odb::dbInst_create $block $trunk_master "clock_branch_$column"]
-    set branch_net [odb::dbNet_create $block "clock_branch_$column"]
+    set branch_net [odb::dbNet_create $block "clock_branch_net_$column"]
     $branch_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch_net
