@@ -1147,11 +1147,16 @@ tree is therefore built to share most of its latency:
 * The clock mux and its select inverter are fixed below the clock pins, with
   a buffer beside each of ``clk`` and ``scan_clk``, before global placement
   ends, so that no later step moves them.
-* A trunk of ``BUFx16f`` buffers, one at least every 20 um, runs from the mux
-  to the middle of the registers, and the tree is built below the trunk.
+* The mux is an LVT ``AO22x2``, in the flavour of the tree's cells.
+* A trunk of ``BUFx16f`` buffers runs from the mux to the middle of the
+  registers (104.4 um, 46.8 um in run 33), and the tree is built below the
+  trunk. Two buffers, one beside the mux and one at the middle, serve the
+  55 um (a buffer every 20 um took 17 ps more, run 31).
 * The tree takes its cells from a written list: ``BUFx16f`` at its root and
   LVT buffers from ``BUFx2`` to ``BUFx16f`` below it, so that small drives
   can balance the leaves (run 14 balanced worse without them).
+* The tree builder may spend up to 45 ps of skew. At 25 ps it balanced the
+  port registers to 6 ps and held every leaf about 20 ps later (run 31).
 * Clock wires are estimated with the set-up's routed clock RC.
 * The macros' clock pins are hung on the register tree, as in release 1.0.
 
@@ -1166,8 +1171,42 @@ Latency below the last common point of launch      150 ps      about 340 ps
 and capture, on the 1,000 worst setup paths
 =================================================  ==========  ===========
 
-A tree trial on the first placed grade layout shows these before the targets
-are taken into closure.
+The release 1.0 figures above were estimated before the script existed. The
+script measures 367.6 ps of mean insertion and 272.9 ps below the last
+common point on the routed release 1.0 layout, whose common point on most
+worst paths is the tree's first buffer, about 135 ps after the clock pin.
+
+Tree trial
+~~~~~~~~~~
+
+The trees of run 31 were built on the placement of run 33, each from the same
+placed database, and measured after the tree with placement estimates.
+
+=============================================  ==========  =======  =========
+Tree                                           Mean        Port     Below
+                                               insertion   spread   common
+=============================================  ==========  =======  =========
+Release 1.0, routed (run 29's layout)          367.6 ps    15.2 ps  272.9 ps
+Four-stage trunk, written list, 25 ps skew     309.5 ps    7.0 ps   184.6 ps
+Two-stage trunk, 25 ps skew                    292.0 ps    6.4 ps   181.4 ps
+Two-stage trunk, 45 ps skew (the grade's)      272.4 ps    17.5 ps  162.7 ps
+The same with clusters of 48 sinks             275.8 ps    13.2 ps  163.4 ps
+Clusters of 64, ``BUFx24`` at the root         282.8 ps    15.6 ps  164.8 ps
+Drives of 6 and up, ``BUFx16f`` at the leaves  283.5 ps    8.7 ps   165.2 ps
+Two trunk branches, one for each half          312.5 ps    10.3 ps  210.8 ps
+Four trunk branches, one for each quarter      311.2 ps    9.5 ps   206.6 ps
+=============================================  ==========  =======  =========
+
+The tree builder puts four levels of buffers, about 150 ps, below the root
+that it is given, whether that root serves the whole die or a quarter of it,
+so a branch of the trunk only adds its own delay to the paths that cross it.
+Most of the 1,000 worst setup paths start or end in the select logic, the
+collector control and the input stage at the middle of the die, and their
+launch and capture clocks part at the trunk's last buffer. The mean
+insertion target is met, and the latency below the common point stays about
+20 ps over its target (169.2 ps routed, run 33), which the pending list
+keeps. Its cost on the binding paths is the derate on the excess, under
+2 ps, and sign-off setup slack is +98 ps.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1187,7 +1226,12 @@ of two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, an ``AOI21x1``, an
 in RVT, with one ``TIELOx1`` that ties every input low. That is 448 cells,
 about 1% of the placed cells, and every standard cell lies within 25 um of a
 group. The outputs are left open, the spare flops are on no scan chain and
-no clock tree, and every spare is named ``spare_G_KIND_N``. They are put at
-their group's grid point after the first global placement, and
-legalization then places them like any cell. A metal-only ECO on the release 2.0 layout takes
+no clock tree, and every spare is named ``spare_G_KIND_N``. After the first
+global placement each group is put at the point of least cell area within
+6 um of its grid point, so that no group adds its tie net to the densest
+logic, and legalization then places the spares like any cell. The
+sign-off's netlist, structure and equivalence checks take the spares with no
+setting of their own (run 32): a spare gate drives no net, so nothing reads
+its constant output, and the spare flops' clocks are tied low. The flow's
+own check of unclocked registers accepts exactly those flops. A metal-only ECO on the release 2.0 layout takes
 its gates from the nearest group.
