@@ -11,6 +11,8 @@ include tools/tools.mk
 -include scripts/in_order_checks.mk
 -include flow/grade_938.mk
 -include scripts/grade_938_scripts.mk
+-include scripts/grade_938_checks.mk
+-include flow/grade_938_release.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth

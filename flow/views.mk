@@ -4,6 +4,7 @@ VIEWS_DIR ?= $(CURDIR)/build/views
 VIEWS_DATABASE ?= $(CURDIR)/build/flow/results/asap7/heathfield/eco/6_final.odb
 VIEWS_GDS ?= $(CURDIR)/build/flow/results/asap7/heathfield/eco/6_final.gds
 VIEWS_NAME ?= heathfield
+VIEWS_SDC_DIR ?= constraints
 VIEWS_CORNERS = ss tt ff
 VIEWS_MODES = func shift
 VIEWS_SHIFT_CORNERS = ss ff
@@ -15,7 +16,8 @@ VIEWS_RC_MODELS = ss 0 tt 0 ff 0
 
 # Kit libraries of a corner, macros last
 # Only the dated sets of the flow are taken: the FF folder also holds a newer SIMPLE_RVT set.
-view_libraries = $(foreach flavor,LVT RVT,$(foreach family,$(CELL_FAMILIES),\
+VIEWS_FLAVORS ?= LVT RVT
+view_libraries = $(foreach flavor,$(VIEWS_FLAVORS),$(foreach family,$(CELL_FAMILIES),\
   $(wildcard $(KIT_LIB)/asap7sc7p5t_$(family)_$(flavor)_$(1)_nldm_2[12]*.lib*))) \
   $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeregfile_32x46.lib
 VIEWS_LIBERTY_ss = $(call view_libraries,SS)
@@ -73,7 +75,7 @@ views:
 	  $(VIEW_WRITER) flow/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/work/layout.log; test $${PIPESTATUS[0]} -eq 0
 	python3 scripts/abstract_check.py $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/work/database_pins.txt
 	$(foreach mode,$(VIEWS_MODES),\
-	  DATABASE=$(VIEWS_DATABASE) SDC=constraints/$(mode).sdc OUTPUT=$(VIEWS_DIR)/$(VIEWS_NAME)_$(mode).sdc NAME=$(VIEWS_NAME) \
+	  DATABASE=$(VIEWS_DATABASE) SDC=$(VIEWS_SDC_DIR)/$(mode).sdc OUTPUT=$(VIEWS_DIR)/$(VIEWS_NAME)_$(mode).sdc NAME=$(VIEWS_NAME) \
 	  CORNERS="$(VIEWS_CORNERS)" $(foreach corner,$(VIEWS_CORNERS),LIBERTY_$(shell echo $(corner) | tr a-z A-Z)="$(VIEWS_LIBERTY_$(corner))") \
 	  THREADS=$(THREADS) $(VIEW_WRITER) flow/write_view_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/work/sdc_$(mode).log; \
 	  test $${PIPESTATUS[0]} -eq 0$(newline))
@@ -86,7 +88,7 @@ views:
 	  test $$removed -gt 0$(newline))
 	$(foreach mode,$(VIEWS_MODES),\
 	  sed -e '/set_driving_cell/d' -e '/set_load/d' -e '/set_timing_derate/d' -e '/set_clock_uncertainty/d' \
-	    constraints/$(mode).sdc > $(VIEWS_DIR)/work/model_$(mode).sdc && \
+	    $(VIEWS_SDC_DIR)/$(mode).sdc > $(VIEWS_DIR)/work/model_$(mode).sdc && \
 	  echo 'set_input_transition $(VIEWS_PORT_SLEW) [all_inputs]' >> $(VIEWS_DIR)/work/model_$(mode).sdc$(newline))
 	$(foreach view,$(VIEWS_LIBERTY_SET),\
 	  DEF=$(VIEWS_DIR)/work/$(VIEWS_NAME).def SDC=$(VIEWS_DIR)/work/model_$(call view_mode,$(view)).sdc \

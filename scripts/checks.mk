@@ -11,6 +11,7 @@ CHECK_FINAL_DB ?= $(CHECK_FINAL_RESULTS)/6_final.odb
 # The estimate reads the flow's own global routes, which the routed database keeps
 CHECK_ROUTED_DB ?= $(CHECK_RESULTS)/5_route.odb
 CHECK_LAYER_RC ?= build/tech/layer_rc.tcl
+CHECK_SDC ?= constraints/func.sdc
 CHECK_OWN_SPEF = $(CHECKS_DIR)/slack_correlation/extracted.spef
 CHECK_SPEF ?= $(CHECK_OWN_SPEF)
 CHECK_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -114,7 +115,7 @@ rc-correlation-selftest:
 
 # Estimated against extracted slack of the worst endpoints in the functional mode at SS
 # Another SPEF, such as sign-off's, can be given as CHECK_SPEF, and the extraction is then skipped.
-slack_correlation = DATABASE=$(CHECK_ROUTED_DB) SPEF=$(CHECK_SPEF) LAYER_RC=$(1) SDC=constraints/func.sdc \
+slack_correlation = DATABASE=$(CHECK_ROUTED_DB) SPEF=$(CHECK_SPEF) LAYER_RC=$(1) SDC=$(CHECK_SDC) \
   LIBERTY="$(SS_LIBS)" REPORTS=$(2) THREADS=$(CHECK_THREADS) $(TIMER) scripts/slack_correlation.tcl
 
 slack-correlation-extract:

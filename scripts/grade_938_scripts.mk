@@ -15,7 +15,7 @@ grade-938-scripts-selftest: grade-938-clock-targets-selftest grade-938-spare-spa
 # Clock tree targets at SS in the functional mode
 # A routed database is timed with its SPEF. Give GRADE_938_CLOCK_DB the clock tree's 4_cts.odb to time it on the
 # placement estimate, or 5_1_grt.odb to time it on the global routes, as the flow does at those stages.
-GRADE_938_CLOCK_DB ?= $(GRADE_938_RESULTS_DIR)/6_final.odb
+GRADE_938_CLOCK_DB ?= $(GRADE_938_RESULTS_DIR)/eco/6_final.odb
 GRADE_938_CLOCK_SPEF ?= $(if $(filter %/6_final.odb,$(GRADE_938_CLOCK_DB)),$(dir $(GRADE_938_CLOCK_DB))6_final.spef)
 GRADE_938_CLOCK_ESTIMATE ?= $(if $(filter %/5_1_grt.odb %/5_route.odb,$(GRADE_938_CLOCK_DB)),global_routing,placement)
 GRADE_938_LAYER_RC ?= build/grade_938/tech/layer_rc.tcl
@@ -51,7 +51,7 @@ grade-938-clock-targets-selftest: $(GRADE_938_CLOCK_SELFTEST)/release_1_0.spef
 
 # Spare cell spacing, share, ties and kinds
 # Give GRADE_938_SPARE_DEF the placed 3_place.def to check the placement.
-GRADE_938_SPARE_DEF ?= $(GRADE_938_RESULTS_DIR)/6_final.def
+GRADE_938_SPARE_DEF ?= $(GRADE_938_RESULTS_DIR)/eco/6_final.def
 
 grade-938-spare-spacing:
 	mkdir -p $(GRADE_938_CHECKS_DIR)/spare_spacing

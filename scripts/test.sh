@@ -26,6 +26,7 @@ step() {
 }
 
 placed_def=build/flow/results/asap7/heathfield/base/3_place.def
+grade_placed_def=build/flow/results/asap7/heathfield/grade_938/3_place.def
 
 # Sign-off of the sources: lock, design description, bench, coverage and mutants
 step function signoff run signoff/heathfield.toml --only lock,design,bench,coverage,mutants --out build/signoff/test-function
@@ -36,6 +37,13 @@ step in-order-function signoff run signoff/heathfield_in_order.toml --only lock,
     --out build/signoff/test-in-order-function
 step in-order-rtl-equivalence make in-order-rtl-equivalence
 step in-order-bench-selftest make in-order-bench-selftest
+
+# 938 MHz grade: synthesis of the release 1.1 sources at its clock, its flow through global placement, its early
+# sign-off and its floorplan and scan targets
+step grade-synthesis make grade-938-synth
+step grade-placement make grade-938-place
+step grade-early signoff run signoff/heathfield_938.toml --early "$grade_placed_def" --out build/signoff/test-grade-938-early
+step grade-floorplan make grade-938-check-floorplan-placed
 
 # Synthesis and equivalence with the RTL
 step synthesis make synth
