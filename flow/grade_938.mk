@@ -124,3 +124,11 @@ $(GRADE_ECO_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_final.gds $(addprefix $(CUR
 	touch $@
 
 grade-938-eco: grade-938-finish $(GRADE_ECO_RESULTS)/6_final.gds
+
+# Picture of the grade's final layout for the documents
+.PHONY: grade-938-picture
+grade-938-picture: $(GRADE_ECO_RESULTS)/6_final.gds $(CURDIR)/flow/picture.tcl
+	mkdir -p $(CURDIR)/doc/images
+	QT_QPA_PLATFORM=offscreen $(GRADE_MAKE) FLOW_VARIANT=grade_938/eco run OPENROAD_EXE=$(FLOW_PICTURE_EXE) \
+	  HEATHFIELD_PICTURE_STAGE=6_final HEATHFIELD_PICTURE_RESOLUTION=0.25 HEATHFIELD_PICTURE_FILE=$(CURDIR)/doc/images/grade_938.png \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=doc_picture_grade
