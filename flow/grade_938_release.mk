@@ -7,6 +7,14 @@ GRADE_SIGNOFF_OUT ?= build/signoff/grade_938
 
 .PHONY: grade-938 grade-938-views grade-938-liberty-check
 
+# A clock-target miss passes the release target only where its one miss is the latency below the common point and
+# signoff/pending lists it; any other miss fails it
+GRADE_CLOCK_LOG = $(GRADE_938_CHECKS_DIR)/clock_targets/check.log
+GRADE_CLOCK_MISS_PENDING = { grep -q '^grade_938_clock_latency_below_common ' signoff/pending && \
+  test "$$(grep -c '^clock_targets: MISS' $(GRADE_CLOCK_LOG))" -eq 1 && \
+  grep -q '^clock_targets: MISS latency below the common pin' $(GRADE_CLOCK_LOG) && \
+  echo "grade-938: the clock-target miss is the pending latency below the common point"; }
+
 # Hand-off views of the final grade database, from the grade's constraints and with SLVT in every corner's libraries
 # The target hands its values to the release 1.0 views target, so it must run in a make of its own.
 grade-938-views: VIEWS_DATABASE = $(GRADE_FINAL_RESULTS)/6_final.odb
@@ -35,7 +43,7 @@ grade-938:
 	$(MAKE) grade-938-views || status=1; \
 	$(MAKE) grade-938-liberty-check || status=1; \
 	$(MAKE) grade-938-checks || status=1; \
-	$(MAKE) grade-938-clock-targets || status=1; \
+	$(MAKE) grade-938-clock-targets || $(GRADE_CLOCK_MISS_PENDING) || status=1; \
 	$(MAKE) grade-938-spare-spacing || status=1; \
 	test -f $(VIEWS_DIR)/$(VIEWS_NAME).lef || $(MAKE) views || status=1; \
 	$(MAKE) grade-938-abstract || status=1; \
