@@ -7,11 +7,14 @@ plan against the requirements added the cases C1 to C4, and the layout at
 RTL freeze added C5. The release 1.1 change, the in-order debug mode as a
 functional ECO on the routed layout, was reviewed in the same way from the
 requirements, the plan's release 1.1 section and the released specification
-and interface, and added E1 to E4. Each fault is listed here with the case
-that shows it, its severity, the fix, and the bench run or layout run that
-covers it. Bench runs are named by their ``+test`` argument. Every run of
-release 1.0 passes on the frozen RTL (runs 11 and 23 in runs/), and the
-checks of E1 to E4 are recorded in runs 25, 26 and 29.
+and interface, and added E1 to E4. The release 2.0 plan, the 938 MHz speed
+grade, was reviewed in the same way from the requirements, the plan's
+release 2.0 section and the release 1.0 run record, and added G1 to G8. Each
+fault is listed here with the case that shows it, its severity, the fix, and
+the bench run or layout run that covers it. Bench runs are named by their
+``+test`` argument. Every run of release 1.0 passes on the frozen RTL (runs
+11 and 23 in runs/), the checks of E1 to E4 are recorded in runs 25, 26 and
+29, and those of G1 to G8 in runs 30 to 33.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +233,110 @@ checks of E1 to E4 are recorded in runs 25, 26 and 29.
        its warp.
      - ``in_order`` and ``in_order_switch``, checked in that form (runs 25
        and 29)
+   * - G1
+     - (release 2.0) On the rename path of run 23 (948.5 ps of data,
+       13.9 ps of setup, -58.3 ps of skew), 1066 ps leaves 68.6 ps after
+       setup and uncertainty. Most of the skew is the 5% derate on about
+       340 ps of latency that launch and capture do not share, so with the
+       first tree targets met the path keeps about +26 ps at sign-off, and
+       global route misses its 32 ps margin.
+     - serious
+     - A trunk shared by launch and capture runs to the middle of the
+       registers, at most 150 ps of latency may lie below the last common
+       point on the 1,000 worst setup paths, and synthesis at the grade's
+       clock with LVT flops finds the rest on the cone. The run record gives
+       the arithmetic for the grade's worst paths.
+     - stage margins and ``make grade-938-clock-targets`` (runs 31 and 33).
+       The latency below the common point is 169.2 ps on the routed layout
+       and stays pending, and sign-off setup slack is +98.2 ps (run 32)
+   * - G2
+     - (release 2.0) The integration notes tell the chip to balance each
+       ``clk`` pin as a sink of 371 ps at SS and 198 ps at FF. A grade tree
+       of 300 ps clocks the registers about 70 ps earlier at SS, which takes
+       that time from decode's input budget and moves the hold of the outputs
+       at the lanes.
+     - serious
+     - The footprint stays that of release 1.0 and the timing does not. The
+       chip retimes with the grade's views and balances its tree to the
+       insertion delay that the integration notes give for the grade at SS
+       and FF.
+     - the Liberty check of the grade's views, and the insertion table of
+       the integration notes from the routed layout of run 33
+   * - G3
+     - (release 2.0) The plan blamed the late tree of release 1.0 on the
+       clock cells and the clock RC. Run 14 gave the tree builder the
+       set-up's clock cells and insertion rose by 26 ps, the routed clock RC
+       has been in the set-up since run 15, and 400 ps is the sign-off's
+       latency where the registers' mean was 371 ps. The measured causes are
+       the mux, moved 63 um behind an unbuffered ``clk`` wire, and the
+       port-buffer move of run 22.
+     - serious
+     - The mux and its select inverter are fixed below the clock pins with a
+       buffer on the pin side, the tree takes a written list of clock cells
+       that keeps small leaf buffers, and a tree trial at placement showed
+       the reachable figures before the targets were taken into closure.
+     - the tree trial of run 31: the grade's tree reached 272.4 ps of mean
+       insertion, 17.5 ps of port spread and 162.7 ps below the common
+       point, against 300, 30 and 150 ps, and no other tree of the trial
+       came below 162.7 ps
+   * - G4
+     - (release 2.0) The block's supply pins are its M9 straps, VSS and VDD
+       alternating at a 3.0 um pitch. Straps shifted by 1.5 um put the
+       chip's VDD vias on VSS, another pitch leaves vias on nothing, and a
+       ``[frozen]`` check of the signal pins still passes.
+     - serious
+     - The M8 and M9 straps stay exactly those of release 1.0, and a project
+       script compares the grade's abstract with release 1.0's, supply pins
+       included.
+     - ``make grade-938-abstract``, seen to fail on release 1.0's abstract
+       with its straps moved by 1.5 um. The grade's abstract equals release
+       1.0's, with 1,213 signal pins, 68 VDD and 69 VSS straps (runs 32 and
+       33)
+   * - G5
+     - (release 2.0) The release 1.0 floorplan check holds placed
+       utilization to 46% within 4 points. Release 1.1 reads 47.8%, and
+       repair at 1066 ps, the threshold mix and about 420 spare cells take
+       the grade past 50%.
+     - serious
+     - The grade's own floorplan-check settings keep release 1.0's outline,
+       pin, macro and chain rules, and hold placed utilization to a ceiling
+       of 51%, which the specification derives from release 1.0's routed
+       congestion before the first grade run.
+     - the grade's floorplan check, seen to fail with the ceiling set to
+       40% (run 33)
+   * - G6
+     - (release 2.0) Release 1.0 reached 52.0 ps of slack difference at
+       ``u_alias_table.valid[18]``, and the bar at 1066 ps is 53.3 ps. The
+       difference comes from long nets that the estimate and the router put
+       on different layers, so it does not shrink with the period.
+     - minor
+     - No fix of the cause was made for the grade, and the figure is
+       tracked from the first grade run against the 53.3 ps bar. The
+       largest difference of run 32 is again a long net, the bank write
+       enable from the collector control to four macros (44.7 fF, 11.4 ps of
+       the difference on its wire), and the estimate's clock wires (8.4 ps
+       at launch). The two ways of lifting long nets tried in run 16
+       overflowed global route.
+     - slack correlation, tracked from run 32, where the largest difference
+       is 33.8 ps at pin ``wen_in`` of ``u_bank0.u_sram1`` and
+       ``u_alias_table.valid[18]`` reads 26.6 ps
+   * - G7
+     - (release 2.0) The set-up derives the stage margins from the release
+       1.0 constraints, so separate constraints alone leave the grade at 59,
+       47 and 35 ps, and a set-up rebuilt from the grade's constraints would
+       change release 1.0's repair targets.
+     - minor
+     - The grade has its own set-up folder, build/grade_938/tech, built from
+       its own constraints, with margins of 53, 43 and 32 ps.
+     - the margins that the grade's stage-margin check prints (run 33), and
+       release 1.0's final layout byte-identical at the release (run 33)
+   * - G8
+     - (release 2.0) The sign-off passes the period from the design
+       description to the bench, and release 1.1's says 1.176 ns, so the
+       workload's activity and the power and drop figures would be taken at
+       the wrong clock.
+     - minor
+     - The grade has its own design description, with ``clk`` at 1.066 ns.
+       The RTL and the bench are unchanged.
+     - the grade's bench and power check at 1066 ps, whose report states
+       the period of the workload run (run 32)

@@ -644,3 +644,216 @@ behind a clock gate would go untimed. The shift-mode views, and the Liberty
 check of them, are therefore written from run-time copies of the kit's
 sequential libraries with that condition removed. Time the shift mode with
 the same change.
+
+938 MHz speed grade (release 2.0)
+---------------------------------
+
+Release 2.0 is the block for the GPU's faster bin, whose shader clock runs
+at 937.5 MHz, timed at a 1066 ps period. It has the function of release 1.1
+and is built again from synthesis to GDS at that clock, in the footprint of
+release 1.0, so it can take the place of a copy of release 1.0 or 1.1 in
+any of the 16 places. ``make grade-938`` builds it, and the specification's
+section on the 938 MHz speed grade gives the design. The register-file
+macros still have a typical timing view only, so every figure below that
+includes them is an estimate.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+These items are those of release 1.0, and the tables of this document hold
+for them:
+
+* the die (209.52 um by 104.76 um) and the core, inset 2.16 um
+* every signal pin shape and the pin order on every edge
+* the M8 and M9 straps, with their width, pitch and offsets, and so the
+  supply pins of the abstract
+* the places of the nine macros
+* the ports and the modes
+
+The grade's sign-off compares the ports, pins, pin order and outline with
+the final layout of release 1.0, and ``make grade-938-abstract`` compares
+its abstract with that of release 1.0, supply pins included. On the layout
+of run 32 both were equal: 1,213 signal pins, and 68 VDD and 69 VSS straps
+on M9 at a 3.0 um pitch, 0.49 um wide. Your floorplan, the routing over
+the block and the supply vias therefore need no change.
+
+The rule of release 1.1 for decode holds. Drive bit 10 of every
+configuration packet to 0 unless you want the in-order debug mode.
+
+What changes
+~~~~~~~~~~~~
+
+The timing is new. The cells, the clock tree and the clock-to-output arcs
+differ from those of release 1.0, so you must time the chip again with the
+grade's views and rebalance the chip's clock tree to the grade's insertion
+delay, which is about 95 ps shorter at SS than that of release 1.0. Time
+decode and the execution lanes against the grade's views at its period.
+
+The scan chains are stitched again on the grade's placement. Take the flop
+order and the inversions from the grade's own chain record,
+build/flow/results/asap7/heathfield/grade_938/scan_chains.txt, because
+neither the record of release 1.0 nor that of release 1.1 fits it. The
+grade also holds 448 spare cells, in 32 groups named ``spare_G_KIND_N``,
+with their inputs tied low and their outputs open. They are on no chain and
+no clock tree, and a later metal-only fix takes its gates from them.
+
+Views of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+You build the grade's views from its final routed database with::
+
+    make grade-938-views
+
+The views are written to build/grade_938/views, with the same file names as
+those of release 1.0, so keep the releases in separate folders. They hold
+the functional mode at SS, TT and FF and the shift mode at SS and FF, each
+as a late and an early view, and are written and read as the Hand-off views
+section describes. ``make grade-938-liberty-check`` holds every arc to the
+grade's own timing.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is that of release 1.0 scaled to the grade's period, as the
+specification's section on the 938 MHz speed grade derives. Every budget
+still counts from the mean clock arrival at the block's registers, with
+the same driver, load, uncertainty and derates as before.
+
+===============  =======================================  =======  =======
+Mode             Ports                                    Input    Output
+===============  =======================================  =======  =======
+``func``         ``wb_valid``, ``wb_tag``, ``wb_data``    535 ps
+``func``         ``inst_valid``, ``inst_data``,           481 ps   481 ps
+                 ``inst_ready``
+``func``         ``disp_ready``, ``disp_valid``,          427 ps   427 ps
+                 ``disp_a``, ``disp_b``, ``disp_c``,
+                 ``disp_ctrl``
+``func``         ``credit_return``                                 481 ps
+``func``         ``rst_n``, ``scan_en``, ``scan_mode``,   535 ps   481 ps
+                 ``scan_in``, ``scan_out``
+``shift``        every port but ``scan_clk``              3.0 ns   3.0 ns
+===============  =======================================  =======  =======
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters through a buffer beside its pin and the clock mux, which are
+fixed below the clock pins, and then a two-buffer trunk to the middle of
+the registers, below which the tree is built. The insertion delays are
+counted from the ``clk`` pin, as for release 1.0, on the routed layout with
+extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ps)
+     - SS
+     - FF
+     - Run
+   * - Register insertion delay, least, mean, most
+     - 268.2, 276.5, 287.4
+     - 156.9, 166.4, 176.9
+     - layout of 33
+   * - Macro clock pins, least to most
+     - 292.1 to 299.9
+     - 171.5 to 180.3
+     - layout of 33
+   * - Spread over all registers
+     - 19.2
+     - 20.0
+     - layout of 33
+   * - Port registers (1,407), largest offset from the mean
+     - 10.7
+     - 10.3
+     - layout of 33
+   * - Register insertion delay of release 1.0, mean
+     - 371.2
+     - 197.7
+     - layout of 23
+
+These figures are read from the flow's routed timing report
+(build/flow/reports/asap7/heathfield/grade_938/stage_route.txt). Let your
+tree builder treat the ``clk`` pin of each grade copy as a sink with the
+grade's mean insertion delay, 276.5 ps at SS and 166.4 ps at FF. A tree
+balanced for release 1.0 would clock the grade's registers about 95 ps
+early at SS and 31 ps early at FF, which takes that time from decode's
+input budget and moves the hold of the outputs at the lanes. The sign-off
+command's clock check of the same tree on its own extraction gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Sign-off clock figure
+     - Value
+     - Limit
+     - Run
+   * - Mean clock arrival at the registers, SS and FF
+     - 276.7 ps, 167.1 ps
+     -
+     - 32
+   * - Skew of the port registers, SS
+     - 11.0 ps
+     - 53.3 ps
+     - 32
+   * - Clock pin slew at TT
+     - 37.5 ps
+     - 60 ps
+     - 32
+
+Timing, power and drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The drop is analysed with 5.6 mW in each bank macro and 1.2 mW in the
+payload macro, the specification's figures scaled to the grade's clock. The
+power is that of the workload run at 1066 ps. Both rest on the macros'
+assumed power and typical timing view, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.0, run 32
+     - Release 1.0, run 23
+     - Limit
+   * - Setup slack at SS, ``func``
+     - +98.2 ps
+     - +116.1 ps
+     -
+   * - Hold slack at FF
+     - +13.6 ps
+     - +13.4 ps
+     -
+   * - Power of the workload at TT
+     - 111.9 mW
+     - 101.2 mW
+     -
+   * - Leakage at TT
+     - 1.20 mW
+     - 1.17 mW
+     -
+   * - Static drop, VDD
+     - 1.07%
+     - 0.96%
+     - 2%
+   * - Static drop, VSS
+     - 1.09%, 7.6 mV
+     - 0.98%, 6.8 mV
+     - 2%
+
+The worst drop on both rails lies at the payload macro. As for release 1.0,
+the chip's own grid must keep its share of the drop to what its budget
+leaves after the block's.
+
+Open items of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open items of release 1.0 hold for the grade too. In addition, the
+clock latency below the last common point of launch and capture on the
+1,000 worst setup paths is 169.2 ps on the routed layout of run 33,
+against a target of 150 ps, and stands in the pending list. Its cost on
+the worst paths is the derate on the excess, and the setup slack above
+includes it. The grade is signed off only when the sign-off command passes
+at its level with that list empty.

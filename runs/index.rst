@@ -4,7 +4,7 @@ Runs
 Each row is a run that decided something. Slack is in ps at SS in the
 functional mode, hold at SS and FF, and the area is the flow's standard-cell
 area without macros, except where sign-off's own count is named. A dash means that the run did not reach the
-stage that gives the figure. A WNS marked "tree" or "route" is the flow's own at the end of that stage, for a
+stage that gives the figure, or did not keep it. A WNS marked "tree" or "route" is the flow's own at the end of that stage, for a
 run that did not reach sign-off's timing.
 
 .. list-table::
@@ -353,3 +353,84 @@ run that did not reach sign-off's timing.
      - 0
      - 7,398 (sign-off's count)
      - 29
+   * - Grade synthesis at 1066 ps, LVT flops
+     - synthesis
+     - +5
+     - 0
+     - -
+     - -
+     - -
+     - 8,145 with the macros
+     - 30
+   * - Grade placement, scan outputs on one net
+     - placement
+     - -227.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 30
+   * - Grade placement, scan outputs split
+     - placement
+     - +120.9
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 30
+   * - Grade global route, two sites of padding, and its trials
+     - global route
+     - -
+     - -
+     - -
+     - 1 to 3 edges
+     - -
+     - -
+     - 30
+   * - Grade with three sites of padding, four-stage trunk
+     - GDS
+     - +90.0 (route)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - 30
+   * - Grade clock tree trial, nine trees on one placement
+     - clock tree, trial
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 31
+   * - Grade spare cells on the placed layout
+     - sign-off, structure, equiv and rtl; structure failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 32
+   * - First whole grade sign-off
+     - sign-off; eight checks stopped on trunk net names
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 32
+   * - Second whole grade sign-off
+     - sign-off, 29 passed, record failed
+     - +98.2
+     - 0
+     - 32.0 / 13.6
+     - 0
+     - 0
+     - 7,478 (sign-off's count)
+     - 32
