@@ -31,7 +31,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
 # The spare cells (spare_*) need no setting here: a spare gate drives no net, so no output is constant or unread,
-# and the netlist, structure and equivalence checks passed with them on the placed and routed layouts
+# and the netlist, structure and equivalence checks passed with them on the routed layout of run 32
 
 [power]
 workload = "test=workload"
