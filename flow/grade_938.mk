@@ -112,7 +112,7 @@ $(GRADE_REPORTS)/stage_route.txt: $(GRADE_RESULTS)/6_final.def $(CURDIR)/flow/ro
 grade-938-finish: $(GRADE_RESULTS)/6_final.gds $(GRADE_REPORTS)/stage_route.txt
 
 # ECO on the routed database, which repairs what the sign-off corners still miss and routes only the changes,
-# into the folder grade_938/eco
+# into the folder grade_938/eco; where it leaves the layout as it was, the routed layout's SPEF is kept beside it
 GRADE_ECO_RESULTS := $(GRADE_RESULTS)/eco
 GRADE_ECO_MAKE = $(GRADE_MAKE) FLOW_VARIANT=grade_938/eco HEATHFIELD_ECO_INPUT=$(GRADE_RESULTS)
 .PHONY: grade-938-eco
@@ -121,6 +121,8 @@ $(GRADE_ECO_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_final.gds $(addprefix $(CUR
 	rm -rf $(GRADE_ECO_RESULTS)
 	$(GRADE_ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	test -f $@ || $(GRADE_ECO_MAKE) do-gds
+	! cmp -s $(GRADE_ECO_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.def || \
+	  cp $(GRADE_RESULTS)/6_final.spef $(GRADE_ECO_RESULTS)/6_final.spef
 	touch $@
 
 grade-938-eco: grade-938-finish $(GRADE_ECO_RESULTS)/6_final.gds

@@ -16,7 +16,10 @@ grade-938-scripts-selftest: grade-938-clock-targets-selftest grade-938-spare-spa
 # A routed database is timed with its SPEF. Give GRADE_938_CLOCK_DB the clock tree's 4_cts.odb to time it on the
 # placement estimate, or 5_1_grt.odb to time it on the global routes, as the flow does at those stages.
 GRADE_938_CLOCK_DB ?= $(GRADE_938_RESULTS_DIR)/eco/6_final.odb
-GRADE_938_CLOCK_SPEF ?= $(if $(filter %/6_final.odb,$(GRADE_938_CLOCK_DB)),$(dir $(GRADE_938_CLOCK_DB))6_final.spef)
+# A final database is timed with the flow's SPEF beside it, and its wires are extracted here only where it has none.
+GRADE_938_CLOCK_OWN_SPEF := $(GRADE_938_CHECKS_DIR)/clock_targets/final.spef
+GRADE_938_CLOCK_FINAL_SPEF = $(or $(wildcard $(dir $(GRADE_938_CLOCK_DB))6_final.spef),$(GRADE_938_CLOCK_OWN_SPEF))
+GRADE_938_CLOCK_SPEF ?= $(if $(filter %/6_final.odb,$(GRADE_938_CLOCK_DB)),$(GRADE_938_CLOCK_FINAL_SPEF))
 GRADE_938_CLOCK_ESTIMATE ?= $(if $(filter %/5_1_grt.odb %/5_route.odb,$(GRADE_938_CLOCK_DB)),global_routing,placement)
 GRADE_938_LAYER_RC ?= build/grade_938/tech/layer_rc.tcl
 GRADE_938_SDC ?= constraints/grade_938/func.sdc
@@ -24,8 +27,13 @@ GRADE_938_CLOCK_LIMITS ?= INSERTION_LIMIT=300 PORT_SPREAD_LIMIT=30 UNSHARED_LIMI
 clock_targets = DATABASE=$(1) SPEF=$(2) ESTIMATE=$(GRADE_938_CLOCK_ESTIMATE) LAYER_RC=$(3) SDC=$(4) LIBERTY="$(SS_LIBS)" \
   REPORTS=$(5) THREADS=$(GRADE_938_CHECK_THREADS) $(GRADE_938_CLOCK_LIMITS) $(TIMER) scripts/clock_targets.tcl
 
+$(GRADE_938_CLOCK_OWN_SPEF): $(GRADE_938_CLOCK_DB:.odb=.def)
+	mkdir -p $(@D)
+	LAYOUT=$< SPEF=$@ THREADS=$(GRADE_938_CHECK_THREADS) $(EXTRACTOR) scripts/slack_correlation_extract.tcl 2>&1 | \
+	  tee $(@D)/extract.log; test $${PIPESTATUS[0]} -eq 0
+
 grade-938-clock-targets: SS_FLAVORS = $(GRADE_FLAVORS)
-grade-938-clock-targets:
+grade-938-clock-targets: $(GRADE_938_CLOCK_SPEF)
 	mkdir -p $(GRADE_938_CHECKS_DIR)/clock_targets
 	$(call clock_targets,$(GRADE_938_CLOCK_DB),$(GRADE_938_CLOCK_SPEF),$(GRADE_938_LAYER_RC),$(GRADE_938_SDC),$(GRADE_938_CHECKS_DIR)/clock_targets) \
 	  2>&1 | tee $(GRADE_938_CHECKS_DIR)/clock_targets/check.log; test $${PIPESTATUS[0]} -eq 0
