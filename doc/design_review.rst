@@ -14,7 +14,7 @@ fault is listed here with the case that shows it, its severity, the fix, and
 the bench run or layout run that covers it. Bench runs are named by their
 ``+test`` argument. Every run of release 1.0 passes on the frozen RTL (runs
 11 and 23 in runs/), the checks of E1 to E4 are recorded in runs 25, 26 and
-29, and those of G1 to G8 in runs 30 to 33.
+29, and those of G1 to G8 in runs 30 to 34.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ the bench run or layout run that covers it. Bench runs are named by their
        point on the 1,000 worst setup paths, and synthesis at the grade's
        clock with LVT flops finds the rest on the cone. The run record gives
        the arithmetic for the grade's worst paths.
-     - stage margins and ``make grade-938-clock-targets`` (runs 31 and 33).
+     - stage margins and ``make grade-938-clock-targets`` (runs 31 and 34).
        The latency below the common point is 169.2 ps on the routed layout
        and stays pending, and sign-off setup slack is +98.2 ps (run 32)
    * - G2
@@ -261,7 +261,7 @@ the bench run or layout run that covers it. Bench runs are named by their
        insertion delay that the integration notes give for the grade at SS
        and FF.
      - the Liberty check of the grade's views, and the insertion table of
-       the integration notes from the routed layout of run 33
+       the integration notes from the routed layout of run 34
    * - G3
      - (release 2.0) The plan blamed the late tree of release 1.0 on the
        clock cells and the clock RC. Run 14 gave the tree builder the
@@ -291,7 +291,7 @@ the bench run or layout run that covers it. Bench runs are named by their
      - ``make grade-938-abstract``, seen to fail on release 1.0's abstract
        with its straps moved by 1.5 um. The grade's abstract equals release
        1.0's, with 1,213 signal pins, 68 VDD and 69 VSS straps (runs 32 and
-       33)
+       34)
    * - G5
      - (release 2.0) The release 1.0 floorplan check holds placed
        utilization to 46% within 4 points. Release 1.1 reads 47.8%, and
@@ -303,7 +303,7 @@ the bench run or layout run that covers it. Bench runs are named by their
        of 51%, which the specification derives from release 1.0's routed
        congestion before the first grade run.
      - the grade's floorplan check, seen to fail with the ceiling set to
-       40% (run 33)
+       40% (run 34)
    * - G6
      - (release 2.0) Release 1.0 reached 52.0 ps of slack difference at
        ``u_alias_table.valid[18]``, and the bar at 1066 ps is 53.3 ps. The
@@ -328,8 +328,8 @@ the bench run or layout run that covers it. Bench runs are named by their
      - minor
      - The grade has its own set-up folder, build/grade_938/tech, built from
        its own constraints, with margins of 53, 43 and 32 ps.
-     - the margins that the grade's stage-margin check prints (run 33), and
-       release 1.0's final layout byte-identical at the release (run 33)
+     - the margins that the grade's stage-margin check prints (run 34), and
+       release 1.0's final layout byte-identical at the release (run 34)
    * - G8
      - (release 2.0) The sign-off passes the period from the design
        description to the bench, and release 1.1's says 1.176 ns, so the

@@ -754,19 +754,19 @@ extracted wires.
    * - Register insertion delay, least, mean, most
      - 268.2, 276.5, 287.4
      - 156.9, 166.4, 176.9
-     - layout of 33
+     - layout of 34
    * - Macro clock pins, least to most
      - 292.1 to 299.9
      - 171.5 to 180.3
-     - layout of 33
+     - layout of 34
    * - Spread over all registers
      - 19.2
      - 20.0
-     - layout of 33
+     - layout of 34
    * - Port registers (1,407), largest offset from the mean
      - 10.7
      - 10.3
-     - layout of 33
+     - layout of 34
    * - Register insertion delay of release 1.0, mean
      - 371.2
      - 197.7
@@ -852,7 +852,7 @@ Open items of release 2.0
 
 The open items of release 1.0 hold for the grade too. In addition, the
 clock latency below the last common point of launch and capture on the
-1,000 worst setup paths is 169.2 ps on the routed layout of run 33,
+1,000 worst setup paths is 169.2 ps on the routed layout of run 34,
 against a target of 150 ps, and stands in the pending list. Its cost on
 the worst paths is the derate on the excess, and the setup slack above
 includes it. The grade is signed off only when the sign-off command passes

@@ -1149,7 +1149,7 @@ tree is therefore built to share most of its latency:
   ends, so that no later step moves them.
 * The mux is an LVT ``AO22x2``, in the flavour of the tree's cells.
 * A trunk of ``BUFx16f`` buffers runs from the mux to the middle of the
-  registers (104.4 um, 46.8 um in run 33), and the tree is built below the
+  registers (104.4 um, 46.8 um in run 34), and the tree is built below the
   trunk. Two buffers, one beside the mux and one at the middle, serve the
   55 um (a buffer every 20 um took 17 ps more, run 31).
 * The tree takes its cells from a written list: ``BUFx16f`` at its root and
@@ -1179,7 +1179,7 @@ worst paths is the tree's first buffer, about 135 ps after the clock pin.
 Tree trial
 ~~~~~~~~~~
 
-The trees of run 31 were built on the placement of run 33, each from the same
+The trees of run 31 were built on the placement of run 34, each from the same
 placed database, and measured after the tree with placement estimates.
 
 =============================================  ==========  =======  =========
@@ -1204,7 +1204,7 @@ Most of the 1,000 worst setup paths start or end in the select logic, the
 collector control and the input stage at the middle of the die, and their
 launch and capture clocks part at the trunk's last buffer. The mean
 insertion target is met, and the latency below the common point stays about
-20 ps over its target (169.2 ps routed, run 33), which the pending list
+20 ps over its target (169.2 ps routed, run 34), which the pending list
 keeps. Its cost on the binding paths is the derate on the excess, under
 2 ps, and sign-off setup slack is +98 ps.
 

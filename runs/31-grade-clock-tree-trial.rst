@@ -58,7 +58,7 @@ reads::
 The chosen tree routed
 ----------------------
 
-On the routed layout of run 33, timed with its SPEF, the chosen tree gives
+On the routed layout of run 34, timed with its SPEF, the chosen tree gives
 276.5 ps of mean insertion, 17.5 ps of port spread and 169.2 ps below the
 common point, against the target of 150 ps. The flow's routed stage report
 (build/flow/reports/asap7/heathfield/grade_938/stage_route.txt) reads::

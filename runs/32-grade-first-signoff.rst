@@ -105,29 +105,6 @@ reports::
 
 Run 31 breaks the setup paths down into clock, data and setup.
 
-Own checks
-----------
-
-These of the project's own checks ran on this layout:
-
-=============================  =====================================  =======
-Check                          Result                                 Verdict
-=============================  =====================================  =======
-Slack, 1,000 worst endpoints   largest 33.8 ps at pin ``wen_in`` of   pass
-                               ``u_bank0.u_sram1`` (bar 53.3 ps),
-                               median 13.8 ps,
-                               ``u_alias_table.valid[18]`` 26.6 ps
-                               (52.0 ps in release 1.0)
-SLVT share                     0.38% on the final layout (LVT         pass
-                               27.15%, RVT 72.47%)
-Spare cells                    448 spares, 1.03% of the placed        pass
-                               cells, worst cell 21.19 um from a
-                               spare (limit 25 um)
-Abstract against release 1.0   equal: 1,213 signal pins, 68 VDD and   pass
-                               69 VSS straps on M9 at a 3.0 um
-                               pitch, 0.49 um wide
-=============================  =====================================  =======
-
 Project checks on this layout
 -----------------------------
 
@@ -155,7 +132,7 @@ Liberty check, func and shift views        pass; 9,672 arcs a view, 0 misses
 Clock targets                              mean 276.5 ps, port spread
                                            17.5 ps, below common 169.2 ps
                                            (miss, target 150 ps)
-Spare cells                                pass; 448, 1.03%, 21.2 um
+Spare cells                                pass; 448, 1.05%, 20.9 um
 Abstract against release 1.0's             pass
 =========================================  ==================================
 
