@@ -434,3 +434,21 @@ run that did not reach sign-off's timing.
      - 0
      - 7,478 (sign-off's count)
      - 32
+   * - First clean build of release 2.0
+     - own checks; clock targets stopped for want of the final SPEF
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - 33
+   * - Release 2.0
+     - SIGNOFF PASS, every own check passed but one pending clock target
+     - +98.2
+     - 0
+     - 32.0 / 13.6
+     - 0
+     - 0
+     - 7,478 (sign-off's count)
+     - 34

@@ -28,6 +28,35 @@ heathfield,setup_slack_ns,0.11614
 heathfield,synth_cells,33759
 heathfield,timed_endpoints,46030
 heathfield,wire_length_um,399820
+heathfield_938,bench_banks_hash0_bank0_per_200,100
+heathfield_938,bench_banks_hash0_split_per_200,200
+heathfield_938,bench_banks_hash1_bank0_per_200,100
+heathfield_938,bench_banks_hash1_split_per_200,200
+heathfield_938,bench_banks_hash2_bank0_per_200,100
+heathfield_938,bench_banks_hash2_split_per_200,200
+heathfield_938,bench_banks_hash3_bank0_per_200,100
+heathfield_938,bench_banks_hash3_split_per_200,200
+heathfield_938,bench_cycles,1757
+heathfield_938,bench_dispatch_per_kcycle,1000
+heathfield_938,bench_fairness_worst_wakeup_cycles,3
+heathfield_938,bench_reset_hash0_bank0_per_200,100
+heathfield_938,bench_stream_long_latency_per_kcycle,1000
+heathfield_938,bench_stream_with_loads_latency14_per_kcycle,1000
+heathfield_938,bench_stream_with_loads_per_kcycle,1000
+heathfield_938,bench_stream_with_waiting_per_kcycle,1000
+heathfield_938,bench_taglimit_stream_per_kcycle,1000
+heathfield_938,cell_area_um2,7478.26
+heathfield_938,core_area_um2,20610.3
+heathfield_938,die_area_um2,21949.3
+heathfield_938,excepted_endpoints,0
+heathfield_938,exceptions,4
+heathfield_938,hold_slack_ns,0.013626
+heathfield_938,period_ns,1.066
+heathfield_938,power_mw,111.856
+heathfield_938,setup_slack_ns,0.098248
+heathfield_938,synth_cells,33982
+heathfield_938,timed_endpoints,46034
+heathfield_938,wire_length_um,405865
 heathfield_in_order,bench_banks_hash0_bank0_per_200,100
 heathfield_in_order,bench_banks_hash0_split_per_200,200
 heathfield_in_order,bench_banks_hash1_bank0_per_200,100
