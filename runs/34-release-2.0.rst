@@ -11,7 +11,10 @@ sign-off with ``--record``. It took 58 min 43 s, and ended with exit 0.
 
 Release 1.0's final DEF came out byte-identical to that of run 29, which is
 byte-identical to run 23's, and the grade's final DEF came out
-byte-identical to those of runs 32 and 33::
+byte-identical to those of runs 32 and 33. Release 1.1 was not rebuilt in
+this run; ``make in-order-sources in-order-layout`` in a clean checkout of
+commit 616f597, which holds every flow change of the grade, rebuilt its
+final DEF byte-identical to run 29's::
 
     grade-938: the clock-target miss is the pending latency below the common point
     abstract_compare: PASS outline, pins, 1213 signal pins and 2 supply pins equal to release 1.0
