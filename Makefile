@@ -13,6 +13,9 @@ include tools/tools.mk
 -include scripts/grade_938_scripts.mk
 -include scripts/grade_938_checks.mk
 -include flow/grade_938_release.mk
+-include eco/throttle/throttle.mk
+-include flow/grade_938_throttle.mk
+-include scripts/throttle_equivalence.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth
