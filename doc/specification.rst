@@ -1235,3 +1235,223 @@ setting of their own (run 32): a spare gate drives no net, so nothing reads
 its constant output, and the spare flops' clocks are tied low. The flow's
 own check of unclocked registers accepts exactly those flops. A metal-only ECO on the release 2.0 layout takes
 its gates from the nearest group.
+
+Dispatch throttle (release 2.1)
+-------------------------------
+
+The faster bin draws more current, 111.9 mW at TT in the workload of run 34
+against 101.2 mW for release 1.0 in run 23, so the chip asks for a dispatch
+throttle that firmware can set at boot or around a workload to cap each
+sub-core's dispatch rate. Release 2.1 adds it to the routed release 2.0
+layout as a metal-only ECO built from release 2.0's spare cells: the base
+layers, the clock tree and every other net's wiring stay as they are. Bit 11
+of a configuration packet sets and clears it, and the interface document
+gives the packet, the register, its timing and the rule at the port. While
+the bit is 0, the block behaves exactly as release 2.0.
+
+The RTL, reference model and testbench changes are patches in eco/throttle/
+that ``make throttle-sources`` applies after the in-order patches to a copy
+under build/throttle. The sign-off level is ``heathfield_938_throttle``, the
+flow variant ``grade_938_throttle``, and ``make eco-throttle`` builds the
+release, starting from release 2.0's routed layout and building that first
+where it is missing.
+
+Circuit
+~~~~~~~
+
+Two registers are added. ``throttle`` in the input stage is written from bit
+11 of the input register exactly as ``in_order`` is written from bit 10, and
+the reset register clears it. ``dispatch_hold`` in collector control is set
+for the cycle after each dispatch handshake while ``throttle`` is 1:
+
+.. code-block:: systemverilog
+
+   dispatch_hide  = dispatch_hold & throttle;
+   dispatch_ready = disp_ready & ~dispatch_hide;
+   disp_valid     = dispatch_occupied & ~dispatch_hide;
+   dispatch_hold <= throttle & disp_valid & disp_ready;
+
+``dispatch_occupied`` is the valid bit of the dispatch register after the
+dispatch reset, which release 2.0 showed at the port unchanged. In a hidden
+cycle the port's valid and the lanes' ready are both held low inside the
+block, so the dispatch register holds and no handshake can follow the one
+before. The hold register has no reset of its own: its next state takes the
+port's valid, which the dispatch reset clears, and it is 0 whenever
+``throttle`` is 0. The hide term also takes ``throttle``, so that clearing the
+bit hides no further cycle. Every internal use of the handshake takes the
+gated ready: the end of an instruction without a destination, the dispatch
+register's load and the collector that leaves with it. The empty block takes
+the occupied bit, so an instruction held in a hidden cycle still counts.
+
+Collector room counts the collector in D1 as leaving only in a cycle that is
+not hidden (``d1_valid & ~dispatch_hide``). Without this, the room term of a
+throttled steady state with three warps and every collector busy cancels
+every third select in rename, and the select's round-robin pointer, which
+moves on at every select, starves one warp.
+
+Limiting the select's grant to every second cycle would not be enough, since
+the lanes' ready can hold an instruction in D1 and bring two loads of the
+dispatch register into consecutive cycles.
+
+Insertion points and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco_throttle_plan.py`` finds the insertion points in release 2.0's
+final netlist and DEF and writes the plan that the edit applies. The gates
+on the port's ready and valid stand at the pins, in front of ``disp_ready``'s
+port buffer and behind ``disp_valid``'s, because both port nets then run on
+their own short wires up to M5. The nets between those buffers and the
+dispatch logic run on M6 and M7, and the edit must not touch them. The room
+gate replaces the D1 valid bit at exactly the two gate inputs whose cones
+reach the select stage and no collector-control register. The throttle
+register's next state takes the in-order register's write and keep terms,
+and bit 11 from the input register's own output, because the inverted copy
+of that bit runs on M6 and M7 to the payload store.
+
+The spare groups hold only inverting gates, one ``BUFx2`` and a tie, and the
+spare flop has only an inverted output, so each function is built from the
+stages below. An unused input of a used spare stays on its group's tie net.
+
+=====  ======================================  ==================================
+Group  Spares                                  Function
+=====  ======================================  ==================================
+28     ``SDFHx1`` x 2                          ``throttle`` and ``dispatch_hold``
+28     ``NAND2x1``, ``NOR2x1``, ``NAND2x1``,   hold next state, from the dispatch
+       ``AOI21x1`` (A1 and A2 tied)            valid bit, the dispatch advance,
+                                               the dispatch reset and ``throttle``
+28     ``NOR2x1``, ``INVx2``                   hide term and its complement, sent
+                                               to the port gates
+28     ``OAI21x1``, ``INVx2``                  D1 leaving, to the two room gates
+28     ``BUFx2``                               ``throttle`` to its next-state gate
+27     ``INVx2``, ``AOI22x1``, ``INVx2``,      throttle next state, beside the
+       ``NOR2x1`` (B tied)                     configuration terms
+3      ``NAND2x1``, ``INVx2``                  the lanes' ready, in front of the
+                                               ``disp_ready`` port buffer
+3      ``NAND2x1``, ``INVx2``                  the port's valid, behind the
+                                               ``disp_valid`` output buffer
+=====  ======================================  ==================================
+
+That is 19 of the 448 spares. Group 28 stands about 15 um north of the
+dispatch register, group 27 about 10 um east of the input stage's
+configuration logic, and group 3 about 9 um from the dispatch port's pins.
+
+Clock leaf and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both new flops are in group 28, and their clock pins join the nearest
+ungated leaf of the ``clk`` tree, ``clknet_leaf_91_clock_trunk_net_1``, which
+clocks 33 registers of the input stage in release 2.0 and 35 in release
+2.1. Each flop is spliced into scan chain 13 between two flops of that leaf,
+``dispatch_hold`` after ``u_input.live[80]`` and ``throttle`` after
+``u_input.live[84]``, so chain 13 grows by two flops and no ``scan_out`` net
+changes. The chain record of the ``grade_938_throttle`` variant gives the new
+order.
+
+Routing
+~~~~~~~
+
+The router lays out again the neighbours of the nets that it routes, and
+neither a fixed wire type nor a do-not-touch setting stops it. The ECO's
+nets are therefore routed in a session of their own, in which every other
+signal net's wires are turned into special wires of the same shapes, and
+only their wiring is spliced into the edited DEF
+(``scripts/eco_splice.py``). They are routed on M2 to M5 only. The final DEF
+differs from release 2.0's in the ECO's nets alone.
+
+Planned figures
+~~~~~~~~~~~~~~~
+
+The planned figures of the edit were set before the first layout run of
+this plan. They are the goals of the release 2.1 sign-off and are not
+changed to fit a run.
+
+==================  =======  ==================================================
+Figure              Planned  Made of
+==================  =======  ==================================================
+Cells added         0        spares only
+Cells removed       0        filler and decap cells kept
+Cells moved         0
+Cells resized       0
+Spares used         19       groups 3 (4), 27 (4) and 28 (11)
+Nets rerouted       36       17 nets whose pins change (the two port nets, the
+                             dispatch valid bit, the dispatch advance, the
+                             dispatch reset, the D1 valid bit, the keep and
+                             write terms, bit 11, two scan links, the clock
+                             leaf, two scan enable nets and three tie nets) and
+                             19 new nets
+Highest layer       M5       M6 to M9 and the vias above M5 unchanged, so only
+                             the masks of M1 to M5 and V1 to V4 are made again
+==================  =======  ==================================================
+
+Timing of the touched paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make throttle-paths-plan`` times every path through each ECO net at the
+grade's period, setup at SS and hold at FF, on release 2.0 as routed and,
+with wires estimated from the placement, on release 2.0 and on the edit. The
+planned slack after the edit is the routed slack plus the change between the
+two estimates. A new net has no routed figure before, so its planned figure
+is the estimate itself, which reads 16 ps below the routed figure on the room
+paths and 80 ps below it on the port's ready. The scan links and scan enable
+nets have no functional path, and their shift-mode hold is given instead.
+
+============================================  ================  ================
+Paths                                         Release 2.0       Planned
+                                              setup / hold (ps) setup / hold (ps)
+============================================  ================  ================
+``disp_ready`` to the dispatch register       +150.2 / +38.7    +79.6 / +53.2
+``disp_valid`` from the dispatch register     +271.4 / +91.3    +195.5 / +94.0
+Dispatch valid bit                            +271.4 / +99.0    +195.5 / +56.3
+D1 valid bit to collector room                +154.2 / +49.4    +90.0 / +51.8
+``throttle`` and ``dispatch_hold`` to room    new               +62.0 / +35.3
+Hide term to the port gates                   new               +172.4 / +114.6
+Hold next state                               new               +224.7 / +53.1
+Throttle next state                           new               +378.2 / +67.4
+Dispatch reset                                +301.3 / +22.3    +232.1 / +28.4
+Keep and write terms                          +429.2 / +75.0    +401.0 / +79.1
+Bit 11 of the input register                  +720.6 / +19.2    +672.8 / +32.0
+Clock leaf 91, to and from its registers      +104.9 / +17.1    +88.6 / +17.1
+Scan links into the new flops, shift hold     +19.5             +20.8
+Scan enable nets and tie nets                 no timed path     no timed path
+============================================  ================  ================
+
+No planned hold slack is below that of release 2.0's worst hold path
+(+13.6 ps at FF), so no hold buffer is planned. The worst planned setup
+slack, +62.0 ps on the room paths from the new registers, is above 57.1 ps,
+release 2.0's routed WNS of 89.1 ps less the 32 ps that the routed stage may
+lose, even before the estimate's 16 ps is added back.
+
+Checks
+~~~~~~
+
+Release 2.1 is checked by these runs and proofs, beside the sign-off of the
+layout under signoff/heathfield_938_throttle.toml, whose ``[frozen]`` table
+starts from release 2.0's final DEF and whose goals are the planned figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - What it shows
+   * - The twelve runs of release 1.0 and the five in-order runs
+     - With bit 11 driven to 0, every check of release 2.0 must pass, and the
+       workload must still print 1000 dispatches in its 1,000-cycle window.
+   * - ``make throttle-rtl-equivalence``
+     - The patched RTL with ``throttle`` and ``dispatch_hold`` tied to 0 is
+       proved equivalent to the release 1.1 RTL. The register lists differ by
+       exactly those two names.
+   * - The throttle runs
+     - The rate, the port rule, every operand, the order of each warp and
+       each warp's progress with three and six warps, as the Verification
+       section lists.
+   * - ``make throttle-bench-selftest``
+     - Each new check must fail on a copy of the patched RTL with a fault in
+       the changed logic.
+   * - ``make throttle-checks``
+     - The project's own checks of release 2.0 on the layout of release 2.1,
+       the layers and masks that the edit changed, the clock leaf's load and
+       skew, and seeded DRC draws over every window that an ECO net crosses.
+   * - Sign-off of ``heathfield_938_throttle``
+     - The edited netlist is proved equivalent to the patched RTL, and the
+       layout is compared with release 2.0's final DEF under the goals above.
