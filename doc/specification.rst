@@ -1322,16 +1322,18 @@ Group  Spares                                  Function
 28     ``NOR2x1``, ``INVx2``                   hide term and its complement, sent
                                                to the port gates
 28     ``OAI21x1``, ``INVx2``                  D1 leaving, to the two room gates
-28     ``BUFx2``                               ``throttle`` to its next-state gate
+28     ``BUFx2``                               ``throttle`` to every load but the
+                                               room gate
 27     ``INVx2``, ``AOI22x1``, ``INVx2``,      throttle next state, beside the
        ``NOR2x1`` (B tied)                     configuration terms
-3      ``NAND2x1``, ``INVx2``                  the lanes' ready, in front of the
-                                               ``disp_ready`` port buffer
+3      ``INVx2``, ``NOR2x1``,                  the lanes' ready, between a spare
+       ``NOR2x1`` (B tied)                     inverter that ``disp_ready`` now
+                                               meets and its release 2.0 buffer
 3      ``NAND2x1``, ``INVx2``                  the port's valid, behind the
                                                ``disp_valid`` output buffer
 =====  ======================================  ==================================
 
-That is 19 of the 448 spares. Group 28 stands about 15 um north of the
+That is 20 of the 448 spares. Group 28 stands about 15 um north of the
 dispatch register, group 27 about 10 um east of the input stage's
 configuration logic, and group 3 about 9 um from the dispatch port's pins.
 
@@ -1341,11 +1343,12 @@ Clock leaf and scan chains
 Both new flops are in group 28, and their clock pins join the nearest
 ungated leaf of the ``clk`` tree, ``clknet_leaf_91_clock_trunk_net_1``, which
 clocks 33 registers of the input stage in release 2.0 and 35 in release
-2.1. Each flop is spliced into scan chain 13 between two flops of that leaf,
-``dispatch_hold`` after ``u_input.live[80]`` and ``throttle`` after
-``u_input.live[84]``, so chain 13 grows by two flops and no ``scan_out`` net
-changes. The chain record of the ``grade_938_throttle`` variant gives the new
-order.
+2.1. Both are spliced into scan chain 13 between two flops of that leaf,
+``throttle`` and then ``dispatch_hold`` between ``u_input.live[84]`` and
+``u_input.next_tag[16]``, so that the throttle register's output sees only
+the hold register's scan input beside it. Chain 13 grows by two flops and no
+``scan_out`` net changes. The chain record of the ``grade_938_throttle``
+variant gives the new order.
 
 Routing
 ~~~~~~~
@@ -1361,9 +1364,14 @@ differs from release 2.0's in the ECO's nets alone.
 Planned figures
 ~~~~~~~~~~~~~~~
 
-The planned figures of the edit were set before the first layout run of
-this plan. They are the goals of the release 2.1 sign-off and are not
-changed to fit a run.
+The planned figures of the edit were set before its first layout run. They
+are the goals of the release 2.1 sign-off and are not changed to fit a run.
+The first plan (19 spares, 36 nets) had the ``disp_ready`` port meet the
+ready gate directly. Its layout met every planned figure, but sign-off
+requires every input port to meet a buffer or inverter before any logic. The
+plan now has the port meet a spare ``INVx2`` and the ready gate take its
+inverted output, and the two flops share one place in the chain. It uses 20
+spares and changes 35 nets, and run 35 gives each step.
 
 ==================  =======  ==================================================
 Figure              Planned  Made of
@@ -1372,13 +1380,13 @@ Cells added         0        spares only
 Cells removed       0        filler and decap cells kept
 Cells moved         0
 Cells resized       0
-Spares used         19       groups 3 (4), 27 (4) and 28 (11)
-Nets rerouted       36       17 nets whose pins change (the two port nets, the
+Spares used         20       groups 3 (5), 27 (4) and 28 (11)
+Nets rerouted       35       15 nets whose pins change (the two port nets, the
                              dispatch valid bit, the dispatch advance, the
                              dispatch reset, the D1 valid bit, the keep and
-                             write terms, bit 11, two scan links, the clock
-                             leaf, two scan enable nets and three tie nets) and
-                             19 new nets
+                             write terms, bit 11, the scan link, the clock
+                             leaf, the scan enable net and three tie nets) and
+                             20 new nets
 Highest layer       M5       M6 to M9 and the vias above M5 unchanged, so only
                              the masks of M1 to M5 and V1 to V4 are made again
 ==================  =======  ==================================================
@@ -1399,27 +1407,27 @@ nets have no functional path, and their shift-mode hold is given instead.
 Paths                                         Release 2.0       Planned
                                               setup / hold (ps) setup / hold (ps)
 ============================================  ================  ================
-``disp_ready`` to the dispatch register       +150.2 / +38.7    +79.6 / +53.2
-``disp_valid`` from the dispatch register     +271.4 / +91.3    +195.5 / +94.0
-Dispatch valid bit                            +271.4 / +99.0    +195.5 / +56.3
-D1 valid bit to collector room                +154.2 / +49.4    +90.0 / +51.8
-``throttle`` and ``dispatch_hold`` to room    new               +62.0 / +35.3
-Hide term to the port gates                   new               +172.4 / +114.6
-Hold next state                               new               +224.7 / +53.1
+``disp_ready`` to the dispatch register       +150.2 / +38.7    +78.8 / +65.5
+``disp_valid`` from the dispatch register     +271.4 / +91.3    +191.0 / +96.5
+Dispatch valid bit                            +271.4 / +99.0    +191.0 / +56.3
+D1 valid bit to collector room                +154.2 / +49.4    +90.4 / +51.8
+``throttle`` and ``dispatch_hold`` to room    new               +74.3 / +30.1
+Hide term to the port gates                   new               +91.7 / +117.1
+Hold next state                               new               +230.7 / +53.1
 Throttle next state                           new               +378.2 / +67.4
-Dispatch reset                                +301.3 / +22.3    +232.1 / +28.4
-Keep and write terms                          +429.2 / +75.0    +401.0 / +79.1
+Dispatch reset                                +301.3 / +22.3    +227.6 / +28.4
+Keep and write terms                          +429.2 / +75.0    +401.0 / +79.2
 Bit 11 of the input register                  +720.6 / +19.2    +672.8 / +32.0
-Clock leaf 91, to and from its registers      +104.9 / +17.1    +88.6 / +17.1
-Scan links into the new flops, shift hold     +19.5             +20.8
-Scan enable nets and tie nets                 no timed path     no timed path
+Clock leaf 91, to and from its registers      +104.9 / +17.1    +102.4 / +17.1
+Scan link into the new flops, shift hold      +20.0             +20.8
+Scan enable net and tie nets                  no timed path     no timed path
 ============================================  ================  ================
 
 No planned hold slack is below that of release 2.0's worst hold path
 (+13.6 ps at FF), so no hold buffer is planned. The worst planned setup
-slack, +62.0 ps on the room paths from the new registers, is above 57.1 ps,
+slack, +74.3 ps on the room paths from the new registers, is above 57.1 ps,
 release 2.0's routed WNS of 89.1 ps less the 32 ps that the routed stage may
-lose, even before the estimate's 16 ps is added back.
+lose.
 
 Checks
 ~~~~~~

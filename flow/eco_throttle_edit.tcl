@@ -149,8 +149,10 @@ foreach line $chain_lines {
     flop {
       regexp {^flop \S+ \S+ (.*)$} $line -> name
       lset records end 1 [concat [lindex $records end 1] [list $name]]
-      if {[dict exists $after_flop $current [string map {\\ {}} $name]]} {
-        lset records end 1 [concat [lindex $records end 1] [list [dict get $after_flop $current [string map {\\ {}} $name]]]]
+      set last [string map {\\ {}} $name]
+      while {[dict exists $after_flop $current $last]} {
+        set last [dict get $after_flop $current $last]
+        lset records end 1 [concat [lindex $records end 1] [list $last]]
       }
     }
   }

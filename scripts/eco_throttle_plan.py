@@ -296,12 +296,12 @@ def main():
     throttle_group = nearest_group(design, groups, term_point, {port_group, hold_group})
 
     # Both registers stand beside the dispatch register, so that the hide term reaches collector room early. The
-    # throttle register's own next-state gate is reached through a buffer, to keep the long wire off the register.
+    # throttle register drives the room gate itself and every other load through a buffer, to keep its output fast.
     throttle_flop = use(hold_group, "sdfh", "throttle register")
     hold_flop = use(hold_group, "sdfh", "hold register")
 
     # Throttle register's next state, !reset & (config ? bit 11 : throttle), beside the configuration terms
-    throttle_far = use(hold_group, "buf", "throttle, inverted, to its own next-state gate")
+    throttle_far = use(hold_group, "buf", "throttle, inverted, to every load but the room gate")
     throttle_true = use(throttle_group, "inv", "throttle, true")
     throttle_mux = use(throttle_group, "aoi22", "throttle next state, inverted")
     throttle_next = use(throttle_group, "inv", "throttle next state")
@@ -329,7 +329,7 @@ def main():
     connect(taken_n, "B", advance_net)
     connect(taken_n, "Y", "eco_throttle_taken_n")
     connect(taken, "A", "eco_throttle_taken_n")
-    connect(taken, "B", "eco_throttle_n")
+    connect(taken, "B", "eco_throttle_n_far")
     connect(taken, "Y", "eco_throttle_taken")
     connect(hold_next_n, "A", "eco_throttle_taken")
     connect(hold_next_n, "B", reset_n)
@@ -343,7 +343,7 @@ def main():
     leaving_n = use(hold_group, "oai21", "D1 leaving, inverted")
     leaving = use(hold_group, "inv", "D1 leaving")
     connect(hide, "A", "eco_throttle_hold_n")
-    connect(hide, "B", "eco_throttle_n")
+    connect(hide, "B", "eco_throttle_n_far")
     connect(hide, "Y", "eco_throttle_hide")
     connect(hide_n, "A", "eco_throttle_hide")
     connect(hide_n, "Y", "eco_throttle_hide_n")
@@ -356,17 +356,21 @@ def main():
     for cell, pin in room_pins:
         connect(cell, pin, "eco_throttle_d1_leaving")
 
-    # Port gates: the lanes' ready and the port's valid, each low in a hidden cycle
-    ready_gate = use(port_group, "nand2", "ready, inverted")
-    ready_inverter = use(port_group, "inv", "ready")
+    # Port gates: the lanes' ready and the port's valid, each low in a hidden cycle. The port's ready meets a
+    # spare inverter first, since every input port must meet a buffer or inverter before any logic.
+    ready_inverter = use(port_group, "inv", "port inverter of the lanes' ready")
+    hide_local = use(port_group, "nor2", "hide, from its complement, its B input left tied low")
+    ready_gate = use(port_group, "nor2", "ready")
+    connect(ready_inverter, "A", ready_port)
+    connect(ready_inverter, "Y", "eco_throttle_ready_port_n")
+    connect(hide_local, "A", "eco_throttle_hide_n")
+    connect(hide_local, "Y", "eco_throttle_hide_port")
+    connect(ready_gate, "A", "eco_throttle_ready_port_n")
+    connect(ready_gate, "B", "eco_throttle_hide_port")
+    connect(ready_gate, "Y", "eco_throttle_ready")
+    connect(ready_buffer, "A", "eco_throttle_ready")
     valid_gate = use(port_group, "nand2", "valid, inverted")
     valid_inverter = use(port_group, "inv", "valid")
-    connect(ready_gate, "A", ready_port)
-    connect(ready_gate, "B", "eco_throttle_hide_n")
-    connect(ready_gate, "Y", "eco_throttle_ready_n")
-    connect(ready_inverter, "A", "eco_throttle_ready_n")
-    connect(ready_inverter, "Y", "eco_throttle_ready")
-    connect(ready_buffer, "A", "eco_throttle_ready")
     connect(valid_buffer, "Y", "eco_throttle_valid_port")
     connect(valid_gate, "A", "eco_throttle_valid_port")
     connect(valid_gate, "B", "eco_throttle_hide_n")
@@ -374,22 +378,25 @@ def main():
     connect(valid_inverter, "A", "eco_throttle_valid_n")
     connect(valid_inverter, "Y", "disp_valid")
 
-    # Clock leaves and scan positions of both new flops
-    taken_flops = set()
-    for flop, name in ((throttle_flop, "eco_throttle"), (hold_flop, "eco_throttle_hold")):
-        leaf, chain, position, before, after, sinks = clock_and_chain(design, chains, design.place(flop), taken_flops,
-                                                                     low_enough)
-        taken_flops.update((before, after))
+    # Clock leaf and scan position of both new flops, spliced in a row between two flops of that leaf, so that
+    # the throttle register's output sees the hold register's scan input beside it
+    leaf, chain, position, before, after, sinks = clock_and_chain(design, chains, design.place(throttle_flop), set(),
+                                                                 low_enough)
+    for flop in (throttle_flop, hold_flop):
         connect(flop, "CLK", leaf)
         connect(flop, "SE", design.net(before, "SE"))
-        connect(flop, "SI", design.net(before, "QN"))
-        connect(flop, "D", f"{name}_next")
-        connect(flop, "QN", f"{name}_n")
-        connect(after, "SI", f"{name}_n")
-        lines.append(f"chain {flop} {chain} {position} {before} {after}")
         lines.append(f"leaf {flop} {leaf} {sinks}")
-        print(f"eco_throttle_plan: {flop} on {leaf} ({sinks} registers), chain {chain} between "
-              f"{before} and {after}")
+    connect(throttle_flop, "SI", design.net(before, "QN"))
+    connect(throttle_flop, "D", "eco_throttle_next")
+    connect(throttle_flop, "QN", "eco_throttle_n")
+    connect(hold_flop, "SI", "eco_throttle_n")
+    connect(hold_flop, "D", "eco_throttle_hold_next")
+    connect(hold_flop, "QN", "eco_throttle_hold_n")
+    connect(after, "SI", "eco_throttle_hold_n")
+    lines.append(f"chain {throttle_flop} {chain} {position} {before} {hold_flop}")
+    lines.append(f"chain {hold_flop} {chain} {position} {throttle_flop} {after}")
+    print(f"eco_throttle_plan: {throttle_flop} and {hold_flop} on {leaf} ({sinks} registers), chain {chain} between "
+          f"{before} and {after}")
 
     # Every existing net that the edit changes is rerouted, so none may hold wires above the highest layer
     changed = set()

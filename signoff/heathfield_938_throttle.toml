@@ -80,7 +80,7 @@ except = [
   "spare_28_sdfh_11",
   "spare_28_sdfh_12",
 ]
-reason = "release 2.1 builds the dispatch throttle from 19 spare cells of release 2.0 and routes only the ECO's nets on M2 to M5, so the two spare flops become new sinks of an existing clock leaf"
+reason = "release 2.1 builds the dispatch throttle from 20 spare cells of release 2.0 and routes only the ECO's nets on M2 to M5, so the two spare flops become new sinks of an existing clock leaf"
 
 # Planned figures of the edit, set before its first layout run
 [[goal]]
@@ -101,4 +101,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 36
+max = 35
