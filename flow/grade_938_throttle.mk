@@ -77,3 +77,41 @@ $(THROTTLE_REPORTS)/paths_edit_estimated.txt: $(THROTTLE_RESULTS)/6_1_edit.odb $
 .PHONY: throttle-paths-plan
 throttle-paths-plan: $(THROTTLE_REPORTS)/paths_before_routed.txt $(THROTTLE_REPORTS)/paths_before_estimated.txt \
     $(THROTTLE_REPORTS)/paths_edit_estimated.txt
+
+# Picture of the release 2.1 layout for the documents, the used spares in red and the ECO's nets in blue
+.PHONY: throttle-picture
+throttle-picture: $(THROTTLE_RESULTS)/6_final.gds $(CURDIR)/flow/throttle_picture.py
+	mkdir -p $(CURDIR)/doc/images
+	$(or $(PYTHON_EXE),python3) flow/throttle_picture.py $(THROTTLE_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/6_final.def \
+	  $(THROTTLE_RESULTS)/plan.txt $(THROTTLE_RESULTS)/eco_nets.txt $(CURDIR)/doc/images/throttle.png
+
+# Release 2.1: releases 1.0 and 2.0 where their layouts are missing, the patched sources and their synthesis, the
+# ECO on release 2.0's routed layout, the layout checksums, the project's checks and the sign-off.
+# Every step after the layout runs even when one before it fails, and the target fails at the end if any did.
+THROTTLE_SIGNOFF_OUT ?= build/signoff/grade_938_throttle
+.PHONY: eco-throttle
+eco-throttle:
+	$(MAKE) in-order-sources
+	$(MAKE) throttle-sources
+	test -f $(ECO_RESULTS)/6_final.def || $(MAKE) tech synth layout eco
+	test -f $(GRADE_ECO_RESULTS)/6_final.def || { $(MAKE) grade-938-tech && $(MAKE) grade-938-synth && $(MAKE) grade-938-eco; }
+	$(MAKE) throttle-synth
+	$(MAKE) grade-938-throttle-layout
+	status=0; \
+	scripts/layout_checksums.sh || status=1; \
+	$(MAKE) throttle-checks || status=1; \
+	signoff run signoff/heathfield_938_throttle.toml $(SIGNOFF_FLAGS) --out $(THROTTLE_SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+# The checksum comparison must fail on a record with one release's sum changed
+.PHONY: layout-checksums-selftest
+layout-checksums-selftest:
+	mkdir -p build/layout_checksums
+	sed '/^2.0 /s/ ./ 0/' runs/layout_checksums.txt > build/layout_checksums/bad_record.txt
+	! cmp -s runs/layout_checksums.txt build/layout_checksums/bad_record.txt
+	if LAYOUT_CHECKSUM_RECORD=build/layout_checksums/bad_record.txt scripts/layout_checksums.sh \
+	    > build/layout_checksums/selftest.log 2>&1; then \
+	  echo "layout-checksums-selftest: FAIL, a changed sum passed"; exit 1; \
+	fi
+	grep "FAIL, release 2.0 final DEF differs" build/layout_checksums/selftest.log
+	@echo "layout-checksums-selftest: PASS, the record with release 2.0's sum changed failed"
