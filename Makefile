@@ -14,6 +14,7 @@ include tools/tools.mk
 -include scripts/grade_938_checks.mk
 -include flow/grade_938_release.mk
 -include eco/throttle/throttle.mk
+-include eco/throttle/bench.mk
 -include flow/grade_938_throttle.mk
 -include scripts/throttle_equivalence.mk
 
