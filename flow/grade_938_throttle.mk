@@ -86,7 +86,8 @@ throttle-picture: $(THROTTLE_RESULTS)/6_final.gds $(CURDIR)/flow/throttle_pictur
 	  $(THROTTLE_RESULTS)/plan.txt $(THROTTLE_RESULTS)/eco_nets.txt $(CURDIR)/doc/images/throttle.png
 
 # Release 2.1: releases 1.0 and 2.0 where their layouts are missing, the patched sources and their synthesis, the
-# ECO on release 2.0's routed layout, the layout checksums, the project's checks and the sign-off.
+# ECO on release 2.0's routed layout, the layout checksums, the throttle runs, the RTL proof against release 1.1,
+# the project's checks and the sign-off.
 # Every step after the layout runs even when one before it fails, and the target fails at the end if any did.
 THROTTLE_SIGNOFF_OUT ?= build/signoff/grade_938_throttle
 .PHONY: eco-throttle
@@ -99,6 +100,8 @@ eco-throttle:
 	$(MAKE) grade-938-throttle-layout
 	status=0; \
 	scripts/layout_checksums.sh || status=1; \
+	$(MAKE) throttle-bench || status=1; \
+	$(MAKE) throttle-rtl-equivalence || status=1; \
 	$(MAKE) throttle-checks || status=1; \
 	signoff run signoff/heathfield_938_throttle.toml $(SIGNOFF_FLAGS) --out $(THROTTLE_SIGNOFF_OUT) || status=1; \
 	exit $$status

@@ -38,6 +38,15 @@ step in-order-function signoff run signoff/heathfield_in_order.toml --only lock,
 step in-order-rtl-equivalence make in-order-rtl-equivalence
 step in-order-bench-selftest make in-order-bench-selftest
 
+# Release 2.1: the throttle sources, their sign-off of the sources with the in-order and throttle runs, their proof
+# against release 1.1, the throttle runs and the bench's self-test
+step throttle-sources make throttle-sources
+step throttle-function signoff run signoff/heathfield_938_throttle.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/test-throttle-function
+step throttle-rtl-equivalence make throttle-rtl-equivalence
+step throttle-bench make throttle-bench
+step throttle-bench-selftest make throttle-bench-selftest
+
 # 938 MHz grade: synthesis of the release 1.1 sources at its clock, its flow through global placement, its early
 # sign-off and its floorplan and scan targets
 step grade-synthesis make grade-938-synth
