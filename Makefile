@@ -17,6 +17,7 @@ include tools/tools.mk
 -include eco/throttle/bench.mk
 -include flow/grade_938_throttle.mk
 -include scripts/throttle_equivalence.mk
+-include scripts/throttle_checks.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth

@@ -88,14 +88,18 @@ if {$spef ne ""} {
 
 # Measure the insertion delay of every register
 # Each latency is midway between the early and the late arrival, as the stage figures take it. The sinks leave out
-# the macros and clock gates, and the spare flops are left out by name because their clock pins are tied low.
+# the macros and clock gates, and the spare flops whose clock pins are tied low. A spare flop that a metal-only ECO
+# put on a clock leaf counts as a register.
 source [file join [file dirname [info script]] .. flow stage_report.tcl]
 set sinks [::clock_arrival::sinks clk]
 if {[dict size $sinks] != 1} { fail "expected one corner of register latencies, found [dict size $sinks]" }
 set latencies {}
 dict for {pin time} [lindex $sinks 1] {
     set name [string map {\\ {}} [get_full_name $pin]]
-    if {[string match spare_* $name]} continue
+    if {[regexp {^(spare_[0-9]+_[a-z0-9]+_[0-9]+)/} $name -> spare]} {
+        set clock_net [[[[ord::get_db_block] findInst $spare] findITerm CLK] getNet]
+        if {$clock_net eq "NULL" || [string match spare_*_tie_low [$clock_net getName]]} continue
+    }
     dict set latencies $name $time
 }
 if {[dict size $latencies] == 0} { fail "no register clock pin has a clock arrival" }

@@ -28,9 +28,17 @@ def plain(name):
     return name.replace("\\", "")
 
 
-if len(sys.argv) != 2:
-    fail("usage: spare_spacing.py LAYOUT.def")
+if len(sys.argv) not in (2, 4) or (len(sys.argv) == 4 and sys.argv[2] != "--used-plan"):
+    fail("usage: spare_spacing.py LAYOUT.def [--used-plan PLAN]")
 def_path = sys.argv[1]
+
+# After a metal-only ECO, a group may lack a kind only where the ECO's plan used that group's spares of that kind
+used_kinds = set()
+if len(sys.argv) == 4:
+    for line in open(sys.argv[3]):
+        fields = line.split()
+        if fields and fields[0] == "spare":
+            used_kinds.add((int(fields[2]), fields[3].upper().replace("SDFH", "SDFH")))
 if "FLOW_HOME" not in os.environ:
     fail("FLOW_HOME is not set")
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -215,6 +223,10 @@ short = []
 for group in groups:
     kinds = {re.match(r"^([A-Z]+[0-9]*)", master).group(1) for number, master, _ in spares.values() if number == group}
     missing = [kind for kind in KINDS if kind not in kinds]
+    used = [kind for kind in missing if (int(group), kind) in used_kinds]
+    if used:
+        print(f"spare_spacing: group {group} has no {' '.join(used)} left, all used by the ECO's plan")
+    missing = [kind for kind in missing if kind not in used]
     if missing:
         short.append(f"group {group} lacks {' '.join(missing)}")
 print(f"spare_spacing: {len(groups) - len(short)} of {len(groups)} groups hold every kind of {' '.join(KINDS)}")

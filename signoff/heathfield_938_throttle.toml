@@ -30,8 +30,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement, and the two throttle flops are spliced in by the ECO"
 
+# The workload power is also measured with the throttle on: -D power_workload=test=throttle
+[vars]
+power_workload = "test=workload"
+
 [power]
-workload = "test=workload"
+workload = "$power_workload"
 
 # Runs of the in-order debug mode and of the dispatch throttle, beside the twelve runs of release 1.0
 [[extra_bench]]
