@@ -363,9 +363,9 @@ throttle-power-throttled:
 	grep -q "^\[vars\]" $(THROTTLE_CONFIG) || \
 	  { echo "throttle-power: FAIL, $(THROTTLE_CONFIG) has no [vars] table, so the workload cannot be switched to test=throttle"; \
 	    exit 1; }
-	signoff run $(THROTTLE_CONFIG) --only power -j $(THROTTLE_CHECK_THREADS) -D $(THROTTLE_POWER_VAR)=test=throttle \
+	signoff run $(THROTTLE_CONFIG) --only power -j $(THROTTLE_CHECK_THREADS) -D $(THROTTLE_POWER_VAR)=+test=throttle \
 	  --out $(THROTTLE_POWER_OUT)-throttled
-	@echo "throttle-power: throttled, test=throttle: $$($(call throttle_power_figure,$(THROTTLE_POWER_OUT)-throttled)) mW"
+	@echo "throttle-power: throttled, +test=throttle: $$($(call throttle_power_figure,$(THROTTLE_POWER_OUT)-throttled)) mW"
 
 throttle-power:
 	status=0; \
