@@ -340,3 +340,126 @@ the bench run or layout run that covers it. Bench runs are named by their
        The RTL and the bench are unchanged.
      - the grade's bench and power check at 1066 ps, whose report states
        the period of the workload run (run 32)
+
+Dispatch throttle (release 2.1)
+-------------------------------
+
+The release 2.1 plan, the dispatch throttle as a metal-only ECO on the
+routed release 2.0 layout, was first worked through the dispatch pipeline
+of the RTL as built (dispatch select, the D1 stage, the dispatch register
+and its ``disp_ready`` enable), which gave T1 and T2. It was then reviewed
+from the requirements, the whole plan, the RTL of dispatch and select, the
+grade's sign-off configuration and the release 1.1 proof scripts, which gave
+T3 to T7. The Heathfield-OC specification, section "Dispatch throttle
+(release 2.1)", holds every fix, and the checks of T1 to T7 are recorded in
+run 36.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - Dispatch select is limited to a grant in every second cycle, with
+       grants in cycles t and t+2. The lanes drop ``disp_ready`` in t+1, so
+       the D1 stage holds, and raise it in t+2. The held instruction is
+       loaded at the end of t+2 and the next one at the end of t+3, so
+       handshakes fall in t+3 and t+4.
+     - serious
+     - The state of the cycle after a handshake depends on ``disp_ready``,
+       so the fix is on the ``disp_ready`` paths. A hold register,
+       ``dispatch_hold``, is set for the cycle after each handshake while
+       ``throttle`` is 1, and hides that cycle. One gate behind the
+       ``disp_valid`` output buffer holds the port's valid low, and one gate
+       between the spare inverter that ``disp_ready`` now meets and its port
+       buffer holds the lanes' ready low inside the block, so the dispatch register and every internal use of
+       the handshake hold. Both gates stand in spare group 3 beside the pins.
+     - ``throttle_ready``: ``disp_ready`` dropped at random, with the check
+       in every cycle that no two consecutive cycles carry a handshake
+   * - T2
+     - The spare flops have no reset, so ``throttle`` could come out of
+       reset at 1 and throttle a block that decode never configured.
+     - minor
+     - ``throttle`` takes the write and keep terms of the ``in_order``
+       register, which the reset register clears, so it is 0 out of reset.
+       ``dispatch_hold`` has no reset of its own. Its next state takes the
+       port's valid, which the dispatch reset holds low, so it is 0 in
+       reset and whenever ``throttle`` is 0.
+     - ``throttle_reset``: four resets with the bit set, after which the
+       block must dispatch at the full rate, and a packet that sets the bit
+       in the first cycle out of reset. The four-state reset simulation on
+       the final netlist (``make throttle-checks``)
+   * - T3
+     - Collector room assumes that the collector in D1 leaves in every
+       cycle, but with the throttle it leaves only in a handshake cycle.
+       With the lanes always ready, three warps of independent instructions
+       without a destination and every collector busy, the room, select and
+       rename terms repeat every four cycles (counted term by term, not
+       simulated), and rename cancels every third select. The round-robin
+       pointer moves on at every select, so the selects run A, B, C and C
+       is cancelled every time. With six warps, two warps starve. The total
+       still reads 500 per 1,000 cycles, so an eight-warp workload cannot
+       show it.
+     - serious
+     - Collector room counts the collector in D1 as leaving only in a cycle
+       that is not hidden (``d1_valid`` and not the hide term). The term is
+       built from the D1 valid bit and the two new registers by a spare
+       ``OAI21x1`` and ``INVx2`` of group 28, so it arrives early in the
+       select path, and it replaces the D1 valid bit at the two room gates.
+     - ``throttle_warps3`` and ``throttle_warps6``: each warp's dispatch
+       count in a throttled stream of three and of six warps
+   * - T4
+     - The release 1.1 proof ties one register, pairs signals by name,
+       proves each pair over one cycle without induction and requires equal
+       register lists. With only ``throttle`` tied, ``dispatch_hold`` stays
+       free, and from a state with it at 1 the patched ``disp_valid`` and
+       dispatch enables differ from release 1.1's, so the proof cannot pass.
+     - serious
+     - The proof ties both new registers to 0. This is sound because the
+       next state of ``dispatch_hold`` is 0 whenever ``throttle`` is 0. The
+       register lists must differ by exactly ``u_input.throttle`` and
+       ``u_collector_control.dispatch_hold``.
+     - ``make throttle-rtl-equivalence``, and its self-test, which must
+       fail on a copy with a changed collector-room term (``make
+       throttle-rtl-equivalence-selftest``)
+   * - T5
+     - A handshake in the last cycle with ``throttle`` at 1 sets the hold
+       register for the next cycle, in which the block should already
+       behave as release 2.0, so clearing the bit hides one more cycle.
+     - minor
+     - The hide term takes ``throttle`` as well as ``dispatch_hold``, so a
+       cycle with ``throttle`` at 0 is never hidden.
+     - ``throttle_switch``: the bit cleared by a packet accepted in cycle
+       t, with and without a handshake in t+1, and a handshake required in
+       every cycle from t+2 on with the lanes ready
+   * - T6
+     - In a hidden cycle ``disp_valid`` is low at the port while the
+       dispatch register holds, so the interface's load rule, stated with
+       ``disp_valid``, no longer holds at the port.
+     - minor
+     - The interface states the load rule on the register's own valid bit.
+       It also states that ``disp_valid``, once high, stays high until its
+       handshake, and that in the hidden cycle after a handshake it is low
+       while the next instruction is held and shown again unchanged.
+     - the Heathfield-OC interface, section "Dispatch throttle (release
+       2.1)", and the bench's port checker, which fails a dispatch output
+       that changes during a stall, a ``disp_valid`` that is high in a
+       hidden cycle, and two handshakes in consecutive cycles
+   * - T7
+     - The spare groups hold only inverting gates, one ``BUFx2`` and a tie,
+       and ``SDFHx1`` has only an inverted output. Each planned gate
+       therefore becomes a ``NAND2x1`` and an ``INVx2``, about 13 um away
+       in each direction from the control pins, so a slack planned for a
+       single gate in place is too high.
+     - minor
+     - Each function is planned from the spare stages that it really takes,
+       group by group, and the edit is timed with those stages and their
+       detours in place. The worst planned setup slack is +74.3 ps, on the
+       room paths from the new registers, above the floor of 57.1 ps
+       (release 2.0's routed WNS of 89.1 ps less the 32 ps stage margin).
+     - the planned slack of the touched paths in the specification, built
+       from the real spare stages (``make throttle-paths-plan``)

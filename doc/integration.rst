@@ -857,3 +857,101 @@ against a target of 150 ps, and stands in the pending list. Its cost on
 the worst paths is the derate on the excess, and the setup slack above
 includes it. The grade is signed off only when the sign-off command passes
 at its level with that list empty.
+
+Dispatch throttle (release 2.1)
+-------------------------------
+
+Release 2.1 adds a dispatch throttle to release 2.0, so that firmware can
+cap each sub-core's dispatch rate, and with it the block's current, at boot
+or around a workload. Bit 11 of a configuration packet sets and clears it.
+The Heathfield-OC interface document gives the bit, its register, its
+timing and the rule at the dispatch port, and the Heathfield-OC
+specification, section "Dispatch throttle (release 2.1)", gives the design.
+Release 2.1 is a metal-only ECO on the routed layout of release 2.0, built
+from its spare cells (``make eco-throttle``).
+
+Change for decode
+~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 2.0 ignore bit 11 of a configuration packet, and release
+2.1 reads it. Drive bit 11 to 0 in every configuration packet unless you
+want the throttle. A decode built to an earlier interface may send any
+value there, and a 1 then limits dispatch to one instruction in two cycles.
+Bits 73:12 stay ignored, and the rule for bit 10 holds. A packet that
+changes only bit 11 leaves the input register at once, with no drain, and a
+reset turns the throttle off.
+
+The lanes need no change. The dispatch port keeps its valid/ready rule, and
+while the bit is 1, ``disp_valid`` is low in the cycle after each handshake.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+These items are those of release 2.0:
+
+* the die, the core, every signal pin shape and the pin order on every
+  edge
+* the supply pins and the M8 and M9 grid
+* the places of the nine macros and of every cell, since the edit adds,
+  removes, moves and resizes none
+* the base layers, since the edit uses only spare cells
+* the clock tree, except for two new sinks on leaf
+  ``clknet_leaf_91_clock_trunk_net_1``
+* every shape on M6 to M9 and on the vias above M5, so the chip's routing
+  over the block is unaffected
+* the ports, the modes and the port budgets
+
+Only the masks of M1 to M5 and V1 to V4 are made again. The sign-off of
+release 2.1 holds its base layers, pins, pin order, outline, clock tree and
+the layers M6 to M9 with their vias to those of the final layout of release
+2.0.
+
+Sign-off measures the registers' mean insertion delay at 276.7 ps at SS
+and 167.1 ps at FF on the routed layout of release 2.1 (run 36), within the
+figures of release 2.0 in Clock insertion delay, so keep balancing the
+chip's tree to those. The open
+items of release 2.0 hold for release 2.1 too.
+
+What changes
+~~~~~~~~~~~~
+
+The two dispatch handshake pins meet new cells. ``disp_ready`` now meets a
+spare ``INVx2`` of spare group 3, about 9 um from its pin, in place of its
+``BUFx3`` port buffer, which now stands behind the throttle's ready gate.
+``disp_valid`` is driven by a spare ``INVx2`` of the same group in place of
+its ``BUFx2`` output buffer. The input load of ``disp_ready`` and the drive
+of ``disp_valid`` are therefore those of these inverters, and the views of
+release 2.1 carry them. Both paths stay within the port budgets of release
+2.0, with the planned slack that the specification gives.
+
+The two new flops join leaf ``clknet_leaf_91_clock_trunk_net_1``, which now
+clocks 35 registers in place of 33. Its load grows by 6.5 fF, of which
+0.9 fF are the two clock pins and the rest the rerouted leaf wire, and the
+latency spread over its registers is 1.9 ps at SS, against 2.3 ps for
+release 2.0 timed the same way (run 36).
+
+Scan chain 13 is two flops longer. Take the flop order and the inversions
+of release 2.1 from its own chain record,
+build/flow/results/asap7/heathfield/grade_938_throttle/scan_chains.txt,
+which ``make eco-throttle`` writes, because the record of release 2.0 does
+not fit it. The edit uses 20 of the 448 spare cells, and the others stay
+tied, so a later metal-only fix can still take its gates from them.
+
+The workload power at TT is 107.1 mW with the throttle on and 111.9 mW with
+it off (run 36), against release 2.0's figure in Timing, power and drop. It rests
+on the macros' assumed power and typical timing view, so it is an estimate.
+
+Views of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+You build the views of release 2.1 from its final routed database with::
+
+    make throttle-views
+
+The views are written to build/grade_938_throttle/views, with the same file names as
+those of release 1.0, so keep the releases in separate folders. They hold
+the same modes and corners as the views of release 2.0 and are written and
+read as the Hand-off views section describes. ``make
+throttle-liberty-check`` holds every arc to the block's own timing. Time
+the chip again with these views, because the arcs of ``disp_ready`` and
+``disp_valid`` differ from those of release 2.0.

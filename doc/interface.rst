@@ -38,7 +38,10 @@ Port                    Dir   Bits   Use
 Every input and output is registered next to its pin, except that the
 ``inst_ready``, ``disp_valid`` and ``credit_return`` registers are followed by
 an AND with the reset register, and ``disp_ready`` also reaches the dispatch
-register enable and dispatch select.
+register enable and dispatch select. From release 2.1 on, ``disp_valid`` and
+``disp_ready`` also pass a gate of the dispatch throttle next to their pins.
+The other input of each gate comes from registers, so ``disp_valid`` still
+depends on no input in the same cycle.
 
 Instruction port
 ----------------
@@ -83,7 +86,9 @@ Configuration packet (bit 74 = 1)
 Bits       Field           Meaning
 =========  ==============  ====================================================
 74         ``kind``        1
-73:11      none            ignored
+73:12      none            ignored
+11         ``throttle``    1 sets the dispatch throttle, 0 clears it
+                           (release 2.1, ignored in releases 1.0 to 2.0)
 10         ``in_order``    1 sets the in-order debug mode, 0 clears it
                            (release 1.1, ignored in release 1.0)
 9:8        ``hash``        bank hash function, 0 to 3
@@ -97,12 +102,17 @@ any value there. From release 1.1 on, decode must drive bit 10 to 0 in every
 configuration packet unless it wants the in-order debug mode, because a 1
 now changes the dispatch order.
 
+Releases 1.0 to 2.0 ignore bit 11 in the same way. From release 2.1 on,
+decode must drive bit 11 to 0 in every configuration packet unless it wants
+the dispatch throttle, because a 1 now limits dispatch to one instruction in
+two cycles.
+
 Configuration registers
 -----------------------
 
 The configuration registers are written only by configuration packets and
-cannot be read back. Release 1.0 has the first two, and release 1.1 adds
-``in_order``.
+cannot be read back. Release 1.0 has the first two, release 1.1 adds
+``in_order``, and release 2.1 adds ``throttle``.
 
 =================  =====  ======  =============================================
 Register           Bits   Reset   Meaning
@@ -111,6 +121,8 @@ Register           Bits   Reset   Meaning
 ``hash_select``    2      0       selects the bank of each register
 ``in_order``       1      0       every warp dispatches in program order
 (release 1.1)                     (see In-order debug mode below)
+``throttle``       1      0       no two consecutive cycles carry a dispatch
+(release 2.1)                     handshake (see Dispatch throttle below)
 =================  =====  ======  =============================================
 
 Register r of warp w is held in bank ``r[0] ^ hash(w, r[4:1])`` at row
@@ -218,6 +230,38 @@ No target is set on the dispatch rate in this mode. The in_order run measured
 Eight warps served round robin hide the one-at-a-time limit within a warp, so
 a stream of fewer warps, or of dependent instructions, dispatches less often.
 
+Dispatch throttle (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Firmware can set the dispatch throttle at boot or around a workload to cap
+the block's dispatch rate, and with it the block's current and current
+steps. While the ``throttle`` register is 1, the cycle after each handshake
+on the dispatch port is hidden. In a hidden cycle ``disp_valid`` is low
+whatever the dispatch register holds, and the block ignores ``disp_ready``. No two consecutive cycles therefore carry a
+handshake (``disp_valid`` and ``disp_ready`` both high). With the lanes
+always ready and work always waiting, the block dispatches 500 instructions
+per 1,000 cycles. The throttle run measured 500 dispatches in its
+1,000-cycle window with all eight warps sending (run 36).
+
+The load rule of Dispatch port cannot be read at the port while the bit is
+1, because in a hidden cycle ``disp_valid`` is low while the dispatch
+register holds its instruction. Stated on the register's own valid bit, it
+holds in every release and mode. The dispatch register is loaded when
+``disp_ready`` is high in a cycle that is not hidden, or when the register
+is empty.
+
+``disp_valid``, once high, stays high until its handshake. Outside reset, it
+is low while the register holds an instruction only in the hidden cycle right
+after a handshake. The dispatch outputs already carry that instruction in the
+hidden cycle, and the next cycle shows it again, unchanged, with
+``disp_valid`` high. An instruction that the register holds in a hidden cycle
+is therefore on the port one cycle later than with the bit at 0, and the cycle
+counts of Writeback port can grow by that cycle.
+
+Nothing else changes. Dispatch order, the operands, the credits, the memory
+rule and the in-order debug mode are as with the bit at 0. While the
+register is 0 the block behaves exactly as release 2.0.
+
 Writeback port
 --------------
 
@@ -256,8 +300,8 @@ Cycle      What is seen
            low, ``wb_valid`` is ignored, and the control registers are cleared
 k+1        out of reset: ``inst_ready`` is high, so a packet offered in this
            cycle is accepted, decode holds four credits per warp, every warp is
-           enabled, hash function 0 is selected, and (release 1.1) the
-           in-order debug mode is off
+           enabled, hash function 0 is selected, (release 1.1) the in-order
+           debug mode is off, and (release 2.1) the dispatch throttle is off
 =========  ====================================================================
 
 A reset discards every instruction in the block, so decode and the lanes must
@@ -353,6 +397,45 @@ Reset while ``in_order`` is set        The register is cleared with the other
                                        reset in the out-of-order mode. Decode
                                        must send a packet with bit 10 set to
                                        return to the in-order mode.
+``throttle`` set in mid-traffic        The packet leaves the input register at
+(release 2.1)                          once, with no drain. Once the bit has
+                                       taken effect, the cycle after every
+                                       handshake is hidden. The instructions
+                                       in the block keep their order and
+                                       operands, and only reach the port less
+                                       often.
+``throttle`` cleared in mid-traffic    The packet leaves at once, with no
+(release 2.1)                          drain. Once the bit has taken effect, no
+                                       cycle is hidden, including the one
+                                       after a handshake in the last cycle with
+                                       the bit set, and the block dispatches
+                                       as release 2.0 does.
+``throttle`` set by a packet that      The bit takes effect at the end of the
+changes the hash (release 2.1)         packet's first cycle in the input
+                                       register, as the warp enables do. The
+                                       packet then waits there for the drain,
+                                       which runs at the throttled rate, and
+                                       the hash changes when the block is
+                                       empty. An instruction that the dispatch
+                                       register holds in a hidden cycle counts
+                                       as still in the block.
+Reset while ``throttle`` is set        The register is cleared with the other
+(release 2.1)                          control registers, and the first cycle
+                                       out of reset is not hidden, so the block
+                                       leaves reset at the full rate. Decode
+                                       must send a packet with bit 11 set to
+                                       throttle the block again.
+``throttle`` and ``in_order`` both     Both rules hold. Every warp dispatches
+set (release 2.1)                      in program order, as In-order debug
+                                       mode states, and no two consecutive
+                                       cycles carry a handshake. One packet can
+                                       set or clear both bits, with no drain.
+``disp_ready`` low while ``throttle``  A cycle in which the lanes hold
+is set (release 2.1)                   ``disp_ready`` low carries no handshake
+                                       and hides no cycle. The held instruction
+                                       is transferred in the first cycle with
+                                       ``disp_ready`` high, and the cycle after
+                                       that transfer is hidden.
 =====================================  ========================================
 
 Configuration timing
@@ -374,3 +457,13 @@ of cycle t+1, as the warp enables do, and the packet leaves the input register
 as above, at the end of cycle t+1 or after the drain that a hash change needs.
 Setting the bit only narrows which instructions may issue, and clearing it
 restores the rules of release 1.0, so ``in_order`` alone needs no drain.
+
+In release 2.1 the ``throttle`` register takes bit 11 of the packet at the end
+of cycle t+1, as the other configuration registers do, and the packet leaves
+the input register as above. The bit only decides which cycles are hidden, so
+setting or clearing it needs no drain. A cycle is hidden when the cycle before
+it carried a handshake and the register is 1 in both. For a packet accepted in
+cycle t that sets the bit, a handshake in cycle t+2 is therefore the first
+that hides the cycle after it. For one that clears the bit, a handshake in
+cycle t+1 hides no further cycle, and from cycle t+2 on the block behaves as
+release 2.0.

@@ -1403,25 +1403,25 @@ is the estimate itself, which reads 16 ps below the routed figure on the room
 paths and 80 ps below it on the port's ready. The scan links and scan enable
 nets have no functional path, and their shift-mode hold is given instead.
 
-============================================  ================  ================
-Paths                                         Release 2.0       Planned
-                                              setup / hold (ps) setup / hold (ps)
-============================================  ================  ================
-``disp_ready`` to the dispatch register       +150.2 / +38.7    +78.8 / +65.5
-``disp_valid`` from the dispatch register     +271.4 / +91.3    +191.0 / +96.5
-Dispatch valid bit                            +271.4 / +99.0    +191.0 / +56.3
-D1 valid bit to collector room                +154.2 / +49.4    +90.4 / +51.8
-``throttle`` and ``dispatch_hold`` to room    new               +74.3 / +30.1
-Hide term to the port gates                   new               +91.7 / +117.1
-Hold next state                               new               +230.7 / +53.1
-Throttle next state                           new               +378.2 / +67.4
-Dispatch reset                                +301.3 / +22.3    +227.6 / +28.4
-Keep and write terms                          +429.2 / +75.0    +401.0 / +79.2
-Bit 11 of the input register                  +720.6 / +19.2    +672.8 / +32.0
-Clock leaf 91, to and from its registers      +104.9 / +17.1    +102.4 / +17.1
-Scan link into the new flops, shift hold      +20.0             +20.8
-Scan enable net and tie nets                  no timed path     no timed path
-============================================  ================  ================
+============================================  ==================  ==================
+Paths                                         Release 2.0         Planned
+                                              setup / hold (ps)   setup / hold (ps)
+============================================  ==================  ==================
+``disp_ready`` to the dispatch register       +150.2 / +38.7      +78.8 / +65.5
+``disp_valid`` from the dispatch register     +271.4 / +91.3      +191.0 / +96.5
+Dispatch valid bit                            +271.4 / +99.0      +191.0 / +56.3
+D1 valid bit to collector room                +154.2 / +49.4      +90.4 / +51.8
+``throttle`` and ``dispatch_hold`` to room    new                 +74.3 / +30.1
+Hide term to the port gates                   new                 +91.7 / +117.1
+Hold next state                               new                 +230.7 / +53.1
+Throttle next state                           new                 +378.2 / +67.4
+Dispatch reset                                +301.3 / +22.3      +227.6 / +28.4
+Keep and write terms                          +429.2 / +75.0      +401.0 / +79.2
+Bit 11 of the input register                  +720.6 / +19.2      +672.8 / +32.0
+Clock leaf 91, to and from its registers      +104.9 / +17.1      +102.4 / +17.1
+Scan link into the new flops, shift hold      +20.0               +20.8
+Scan enable net and tie nets                  no timed path       no timed path
+============================================  ==================  ==================
 
 No planned hold slack is below that of release 2.0's worst hold path
 (+13.6 ps at FF), so no hold buffer is planned. The worst planned setup
