@@ -372,3 +372,16 @@ throttle-power:
 	$(MAKE) --no-print-directory throttle-power-unthrottled || status=1; \
 	$(MAKE) --no-print-directory throttle-power-throttled || status=1; \
 	exit $$status
+
+# The kinds check must fail on the spares left when the plan's used kinds are not given
+.PHONY: throttle-spare-kinds-selftest
+throttle-spare-kinds-selftest:
+	@$(call throttle_check_inputs,$(THROTTLE_SPARE_DIR)/free.def)
+	mkdir -p $(THROTTLE_SPARE_SELFTEST)
+	grep -v '^spare ' $(THROTTLE_CHECK_PLAN) > $(THROTTLE_SPARE_SELFTEST)/plan_without_spares.txt
+	if python3 scripts/spare_spacing.py $(THROTTLE_SPARE_DIR)/free.def --used-plan $(THROTTLE_SPARE_SELFTEST)/plan_without_spares.txt \
+	    > $(THROTTLE_SPARE_SELFTEST)/kinds.log 2>&1; then \
+	  echo "throttle-spare-kinds-selftest: FAIL, groups without their used kinds passed"; exit 1; \
+	fi
+	grep "^spare_spacing: MISS kinds: 3 groups lack a kind" $(THROTTLE_SPARE_SELFTEST)/kinds.log
+	@echo "throttle-spare-kinds-selftest: PASS, the spares left failed on kinds without the plan's used spares"
