@@ -452,3 +452,21 @@ run that did not reach sign-off's timing.
      - 0
      - 7,478 (sign-off's count)
      - 34
+   * - Throttle layout ECO, four layouts of the plan
+     - sign-off checks by group; layout d passes layout, decks, timing and logic
+     - +82.6
+     - 0
+     - 32.0 / 13.6
+     - 0
+     - 0
+     - 7,478 (sign-off's count)
+     - 35
+   * - Release 2.1
+     - SIGNOFF PASS, every own check passed but one pending clock target
+     - +82.6
+     - 0
+     - 32.0 / 13.6
+     - 0
+     - 0
+     - 7,478 (sign-off's count)
+     - 36

@@ -57,6 +57,35 @@ heathfield_938,setup_slack_ns,0.098248
 heathfield_938,synth_cells,33982
 heathfield_938,timed_endpoints,46034
 heathfield_938,wire_length_um,405865
+heathfield_938_throttle,bench_banks_hash0_bank0_per_200,100
+heathfield_938_throttle,bench_banks_hash0_split_per_200,200
+heathfield_938_throttle,bench_banks_hash1_bank0_per_200,100
+heathfield_938_throttle,bench_banks_hash1_split_per_200,200
+heathfield_938_throttle,bench_banks_hash2_bank0_per_200,100
+heathfield_938_throttle,bench_banks_hash2_split_per_200,200
+heathfield_938_throttle,bench_banks_hash3_bank0_per_200,100
+heathfield_938_throttle,bench_banks_hash3_split_per_200,200
+heathfield_938_throttle,bench_cycles,1757
+heathfield_938_throttle,bench_dispatch_per_kcycle,1000
+heathfield_938_throttle,bench_fairness_worst_wakeup_cycles,3
+heathfield_938_throttle,bench_reset_hash0_bank0_per_200,100
+heathfield_938_throttle,bench_stream_long_latency_per_kcycle,1000
+heathfield_938_throttle,bench_stream_with_loads_latency14_per_kcycle,1000
+heathfield_938_throttle,bench_stream_with_loads_per_kcycle,1000
+heathfield_938_throttle,bench_stream_with_waiting_per_kcycle,1000
+heathfield_938_throttle,bench_taglimit_stream_per_kcycle,1000
+heathfield_938_throttle,cell_area_um2,7478.26
+heathfield_938_throttle,core_area_um2,20610.3
+heathfield_938_throttle,die_area_um2,21949.3
+heathfield_938_throttle,excepted_endpoints,0
+heathfield_938_throttle,exceptions,4
+heathfield_938_throttle,hold_slack_ns,0.013626
+heathfield_938_throttle,period_ns,1.066
+heathfield_938_throttle,power_mw,111.862
+heathfield_938_throttle,setup_slack_ns,0.082642
+heathfield_938_throttle,synth_cells,34063
+heathfield_938_throttle,timed_endpoints,46042
+heathfield_938_throttle,wire_length_um,406362
 heathfield_in_order,bench_banks_hash0_bank0_per_200,100
 heathfield_in_order,bench_banks_hash0_split_per_200,200
 heathfield_in_order,bench_banks_hash1_bank0_per_200,100
