@@ -18,6 +18,7 @@ include tools/tools.mk
 -include flow/grade_938_throttle.mk
 -include scripts/throttle_equivalence.mk
 -include scripts/throttle_checks.mk
+-include flow/compact.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth

@@ -463,3 +463,72 @@ run 36.
        (release 2.0's routed WNS of 89.1 ps less the 32 ps stage margin).
      - the planned slack of the touched paths in the specification, built
        from the real spare stages (``make throttle-paths-plan``)
+
+Compact derivative (release 3.0)
+--------------------------------
+
+The release 3.0 plan was reviewed from the requirements, the whole plan, the
+released floorplan, utilization-ceiling and stage-margin sections, the
+congestion records of runs 04, 09, 22, 29 and 34, the macro sizes and the
+flow's floorplan, macro, grid and floorplan-check scripts, with their
+arithmetic replayed on the largest legal 2:1 outline under the ceiling. That
+was arithmetic, not a layout run. The Heathfield-OC specification, section
+"Compact derivative (release 3.0)", holds every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - Release 1.0's two sites of padding on every cell add about
+       2,300 um2, which over the derivative's free core gives a padded
+       density above release 1.0's placement density of 0.60.
+     - serious
+     - The specification budgets padded area: one site on every cell and two
+       more on the cells of the north band, at a placement density of 0.65.
+       ``make compact-outline`` prints the padded density against the
+       placement density and fails when it is over.
+     - ``make compact-outline``, and the first placement of each floorplan
+       in its run record
+   * - C2
+     - The macro band cannot shrink, so the height loss falls on the row
+       bands. With release 1.0's band rule the north band's tightest area
+       scales to about 127%, and the south band had no figure.
+     - serious
+     - The specification measures release 1.0's routing demand of each band
+       (tightest area, cells and wiring by kind), states the band heights
+       with the north band at 27.15 um (at least release 1.0's 26.88 um),
+       scales each band's demand to the new outline and moves placement
+       room between the bands by padding. Every layout run reports the
+       tightest area of each band.
+     - ``make compact-bands`` at global route in each layout run
+   * - C3
+     - The grid script stops when the payload macro's middle is not midway
+       between a VSS and a VDD strap, which release 1.0's strap offsets give
+       once in 13.5 um.
+     - minor
+     - The M9 strap offsets are derived from the payload macro's place, with
+       pitch and widths kept (``HEATHFIELD_STRAPS_FROM_PAYLOAD``).
+     - the derivative's floorplan, its grid check and sign-off's drop
+   * - C4
+     - Release 1.1's draws covered 216 of 231 windows, and the smaller die
+       has fewer windows, so the same count cannot be reached.
+     - minor
+     - The target is the share, 93.5% of the derivative's windows, with
+       those never drawn listed.
+     - the derivative's seeded DRC draws
+   * - C5
+     - Release 1.0's floorplan check holds utilization to 46% within 4
+       points and the payload macro in the north-east corner.
+     - minor
+     - The derivative's check holds placed utilization between its starting
+       utilization less 4 points and the placed ceiling of 56%, the outline
+       2:1 with the core 2.16 um inside the die and whole rows, and the
+       payload macro in the region that the specification chooses (the
+       north-east region, as in release 1.0).
+     - ``make compact-check-floorplan`` and its self-test

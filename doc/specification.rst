@@ -1463,3 +1463,244 @@ starts from release 2.0's final DEF and whose goals are the planned figures.
    * - Sign-off of ``heathfield_938_throttle``
      - The edited netlist is proved equivalent to the patched RTL, and the
        layout is compared with release 2.0's final DEF under the goals above.
+
+Compact derivative (release 3.0)
+--------------------------------
+
+Release 3.0 is a new layout of release 2.1's function at 850 MHz in a smaller
+2:1 outline, for chips that place the block 16 times. The sources are the
+locked release 1.0 RTL with the in-order and throttle patches applied to a
+copy, with ``COLLECTORS`` = 8. The throttle register and its hold flop are
+ordinary synthesized flops. ``clk`` is 1176 ps and every budget, uncertainty,
+corner, driver and load is release 1.0's, so the derivative uses release
+1.0's constraints unchanged. The die area is at most 18,650 um2, 15% below
+the 21,949 um2 of releases 1.0 to 2.1. There is no RTL change. A path that
+cannot close by floorplan, placement, tree, threshold voltage or repair goes
+into the pending list with its cause.
+
+You build it with ``make compact``, flow variant ``compact``, design
+description ``design_compact.json``, technology set-up in
+``build/compact/tech`` and settings in ``flow/compact``.
+
+Routing demand of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from release 1.0 as rebuilt in run 36 (byte-identical
+to its recorded checksum). ``tools/band_congestion.tcl`` splits the core at
+the bank macros' keep-outs into the south, middle and north bands, sums the
+cells of each, and asks the router's routability check for the tightest area
+of the whole die and then of each band, with only the nets whose pins reach
+into that band. ``scripts/band_wiring.py`` sums the routed wiring of the
+final DEF by band, layer and kind of net. A buffered or repeated wire counts
+as one net, and it is classed by the first of these that it reaches: clock,
+the payload macro's write pins, its read pins, a bank macro, a hold buffer,
+and otherwise logic.
+
+===========  ========  =========  ==================  ==========  ====================
+Band         Height    Free area  Cells at global     Hold        Tightest area at
+             (um)      (um2)      route (um2)         buffers     global route
+===========  ========  =========  ==================  ==========  ====================
+North        26.88     5,360      2,037 (38.0%)       351         88% at (140.2, 93.5)
+Middle       35.76     4,328      1,825 (42.2%)       451         87% at (179.0, 59.3)
+South        37.80     7,757      3,532 (45.5%)       1,599       75% at (30.8, 37.6)
+===========  ========  =========  ==================  ==========  ====================
+
+Free area is the core outside the macros and their 1.08 um keep-outs. The
+router's check of the whole die gives 88%, and no gcell edge lacks tracks.
+
+Each hot spot has its own cause, from the wiring that crosses it:
+
+* North, (140.2, 93.5) um: 110 nets of the issue logic (issue buffer fields,
+  dependence compare and select), mostly on M2 to M4, and five of the
+  payload macro's write data.
+* Middle, (179.0, 59.3) um: over lane pair 3's bank 0 macro, 21 bank nets
+  running east and west on M6 between the pair's channel and the collector
+  lanes west of it. Lane pair 3 stands against the east edge of the core,
+  4.6 um east of its lanes' boundary, so its buses turn west over the macro.
+* South, (30.8, 37.6) um: at the foot of lane pair 0's bank 1 macro, where
+  21 bank nets, 12 hold-buffer nets, 7 clock nets and 43 logic nets meet.
+
+The routed wiring of the whole die is 399,818 um. By kind and band (um):
+
+==============  ========  ========  ========
+Kind            North     Middle    South
+==============  ========  ========  ========
+Logic           102,676   68,121    110,552
+Bank macros     111       34,399    38,659
+Hold buffers    1,275     3,833     13,226
+Clock           3,963     6,567     10,195
+Payload write   4,035     0         0
+Payload read    2,167     38        0
+==============  ========  ========  ========
+
+Per layer, the wiring takes 10.4% (M2), 18.2% (M3), 21.8% (M4), 12.2% (M5),
+14.1% (M6) and 6.2% (M7) of the die's tracks. The payload macro's write data
+is 3.5% of the north band's wiring, so moving the macro nearer its data
+would free little room. The bank buses are a quarter of the middle and south
+bands' wiring, and they do not shrink with the outline, since their count
+and their channels stay.
+
+Outline
+~~~~~~~
+
+``make compact-outline`` reads the derivative's own floorplan, in which
+every register is already a scan flop, and adds a ``BUFx2`` on each signal
+port bit but the clocks and the 448 spare cells. It then takes the largest
+2:1 outline of whole rows under the ceiling, and prints the starting
+utilization and the padded density against the placement density.
+
+=====================  ======================================================
+Item                   Value
+=====================  ======================================================
+Cells                  35,100 after scan insertion (6,693.9 um2), 1,211 port
+                       buffers (88.3 um2), 448 spares (58.8 um2)
+Macros                 2,349.3 um2
+Die                    192.78 um by 96.39 um, 18,582 um2 (357 rows), 15.3%
+                       below release 1.0
+Core                   188.46 um by 92.07 um, 2.16 um inside the die
+                       (341 rows), 17,351 um2
+Free core              14,186 um2 outside the macros' keep-outs
+Starting utilization   53.0%
+South edge             3,974 M5 tracks for 1,091 pins, 3.64 tracks a pin
+=====================  ======================================================
+
+Release 1.0's 7,086.7 um2 was counted after the first global placement,
+which adds about 250 um2 of buffers, so the derivative starts near 54% as
+release 1.0's figures would predict. The outline is the largest under the
+ceiling, because routing room, not cell area, limits the block.
+
+Bands at the new outline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro band cannot shrink (33.6 um of bank macros and their keep-outs),
+and its bottom moves in steps of 2.16 um, where a row edge meets the macros'
+pin pitch. The bank macros stand from y 32.40 um, which gives:
+
+===========  =================  ========  =========  ============
+Band         y (um)             Height    Free area  Release 1.0
+                                (um)      (um2)      free area
+===========  =================  ========  =========  ============
+North        67.08 to 94.23     27.15     4,969      5,360
+Middle       31.32 to 67.08     35.76     3,729      4,328
+South        2.16 to 31.32      29.16     5,495      7,757
+===========  =================  ========  =========  ============
+
+The step above (bank macros from 34.56 um) would leave the north band
+24.99 um, under release 1.0's 26.88 um. The step below (30.24 um) would
+leave the south band 27.0 um, 8% less room for the band that holds half of
+the cells. The north band keeps at least release 1.0's height.
+
+A region's routing demand grows with the cells in it. If each band kept
+release 1.0's cells, the tightest areas would scale with the loss of free
+area: north 88% x 5,360 / 4,969 = 95%, middle about 96% (87% over the
+macros, whose buses the 8% narrower core compresses, and 16% less free
+area for the collector control), and south 75% x 7,757 / 5,495 = 106%.
+The south band would then be over capacity, so the floorplan moves
+placement room between the bands rather than spreading the whole die:
+
+* Every cell is padded by one site a side in global placement, and the cells
+  that the global placement without pins puts in the north band get two more
+  (three a side, as the grade's global padding that cleared its last
+  overflowing edge in run 30). The north band's issue logic is the densest
+  logic of the block, and its padding keeps its cells near release 1.0's
+  density.
+* The placement density is 0.65. With the padding it is the cap on every
+  bin, so the south band, padded by one site, may fill to about 0.65 / 1.16
+  = 56% of its rows against release 1.0's 0.60 / 1.32 = 45%, and the north
+  band to 0.65 / 1.48 = 44% against its 38%. Cells of the south lanes that
+  exceed that spill into the channels and gaps of the macro band, as the
+  placement weighs wire against density there.
+* Signals keep M2 to M7, with M5 to M7 derated by 0.15 at global routing
+  and M2 to M4 by 0.25, as in release 1.0. M5 to M7 carry 6% to 14% of
+  their tracks and take the long north-south wires.
+
+The padded density is 0.608 on the floorplan's netlist and about 0.63 after
+the first placement's buffering, under the placement density of 0.65. Release
+1.0's two sites on every cell would give 0.69 here, which does not fit (C1).
+
+Floorplan
+~~~~~~~~~
+
+The pins keep release 1.0's sides and order, placed by the same script over
+the shorter edges. The bank macros stand upright by lane pair, each pair
+astride the boundary between its two lanes' pins and each pin edge facing
+the pair's channel of 16.2 um, from y 32.40 um. Lane pair 3 stands against
+the core's east edge.
+
+The payload macro stays in the north-east corner with its pins facing west.
+Its write data is 3.5% of the north band's wiring, and every data path of the
+macro had more than 300 ps of setup slack there in release 1.0 (run 18). The
+places nearer the instruction pins cost routing room inside the north band,
+which this outline has least of. The floorplan check therefore holds the
+payload macro in the north-east region as in release 1.0 (east of three
+quarters of the die width, in the top tenth of the core).
+
+The M8 and M9 grid keeps release 1.0's pitch and widths. The M9 strap
+offsets are derived from the payload macro's place, so that a VSS and a VDD
+strap lie 0.75 um either side of its middle (at x 187.558 um the offsets
+are 1.648 um for VSS and 0.148 um for VDD from the core's west edge). The
+place is not snapped to release 1.0's lattice, which would move the macro
+off the core edge (C3). Static drop is judged at 2% per rail with 5 mW in
+each bank macro and 1 mW in the payload macro.
+
+No placement blockage is planned: the hot spot of the middle band lies over
+a macro, where no cell stands, and the padding governs the north band.
+
+The clock tree is built as release 2.0's: the clock mux and its buffers
+fixed below the clock pins, a trunk of ``BUFx16f`` to the middle of the
+registers and the tree from the written list of LVT buffers below it, with
+45 ps of skew. The targets at SS are a mean insertion of at most 300 ps to
+the registers and at most 30 ps of spread over the port registers. The
+latency below the last common point is reported beside release 2.0's and is
+not a target of this release. The spares are release 2.0's 32 groups of 14
+cells on a grid of 8 columns and 4 rows, so every cell lies within 25 um of
+a group.
+
+Planned figures
+~~~~~~~~~~~~~~~
+
+=============================================  ==========================
+Figure                                         Plan
+=============================================  ==========================
+Starting utilization                           53.0%
+Placed utilization                             at most 56% (ceiling)
+Padded density at global placement             at most 0.65
+Tightest area at global route, north           at most 90%
+Tightest area at global route, middle          at most 95%
+Tightest area at global route, south           at most 95%
+Gcell edges over capacity                      0
+Wire length                                    within 10% of release
+                                               1.0's on each of M2 to M7
+Hold buffers                                   within 15% of release 1.0's
+                                               2,401
+=============================================  ==========================
+
+The placed ceiling of 56% is where the padding no longer fits the placement
+density: at 7,442 um2 of cells the padded density reaches 0.65. Each layout
+run reports these figures band by band (``make compact-bands`` at global
+route, ``scripts/band_wiring.py`` on the routed DEF).
+
+If this floorplan leaves a band over 95% or an edge over capacity, the next
+floorplans change the band heights and the payload macro's place, then the
+outline. A die area that three such floorplans miss stays in the pending
+list with the best area and what limits it, and the release goes on from
+the best routed layout at the largest outline that closes.
+
+Checks
+~~~~~~
+
+The derivative passes every project check of release 1.0 at 1176 ps, with
+its own floorplan rule in place of release 1.0's 46% and outline:
+
+* Outline 2:1, the core 2.16 um inside the die, whole rows of 0.27 um.
+* Starting utilization within 4 points of 53%, and placed utilization at
+  most 56%.
+* The payload macro in the north-east region, pins facing west.
+* Stage margins of 59, 47 and 35 ps, scan shift through every chain,
+  four-state reset, SLVT share, layer RC on the derivative's own routed
+  density, slack correlation at 58.8 ps, views of both modes at SS, TT and
+  FF with their Liberty check, the clock targets, the spare spacing, and
+  the abstract's signal pin order against release 1.0's (same order, new
+  positions).
+* Seeded DRC draws over at least 93.5% of the derivative's windows (release
+  1.1's share), with the windows never drawn listed.

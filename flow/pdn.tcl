@@ -15,6 +15,17 @@ set strap_width 0.49
 set strap_pitch 3.0
 set straps {VSS 0.388 VDD 1.888}
 
+# A derivative outline takes its strap offsets from the payload macro's place, with pitch and widths kept
+if {[info exists ::env(HEATHFIELD_STRAPS_FROM_PAYLOAD)] && $::env(HEATHFIELD_STRAPS_FROM_PAYLOAD)} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} continue
+    set middle [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu}]
+    set vss [expr {fmod($middle - $strap_pitch / 4 - $core_left + 2 * $strap_pitch, $strap_pitch)}]
+    set straps [list VSS [format %.3f $vss] VDD [format %.3f [expr {fmod($vss + $strap_pitch / 2, $strap_pitch)}]]]
+    utl::info FLW 933 "M9 strap offsets $straps from the payload macro's middle at [format %.3f $middle] um."
+  }
+}
+
 # Check that a VDD and a VSS strap lie wholly over every macro
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -76,7 +76,15 @@ foreach inst $macros {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 # A speed grade in the release 1.0 outline holds utilization to a ceiling in place of the starting target.
-if {[info exists ::env(HEATHFIELD_UTILIZATION_CEILING)]} {
+if {[info exists ::env(HEATHFIELD_UTILIZATION_CEILING)] && [info exists ::env(HEATHFIELD_UTILIZATION_START)]} {
+  # A derivative outline holds utilization between its starting utilization, less the tolerance, and its ceiling.
+  set ceiling $::env(HEATHFIELD_UTILIZATION_CEILING)
+  set start $::env(HEATHFIELD_UTILIZATION_START)
+  set tolerance 4.0
+  result utilization [expr {$utilization >= $start - $tolerance && $utilization <= $ceiling}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), start %s%% less %.0f points to ceiling %s%%" \
+      $utilization $cell_area $macro_area $core_area $start $tolerance $ceiling]
+} elseif {[info exists ::env(HEATHFIELD_UTILIZATION_CEILING)]} {
   set ceiling $::env(HEATHFIELD_UTILIZATION_CEILING)
   result utilization [expr {$utilization <= $ceiling}] \
     [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), ceiling %s%%" \
@@ -93,6 +101,17 @@ if {[info exists ::env(HEATHFIELD_UTILIZATION_CEILING)]} {
 set ratio [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {abs($ratio - 2.0) < 0.01}] \
   [format "die %.2f x %.2f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $ratio]
+
+# Check the core's inset and that it holds whole rows
+set inset [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+  [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+set margin [expr {round($::env(HEATHFIELD_CORE_MARGIN) * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+result core_inset [expr {[lsort -unique $inset] eq $margin}] \
+  [format "core inset %s um on the four sides, %.2f um wanted" [lmap side $inset {format %.3f [um $side]}] \
+    $::env(HEATHFIELD_CORE_MARGIN)]
+result whole_rows [expr {[$core dy] % $row_height == 0 && [$die dy] % $row_height == 0}] \
+  [format "core height %.3f um and die height %.3f um in rows of %.3f um" [um [$core dy]] [um [$die dy]] [um $row_height]]
 
 # Check the bank macros by lane pair, and their pin edges
 set halo $::env(HEATHFIELD_MACRO_HALO)

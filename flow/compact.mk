@@ -1,0 +1,134 @@
+# Release 3.0, the compact derivative: the release 2.1 sources at 1176 ps in a smaller 2:1 outline
+
+COMPACT_DIR := build/compact
+COMPACT_TECH_DIR := $(COMPACT_DIR)/tech
+COMPACT_SYNTH_DIR := $(COMPACT_DIR)/synth
+COMPACT_SDC := constraints/func.sdc
+COMPACT_SHIFT_SDC := constraints/shift.sdc
+COMPACT_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('design_compact.json'))['files']))")
+
+.PHONY: compact-tech compact-synth
+
+# Technology set-up of the derivative, held apart from the other releases', from release 1.0's constraints
+compact-tech:
+	$(MAKE) --no-print-directory tech TECH_DIR=$(COMPACT_TECH_DIR) TECH_SDC=$(COMPACT_SDC)
+
+# Synthesis of the release 2.1 sources at 1176 ps with release 1.0's settings
+compact-synth: $(THROTTLE_DIR)/sources.stamp
+	test -f $(COMPACT_TECH_DIR)/dont_use.txt || $(MAKE) --no-print-directory compact-tech
+	$(MAKE) --no-print-directory synth SOURCES="$(COMPACT_SOURCES)" SYNTH_DIR=$(COMPACT_SYNTH_DIR) TECH_DIR=$(COMPACT_TECH_DIR) \
+	  TECH_SDC=$(COMPACT_SDC)
+
+# Layout of the derivative as the flow variant compact, from its own synthesis and technology set-up
+COMPACT_RESULTS := $(FLOW_WORK_DIR)/results/asap7/heathfield/compact
+COMPACT_REPORTS := $(FLOW_WORK_DIR)/reports/asap7/heathfield/compact
+COMPACT_LOGS := $(FLOW_WORK_DIR)/logs/asap7/heathfield/compact
+COMPACT_NETLIST := $(CURDIR)/$(COMPACT_SYNTH_DIR)/heathfield.v
+COMPACT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
+  $(if $(wildcard $(COMPACT_TECH_DIR)/dont_use.txt),$(shell cat $(COMPACT_TECH_DIR)/dont_use.txt))
+COMPACT_FLOW_SCRIPTS := $(FLOW_SCRIPTS) $(addprefix $(CURDIR)/flow/compact/,config.mk padding.tcl)
+COMPACT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/compact/config.mk FLOW_VARIANT=compact WORK_HOME=$(FLOW_WORK_DIR) \
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) TECH_BUILD_DIR=$(CURDIR)/$(COMPACT_TECH_DIR) \
+  SYNTH_NETLIST_FILES=$(COMPACT_NETLIST) DONT_USE_CELLS="$(COMPACT_DONT_USE)" \
+  -o $(COMPACT_RESULTS)/1_2_yosys.v -o $(COMPACT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: compact-floorplan compact-outline compact-place compact-cts compact-grt compact-bands compact-route \
+  compact-finish compact-eco
+
+# Stage the netlist and constraints, dropping every database made from older ones
+$(COMPACT_RESULTS)/1_2_yosys.v: $(COMPACT_NETLIST)
+	mkdir -p $(@D)
+	rm -f $(COMPACT_RESULTS)/1_synth.* $(COMPACT_RESULTS)/[2-6]_* $(COMPACT_RESULTS)/scan_chains.txt
+	cp $< $@
+
+$(COMPACT_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	rm -f $(COMPACT_RESULTS)/1_synth.* $(COMPACT_RESULTS)/[2-6]_* $(COMPACT_RESULTS)/scan_chains.txt
+	cp $< $@
+
+# Floorplan: the derivative's die, core, pins, macros, taps and grid, and the scan flops
+$(COMPACT_RESULTS)/2_floorplan.odb: $(COMPACT_RESULTS)/1_2_yosys.v $(COMPACT_RESULTS)/1_2_yosys.sdc $(COMPACT_FLOW_SCRIPTS)
+	$(COMPACT_MAKE) synth
+	$(COMPACT_MAKE) do-floorplan
+
+compact-floorplan: $(COMPACT_RESULTS)/2_floorplan.odb
+
+# Outline under the area ceiling from the scan-inserted netlist, the port buffers, the spares and the macros
+compact-outline: $(COMPACT_RESULTS)/2_floorplan.odb $(CURDIR)/scripts/compact_outline.tcl
+	$(COMPACT_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/compact_outline.tcl RUN_LOG_NAME_STEM=2_9_outline
+
+# Scan stitch, clock entry, spare cells and port buffers after the first global placement
+$(COMPACT_RESULTS)/3_3_place_gp.odb: $(COMPACT_RESULTS)/2_floorplan.odb $(addprefix $(CURDIR)/flow/,scan_stitch.tcl port_buffers.tcl \
+    grade_938/post_global_place.tcl grade_938/clock_entry.tcl grade_938/spare_cells.tcl)
+	rm -f $(COMPACT_RESULTS)/3_* $(COMPACT_RESULTS)/[4-6]_* $(COMPACT_RESULTS)/scan_chains.txt
+	$(COMPACT_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair and legalization
+$(COMPACT_RESULTS)/3_place.odb: $(COMPACT_RESULTS)/3_3_place_gp.odb $(addprefix $(CURDIR)/flow/,resize_finish.tcl place_checks.tcl \
+    stage_report.tcl)
+	rm -f $(COMPACT_RESULTS)/3_4_* $(COMPACT_RESULTS)/3_5_* $(COMPACT_RESULTS)/3_place.* $(COMPACT_RESULTS)/[4-6]_*
+	$(COMPACT_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Placed timing at SS in functional mode, which stops on unconstrained endpoints and unmatched constraints
+$(COMPACT_REPORTS)/3_placed_timing.rpt: $(COMPACT_RESULTS)/3_place.odb $(CURDIR)/flow/placed_timing.tcl $(CURDIR)/$(COMPACT_SDC)
+	$(COMPACT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=3_7_placed_timing
+
+compact-place: $(COMPACT_RESULTS)/3_place.odb $(COMPACT_REPORTS)/3_placed_timing.rpt
+
+# Clock tree from the trunk, with the macros on the register tree and repair against the tree
+$(COMPACT_RESULTS)/4_cts.odb: $(COMPACT_RESULTS)/3_place.odb $(addprefix $(CURDIR)/flow/,grade_938/cts_prepare.tcl cts_prepare.tcl \
+    cts_finish.tcl scan_reorder.tcl)
+	rm -f $(COMPACT_RESULTS)/4_* $(COMPACT_RESULTS)/5_* $(COMPACT_RESULTS)/6_*
+	$(COMPACT_MAKE) do-cts
+
+compact-cts: $(COMPACT_RESULTS)/4_cts.odb
+
+# Global routing with repair on the routes
+$(COMPACT_RESULTS)/5_1_grt.odb: $(COMPACT_RESULTS)/4_cts.odb $(addprefix $(CURDIR)/flow/,global_route_prepare.tcl global_route_finish.tcl)
+	rm -f $(COMPACT_RESULTS)/5_* $(COMPACT_RESULTS)/6_* $(COMPACT_REPORTS)/congestion*.rpt
+	$(COMPACT_MAKE) do-5_1_grt
+
+compact-grt: $(COMPACT_RESULTS)/5_1_grt.odb
+
+# Routing demand of each band at global route, against the planned figures
+compact-bands: $(COMPACT_RESULTS)/5_1_grt.odb $(CURDIR)/tools/band_congestion.tcl
+	mkdir -p $(COMPACT_REPORTS)
+	LAYOUT=$(COMPACT_RESULTS)/5_1_grt.odb REPORT=$(COMPACT_REPORTS)/bands_global_route.txt THREADS=$(FLOW_THREADS) \
+	  PADDING_SITES=$$(awk -F' = ' '/^export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT/ {print $$2}' flow/compact/config.mk) \
+	  $(TIMER) tools/band_congestion.tcl
+
+# Detailed routing and filler cells
+$(COMPACT_RESULTS)/5_route.odb: $(COMPACT_RESULTS)/5_1_grt.odb
+	rm -f $(COMPACT_RESULTS)/5_2_* $(COMPACT_RESULTS)/5_3_* $(COMPACT_RESULTS)/5_route.* $(COMPACT_RESULTS)/6_*
+	$(COMPACT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+compact-route: $(COMPACT_RESULTS)/5_route.odb
+
+# Final database, netlist, DEF and GDS, then routed timing at both corners
+$(COMPACT_RESULTS)/6_final.def: $(COMPACT_RESULTS)/5_route.odb
+	rm -f $(COMPACT_RESULTS)/6_*
+	$(COMPACT_MAKE) do-finish
+
+$(COMPACT_RESULTS)/6_final.gds: $(COMPACT_RESULTS)/6_final.def
+	$(COMPACT_MAKE) do-gds
+
+$(COMPACT_REPORTS)/stage_route.txt: $(COMPACT_RESULTS)/6_final.def $(CURDIR)/flow/routed_timing.tcl
+	$(COMPACT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl RUN_LOG_NAME_STEM=6_7_routed_timing
+
+compact-finish: $(COMPACT_RESULTS)/6_final.gds $(COMPACT_REPORTS)/stage_route.txt
+
+# ECO on the routed database into the folder compact/eco; where it leaves the layout as it was, the routed
+# layout's SPEF is kept beside it
+COMPACT_ECO_RESULTS := $(COMPACT_RESULTS)/eco
+COMPACT_ECO_MAKE = $(COMPACT_MAKE) FLOW_VARIANT=compact/eco HEATHFIELD_ECO_INPUT=$(COMPACT_RESULTS)
+$(COMPACT_ECO_RESULTS)/6_final.gds: $(COMPACT_RESULTS)/6_final.gds $(addprefix $(CURDIR)/flow/,eco.tcl global_route_prepare.tcl stage_report.tcl) \
+    $(CURDIR)/$(COMPACT_SDC) $(CURDIR)/$(COMPACT_SHIFT_SDC)
+	rm -rf $(COMPACT_ECO_RESULTS)
+	$(COMPACT_ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	test -f $@ || $(COMPACT_ECO_MAKE) do-gds
+	! cmp -s $(COMPACT_ECO_RESULTS)/6_final.def $(COMPACT_RESULTS)/6_final.def || \
+	  cp $(COMPACT_RESULTS)/6_final.spef $(COMPACT_ECO_RESULTS)/6_final.spef
+	touch $@
+
+compact-eco: compact-finish $(COMPACT_ECO_RESULTS)/6_final.gds
