@@ -1,5 +1,6 @@
-# Block abstract against the release 1.0 abstract
+# Block abstract against a released abstract
 
+import argparse
 import sys
 
 SUPPLY_USES = ("POWER", "GROUND")
@@ -131,14 +132,20 @@ def shape_differences(name, grade_shapes, reference_shapes):
             remaining.remove(shape)
         else:
             extra.append(shape)
-    found = [f"{name} has {box(shape)}, which release 1.0 lacks" for shape in extra]
-    found += [f"{name} lacks {box(shape)} of release 1.0" for shape in remaining]
+    found = [f"{name} has {box(shape)}, which {reference_name} lacks" for shape in extra]
+    found += [f"{name} lacks {box(shape)} of {reference_name}" for shape in remaining]
     return found
 
 
-if len(sys.argv) != 3:
-    fail("usage: abstract_compare.py GRADE.lef RELEASE_1_0.lef")
-grade_path, reference_path = sys.argv[1:]
+parser = argparse.ArgumentParser(description="Compare a block abstract with a released one")
+parser.add_argument("abstract", help="abstract to check")
+parser.add_argument("reference_abstract", help="released abstract that it must equal")
+parser.add_argument("--name", default="grade", help="what the abstract to check is, in the messages")
+parser.add_argument("--reference", default="release 1.0", help="what the released abstract is, in the messages")
+arguments = parser.parse_args()
+grade_path, reference_path = arguments.abstract, arguments.reference_abstract
+checked_name, reference_name = arguments.name, arguments.reference
+print(f"abstract_compare: {checked_name} in {grade_path} against {reference_name} in {reference_path}")
 grade = read_abstract(grade_path)
 reference = read_abstract(reference_path)
 for path, (macro, size, origin, pins) in ((grade_path, grade), (reference_path, reference)):
@@ -163,14 +170,14 @@ if grade[2] != reference[2]:
 grade_pins, reference_pins = grade[3], reference[3]
 listing = differences.setdefault("pin list", [])
 for name in sorted(set(reference_pins) - set(grade_pins)):
-    listing.append(f"pin {name} of release 1.0 is missing")
+    listing.append(f"pin {name} of {reference_name} is missing")
 for name in sorted(set(grade_pins) - set(reference_pins)):
-    listing.append(f"pin {name} is not in release 1.0")
+    listing.append(f"pin {name} is not in {reference_name}")
 for name in sorted(set(grade_pins) & set(reference_pins)):
     for field in ("direction", "use"):
         if grade_pins[name][field] != reference_pins[name][field]:
             listing.append(f"pin {name} has {field.upper()} {grade_pins[name][field]}, "
-                           f"release 1.0 {reference_pins[name][field]}")
+                           f"{reference_name} {reference_pins[name][field]}")
 
 # Compare every shape of each signal pin
 common = sorted(set(grade_pins) & set(reference_pins))
@@ -187,8 +194,8 @@ for name in ("VDD", "VSS"):
     if name not in supply_names:
         supply.append(f"{name} is no supply pin of both abstracts")
 for name in supply_names:
-    print(f"abstract_compare: {name} grade: {straps(grade_pins[name]['shapes'])}")
-    print(f"abstract_compare: {name} release 1.0: {straps(reference_pins[name]['shapes'])}")
+    print(f"abstract_compare: {name} {checked_name}: {straps(grade_pins[name]['shapes'])}")
+    print(f"abstract_compare: {name} {reference_name}: {straps(reference_pins[name]['shapes'])}")
     supply += shape_differences(name, grade_pins[name]["shapes"], reference_pins[name]["shapes"])
 for name in supply_names:
     for other in supply_names:
@@ -197,7 +204,7 @@ for name in supply_names:
         landed = [shape for shape in grade_pins[name]["shapes"] if any(overlap(shape, theirs)
                   for theirs in reference_pins[other]["shapes"])]
         if landed:
-            supply.insert(0, f"{len(landed)} {name} shapes overlap {other} shapes of release 1.0, "
+            supply.insert(0, f"{len(landed)} {name} shapes overlap {other} shapes of {reference_name}, "
                              f"where the chip's {other} vias would land on {name}")
 
 # Report the first differences of each class
@@ -211,6 +218,6 @@ for name, found in differences.items():
     for line in found[:SHOWN]:
         print(f"abstract_compare:   {line}")
 if failed:
-    fail(f"{', '.join(failed)} differ from release 1.0")
+    fail(f"{', '.join(failed)} differ from {reference_name}")
 print(f"abstract_compare: PASS outline, pins, {len(signal_names)} signal pins and {len(supply_names)} supply pins "
-      f"equal to release 1.0")
+      f"of {checked_name} equal to {reference_name}")

@@ -85,13 +85,16 @@ grade-938-spare-spacing-selftest:
 	grep "^spare_spacing: FAIL spacing, ties" $(GRADE_938_SPARE_SELFTEST)/check.log
 	@echo "grade-938-spare-spacing-selftest: PASS, the bad input failed on the spacing and on the spare flop's scan input"
 
-# The grade's abstract against release 1.0's, supply pins included
+# The grade's abstract against release 1.0's, supply pins included; the names are those that the messages give
 GRADE_938_ABSTRACT ?= build/grade_938/views/heathfield.lef
+GRADE_938_ABSTRACT_NAME ?= grade
 GRADE_938_RELEASE_ABSTRACT ?= build/views/heathfield.lef
+GRADE_938_RELEASE_NAME ?= release 1.0
 
 grade-938-abstract:
 	mkdir -p $(GRADE_938_CHECKS_DIR)/abstract
-	python3 scripts/abstract_compare.py $(GRADE_938_ABSTRACT) $(GRADE_938_RELEASE_ABSTRACT) 2>&1 | \
+	python3 scripts/abstract_compare.py --name "$(GRADE_938_ABSTRACT_NAME)" --reference "$(GRADE_938_RELEASE_NAME)" \
+	  $(GRADE_938_ABSTRACT) $(GRADE_938_RELEASE_ABSTRACT) 2>&1 | \
 	  tee $(GRADE_938_CHECKS_DIR)/abstract/check.log; test $${PIPESTATUS[0]} -eq 0
 
 # The comparison must fail on release 1.0's abstract with its M9 straps moved by half their pitch, which puts the

@@ -218,8 +218,9 @@ if tie_problems:
     misses.append(f"ties: {len(tie_problems)} spare pins off their group's tie net or driving a net, "
                   f"{len(scan)} of them scan inputs")
 
-# Check that every group holds each kind
+# Check that every group holds each kind, or lacks only kinds that the plan used there
 short = []
+used_up = []
 for group in groups:
     kinds = {re.match(r"^([A-Z]+[0-9]*)", master).group(1) for number, master, _ in spares.values() if number == group}
     missing = [kind for kind in KINDS if kind not in kinds]
@@ -229,7 +230,14 @@ for group in groups:
     missing = [kind for kind in missing if kind not in used]
     if missing:
         short.append(f"group {group} lacks {' '.join(missing)}")
-print(f"spare_spacing: {len(groups) - len(short)} of {len(groups)} groups hold every kind of {' '.join(KINDS)}")
+    elif used:
+        used_up.append(f"group {group} {' '.join(used)}")
+complete = len(groups) - len(short) - len(used_up)
+print(f"spare_spacing: {complete} of {len(groups)} groups hold every kind of {' '.join(KINDS)}")
+if len(sys.argv) == 4:
+    print(f"spare_spacing: {len(used_up)} of {len(groups)} groups lack only kinds that the ECO's plan used"
+          f"{': ' + ', '.join(used_up) if used_up else ''}")
+    print(f"spare_spacing: {len(short)} of {len(groups)} groups lack a kind that the plan did not use")
 for line in short[:10]:
     print(f"spare_spacing: {line}")
 if short:

@@ -70,14 +70,22 @@ throttle-checks:
 throttle-checks-selftest: throttle-stage-margins-selftest throttle-chain-record-selftest throttle-spare-spacing-selftest \
   throttle-mask-changes-selftest
 
-# Routed timing of the final database on extracted wires, through a link in a folder of its own
-# The timing script writes its extraction beside the database, so the link keeps that file out of the flow's results;
+# Copy a database read from DEF into a folder, with the layer resistance of the flow's own databases: database, folder
+# read_def leaves every layer without resistance, and the router's extraction then guesses it from the shapes, 23% high
+# on the clock trunk.
+throttle_read_back_layers = $(THROTTLE_MAKE) NUM_CORES=$(THROTTLE_CHECK_THREADS) run \
+  RUN_SCRIPT=$(CURDIR)/flow/read_back_layers.tcl RUN_LOG_NAME_STEM=read_back_layers HEATHFIELD_READ_BACK_DB=$(1) \
+  RESULTS_DIR=$(2)/database REPORTS_DIR=$(2) LOG_DIR=$(2) OBJECTS_DIR=$(2)/database
+
+# Routed timing of the final database on extracted wires, from such a copy in a folder of its own
+# The timing script writes its extraction beside the database, so the copy keeps that file out of the flow's results;
 # only the SPEF, renamed 6_final.spef, and the stage report are copied there.
 THROTTLE_TIMING_DIR = $(CURDIR)/$(THROTTLE_CHECKS_DIR)/routed_timing
-$(THROTTLE_CHECK_SPEF) $(THROTTLE_CHECK_ROUTE) &: $(THROTTLE_CHECK_DB) $(CURDIR)/flow/routed_timing.tcl
+$(THROTTLE_CHECK_SPEF) $(THROTTLE_CHECK_ROUTE) &: $(THROTTLE_CHECK_DB) $(CURDIR)/flow/routed_timing.tcl \
+    $(CURDIR)/flow/read_back_layers.tcl
 	rm -rf $(THROTTLE_TIMING_DIR)
 	mkdir -p $(THROTTLE_TIMING_DIR)/database
-	ln -s $(THROTTLE_CHECK_DB) $(THROTTLE_TIMING_DIR)/database/6_final.odb
+	$(call throttle_read_back_layers,$(THROTTLE_CHECK_DB),$(THROTTLE_TIMING_DIR))
 	$(THROTTLE_MAKE) NUM_CORES=$(THROTTLE_CHECK_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl \
 	  RUN_LOG_NAME_STEM=routed_timing RESULTS_DIR=$(THROTTLE_TIMING_DIR)/database REPORTS_DIR=$(THROTTLE_TIMING_DIR) \
 	  LOG_DIR=$(THROTTLE_TIMING_DIR) OBJECTS_DIR=$(THROTTLE_TIMING_DIR)/database
@@ -248,12 +256,13 @@ throttle-spare-spacing-selftest:
 	grep "^spare_spacing: MISS ties: [0-9]* spare pins off their group's tie net or driving a net" $(THROTTLE_SPARE_SELFTEST)/check.log
 	@echo "throttle-spare-spacing-selftest: PASS, the used throttle register failed on the ties when counted as free"
 
-# Abstract against release 2.0's, supply pins included; the comparison names its reference release 1.0 in its messages
+# Abstract against release 2.0's, supply pins included, with both releases named in the comparison's messages
 throttle-abstract:
 	@$(call throttle_check_inputs,$(THROTTLE_VIEWS_DIR)/heathfield.lef)
 	test -f $(THROTTLE_RELEASE_VIEWS_DIR)/heathfield.lef || $(MAKE) --no-print-directory grade-938-views THREADS=$(THROTTLE_CHECK_THREADS)
 	$(THROTTLE_GRADE_CHECK) grade-938-abstract GRADE_938_ABSTRACT=$(THROTTLE_VIEWS_DIR)/heathfield.lef \
-	  GRADE_938_RELEASE_ABSTRACT=$(THROTTLE_RELEASE_VIEWS_DIR)/heathfield.lef
+	  GRADE_938_ABSTRACT_NAME="release 2.1" GRADE_938_RELEASE_ABSTRACT=$(THROTTLE_RELEASE_VIEWS_DIR)/heathfield.lef \
+	  GRADE_938_RELEASE_NAME="release 2.0"
 
 # Cells, wiring, layers and masks changed from release 2.0's final DEF
 THROTTLE_MASK_DIR = $(THROTTLE_CHECKS_DIR)/mask_changes
@@ -306,10 +315,11 @@ throttle-clock-leaf: throttle-routed-timing
 	python3 scripts/clock_leaf_compare.py $(THROTTLE_LEAF_DIR)/release_2_0.txt $(THROTTLE_LEAF_DIR)/release_2_1.txt \
 	  $(THROTTLE_CHECK_PLAN) $(THROTTLE_LEAF_DIR)/table.txt
 
-# Release 2.0 read back from its final DEF, as the ECO's final database is, then timed and extracted the same way
-# A database read from a DEF extracts to about 23% more resistance on the clock trunk than the flow's own database,
-# which moves every register's clock later and the routed WNS. This control gives release 2.0's figures on the same
-# footing as release 2.1's, beside the run 34 figures that the stage margin and the leaf table hold against.
+# Release 2.0 read back from its final DEF, as the ECO's final database is, then given the flow's layer resistance,
+# timed and extracted the same way
+# This control gives release 2.0's figures on the same footing as release 2.1's, beside the run 34 figures that the
+# stage margin and the leaf table hold against. Without the layer resistance the read-back put the registers' mean
+# clock insertion 5.9 ps later at SS than release 2.0's own database, and its routed WNS 6.0 ps lower.
 THROTTLE_CONTROL_DIR = $(CURDIR)/$(THROTTLE_CHECKS_DIR)/control_2_0
 throttle-def-control: SS_FLAVORS = $(GRADE_FLAVORS)
 throttle-def-control: throttle-routed-timing
@@ -320,6 +330,7 @@ throttle-def-control: throttle-routed-timing
 	$(THROTTLE_MAKE) NUM_CORES=$(THROTTLE_CHECK_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_throttle_final.tcl \
 	  RUN_LOG_NAME_STEM=final RESULTS_DIR=$(THROTTLE_CONTROL_DIR)/database REPORTS_DIR=$(THROTTLE_CONTROL_DIR) \
 	  LOG_DIR=$(THROTTLE_CONTROL_DIR) OBJECTS_DIR=$(THROTTLE_CONTROL_DIR)/database
+	$(call throttle_read_back_layers,$(THROTTLE_CONTROL_DIR)/database/6_final.odb,$(THROTTLE_CONTROL_DIR))
 	$(THROTTLE_MAKE) NUM_CORES=$(THROTTLE_CHECK_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl \
 	  RUN_LOG_NAME_STEM=routed_timing RESULTS_DIR=$(THROTTLE_CONTROL_DIR)/database REPORTS_DIR=$(THROTTLE_CONTROL_DIR) \
 	  LOG_DIR=$(THROTTLE_CONTROL_DIR) OBJECTS_DIR=$(THROTTLE_CONTROL_DIR)/database
