@@ -19,6 +19,11 @@ compact-synth: $(THROTTLE_DIR)/sources.stamp
 	$(MAKE) --no-print-directory synth SOURCES="$(COMPACT_SOURCES)" SYNTH_DIR=$(COMPACT_SYNTH_DIR) TECH_DIR=$(COMPACT_TECH_DIR) \
 	  TECH_SDC=$(COMPACT_SDC)
 
+# Equivalence of the derivative's synthesized netlist with its RTL, in a folder of its own
+.PHONY: compact-eq
+compact-eq:
+	$(MAKE) --no-print-directory eq SOURCES="$(COMPACT_SOURCES)" SYNTH_DIR=$(COMPACT_SYNTH_DIR) EQ_DIR=$(realpath build)/compact/eq
+
 # Layout of the derivative as the flow variant compact, from its own synthesis and technology set-up
 COMPACT_RESULTS := $(FLOW_WORK_DIR)/results/asap7/heathfield/compact
 COMPACT_REPORTS := $(FLOW_WORK_DIR)/reports/asap7/heathfield/compact
@@ -132,3 +137,50 @@ $(COMPACT_ECO_RESULTS)/6_final.gds: $(COMPACT_RESULTS)/6_final.gds $(addprefix $
 	touch $@
 
 compact-eco: compact-finish $(COMPACT_ECO_RESULTS)/6_final.gds
+
+# Heat map of the placement's estimated routing demand, and the routed layout, small for the documents
+COMPACT_PICTURE_NAME ?= compact
+.PHONY: compact-demand-picture compact-picture
+compact-demand-picture: $(COMPACT_RESULTS)/3_place.odb $(CURDIR)/flow/picture.tcl
+	mkdir -p $(CURDIR)/doc/images
+	QT_QPA_PLATFORM=offscreen $(COMPACT_MAKE) run OPENROAD_EXE=$(FLOW_PICTURE_EXE) HEATHFIELD_PICTURE_DEMAND=1 \
+	  HEATHFIELD_PICTURE_STAGE=3_place HEATHFIELD_PICTURE_RESOLUTION=0.25 \
+	  HEATHFIELD_PICTURE_FILE=$(CURDIR)/doc/images/$(COMPACT_PICTURE_NAME)_demand.png \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_8_demand_picture
+
+compact-picture: $(COMPACT_ECO_RESULTS)/6_final.gds $(CURDIR)/flow/picture.tcl
+	mkdir -p $(CURDIR)/doc/images
+	QT_QPA_PLATFORM=offscreen $(COMPACT_MAKE) FLOW_VARIANT=compact/eco run OPENROAD_EXE=$(FLOW_PICTURE_EXE) \
+	  HEATHFIELD_PICTURE_STAGE=6_final HEATHFIELD_PICTURE_RESOLUTION=0.25 \
+	  HEATHFIELD_PICTURE_FILE=$(CURDIR)/doc/images/$(COMPACT_PICTURE_NAME).png \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=doc_picture_compact
+
+# Release 3.0: the release layouts 1.0, 2.0 and 2.1 where missing and their checksums, the release 2.1 sources, the
+# derivative from synthesis to GDS with its ECO stage, its band report, views, checks and sign-off, with release
+# 1.0's views for the abstract's pin order.
+# Every step after the layout runs even when one before it fails, and the target fails at the end if any did.
+COMPACT_SIGNOFF_OUT ?= build/signoff/compact
+.PHONY: compact
+compact:
+	$(MAKE) in-order-sources
+	$(MAKE) throttle-sources
+	test -f $(ECO_RESULTS)/6_final.def || $(MAKE) tech synth layout eco
+	test -f $(GRADE_ECO_RESULTS)/6_final.def || { $(MAKE) grade-938-tech && $(MAKE) grade-938-synth && $(MAKE) grade-938-eco; }
+	test -f $(THROTTLE_RESULTS)/6_final.def || { $(MAKE) throttle-synth && $(MAKE) grade-938-throttle-layout; }
+	$(MAKE) compact-tech
+	$(MAKE) compact-synth
+	$(MAKE) compact-outline
+	$(MAKE) compact-eco
+	status=0; \
+	scripts/layout_checksums.sh || status=1; \
+	$(MAKE) compact-bands || status=1; \
+	$(MAKE) compact-eq || status=1; \
+	test -f $(VIEWS_DIR)/$(VIEWS_NAME).lef || $(MAKE) views || status=1; \
+	$(MAKE) compact-views || status=1; \
+	$(MAKE) compact-liberty-check || status=1; \
+	$(MAKE) compact-checks || status=1; \
+	$(MAKE) compact-clock-targets || status=1; \
+	$(MAKE) compact-spare-spacing || status=1; \
+	$(MAKE) compact-abstract || status=1; \
+	signoff run signoff/heathfield_compact.toml $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_OUT) || status=1; \
+	exit $$status

@@ -22,11 +22,15 @@ if {[info exists ::env(HEATHFIELD_PICTURE_FILE)]} {
 # Draw the placement's estimated routing demand as a heat map, or else the cells, macros and signal wires
 # without the taps, fillers and the supply wiring
 if {[info exists ::env(HEATHFIELD_PICTURE_DEMAND)]} {
-  save_image -resolution 0.1 \
+  set demand_picture $::env(REPORTS_DIR)/${stage}_demand.png
+  if {[info exists ::env(HEATHFIELD_PICTURE_FILE)]} {
+    set demand_picture $::env(HEATHFIELD_PICTURE_FILE)
+  }
+  save_image -resolution [expr {[info exists ::env(HEATHFIELD_PICTURE_RESOLUTION)] ? $resolution : 0.1}] \
     -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    $::env(REPORTS_DIR)/${stage}_demand.png
+    $demand_picture
 } else {
   save_image -resolution $resolution \
     -display_option {Nets/Power false} \

@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 
 record=${LAYOUT_CHECKSUM_RECORD:-runs/layout_checksums.txt}
 results=build/flow/results/asap7/heathfield
-releases="1.0:$results/eco/6_final.def 2.0:$results/grade_938/eco/6_final.def 2.1:$results/grade_938_throttle/6_final.def"
+releases="1.0:$results/eco/6_final.def 2.0:$results/grade_938/eco/6_final.def 2.1:$results/grade_938_throttle/6_final.def
+  3.0:$results/compact/eco/6_final.def"
 
 # Write the record from the layouts in build/
 if [ "${1:-}" = "--write" ]; then
