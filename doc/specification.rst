@@ -1664,6 +1664,7 @@ Figure                                         Plan
 =============================================  ==========================
 Starting utilization                           53.0%
 Placed utilization                             at most 56% (ceiling)
+Utilization of the final database              at most 58% (ceiling)
 Padded density at global placement             at most 0.65
 Tightest area at global route, north           at most 90%
 Tightest area at global route, middle          at most 95%
@@ -1676,7 +1677,11 @@ Hold buffers                                   within 15% of release 1.0's
 =============================================  ==========================
 
 The placed ceiling of 56% is where the padding no longer fits the placement
-density: at 7,442 um2 of cells the padded density reaches 0.65. Each layout
+density: at 7,442 um2 of cells the padded density reaches 0.65. The clock
+tree and the hold buffers add cells after placement (release 1.0 grew by
+1.9 points from placement to routing, the first layout of the derivative by
+1.4 points, run 37), so the final database is held to 58%, two points over
+the placed ceiling. Each layout
 run reports these figures band by band (``make compact-bands`` at global
 route, ``scripts/band_wiring.py`` on the routed DEF).
 
@@ -1686,6 +1691,21 @@ outline. A die area that three such floorplans miss stays in the pending
 list with the best area and what limits it, and the release goes on from
 the best routed layout at the largest outline that closes.
 
+Clock trunk
+~~~~~~~~~~~
+
+A database read from DEF holds no layer resistance, since neither the DEF
+nor the kit's technology LEF carries it, and extraction then guesses it from
+the shapes: about 23% high on release 2.0's clock trunk and 39% on the median
+net (run 38). The GDS and sign-off hold the same wires as the flow's
+database (the trunk is 32 nm wide on M6 and M7 in all three), and sign-off's
+extraction lies within 4% of the flow's. The derivative's layout is never
+read back from DEF: its checks time the flow's own databases, and any check
+that reads a DEF applies the flow's layer resistance first
+(``flow/read_back_layers.tcl``). ``make compact-trunk-resistance`` compares
+the resistance of the trunk nets, from ``clk`` to the trunk's last buffer, in
+the flow's SPEF with sign-off's extraction at SS, within 5% on each net.
+
 Checks
 ~~~~~~
 
@@ -1693,8 +1713,8 @@ The derivative passes every project check of release 1.0 at 1176 ps, with
 its own floorplan rule in place of release 1.0's 46% and outline:
 
 * Outline 2:1, the core 2.16 um inside the die, whole rows of 0.27 um.
-* Starting utilization within 4 points of 53%, and placed utilization at
-  most 56%.
+* Utilization at least 4 points under the starting 53%, and at most 56%
+  placed and 58% in the final database.
 * The payload macro in the north-east region, pins facing west.
 * Stage margins of 59, 47 and 35 ps, scan shift through every chain,
   four-state reset, SLVT share, layer RC on the derivative's own routed

@@ -144,7 +144,7 @@ COMPACT_PICTURE_NAME ?= compact
 compact-demand-picture: $(COMPACT_RESULTS)/3_place.odb $(CURDIR)/flow/picture.tcl
 	mkdir -p $(CURDIR)/doc/images
 	QT_QPA_PLATFORM=offscreen $(COMPACT_MAKE) run OPENROAD_EXE=$(FLOW_PICTURE_EXE) HEATHFIELD_PICTURE_DEMAND=1 \
-	  HEATHFIELD_PICTURE_STAGE=3_place HEATHFIELD_PICTURE_RESOLUTION=0.25 \
+	  HEATHFIELD_PICTURE_STAGE=3_place HEATHFIELD_PICTURE_RESOLUTION=0.4 \
 	  HEATHFIELD_PICTURE_FILE=$(CURDIR)/doc/images/$(COMPACT_PICTURE_NAME)_demand.png \
 	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_8_demand_picture
 
@@ -157,7 +157,7 @@ compact-picture: $(COMPACT_ECO_RESULTS)/6_final.gds $(CURDIR)/flow/picture.tcl
 
 # Release 3.0: the release layouts 1.0, 2.0 and 2.1 where missing and their checksums, the release 2.1 sources, the
 # derivative from synthesis to GDS with its ECO stage, its band report, views, checks and sign-off, with release
-# 1.0's views for the abstract's pin order.
+# 1.0's views for the abstract's pin order, and the clock trunk's resistance against sign-off's extraction.
 # Every step after the layout runs even when one before it fails, and the target fails at the end if any did.
 COMPACT_SIGNOFF_OUT ?= build/signoff/compact
 .PHONY: compact
@@ -183,4 +183,27 @@ compact:
 	$(MAKE) compact-spare-spacing || status=1; \
 	$(MAKE) compact-abstract || status=1; \
 	signoff run signoff/heathfield_compact.toml $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_OUT) || status=1; \
+	$(MAKE) compact-trunk-resistance || status=1; \
 	exit $$status
+
+# The clock trunk's resistance in the flow's SPEF against sign-off's extraction at SS, within 5% on every net
+COMPACT_SIGNOFF_SPEF ?= $(COMPACT_SIGNOFF_OUT)/parasitics/SS.spef
+COMPACT_TRUNK_NETS := '^(clk|clknet_0_clk|clock_entry_clk|clock_trunk_net_[0-9]+)$$'
+.PHONY: compact-trunk-resistance compact-trunk-resistance-selftest
+compact-trunk-resistance:
+	mkdir -p build/compact/checks/trunk
+	python3 scripts/spef_net_resistance.py 5 $(COMPACT_TRUNK_NETS) flow=$(COMPACT_ECO_RESULTS)/6_final.spef \
+	  signoff_SS=$(COMPACT_SIGNOFF_SPEF) 2>&1 | tee build/compact/checks/trunk/check.log; test $${PIPESTATUS[0]} -eq 0
+
+# The comparison must fail once the longest trunk net's resistance is 23% high, as a read-back without layer
+# resistance gave release 2.0
+compact-trunk-resistance-selftest:
+	mkdir -p build/compact/checks/trunk/selftest
+	python3 tests/cases/spef_scale_net.py $(COMPACT_ECO_RESULTS)/6_final.spef build/compact/checks/trunk/selftest/bad.spef \
+	  clock_trunk_net_1 1.23
+	if python3 scripts/spef_net_resistance.py 5 $(COMPACT_TRUNK_NETS) flow=build/compact/checks/trunk/selftest/bad.spef \
+	    signoff_SS=$(COMPACT_SIGNOFF_SPEF) > build/compact/checks/trunk/selftest/check.log 2>&1; then \
+	  echo "compact-trunk-resistance-selftest: FAIL, the scaled trunk passed"; exit 1; \
+	fi
+	grep "^spef_net_resistance: FAIL 1 of 5 nets differ" build/compact/checks/trunk/selftest/check.log
+	@echo "compact-trunk-resistance-selftest: PASS, the scaled trunk net failed"

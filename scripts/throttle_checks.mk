@@ -211,9 +211,10 @@ throttle-channel-use: $(THROTTLE_ESTIMATE_DB)
 	$(THROTTLE_GRADE_CHECK) grade-938-channel-use GRADE_CHECK_DB=$(THROTTLE_ESTIMATE_DB)
 
 # Hand-off views of the final database and their Liberty check, each corner of a mode written in a session of its own
-throttle-views:
-	@$(call throttle_check_inputs,$(THROTTLE_CHECK_DB) $(THROTTLE_RESULTS)/6_final.gds)
-	$(THROTTLE_GRADE_CHECK) grade-938-views
+# The views are extracted from the copy with the flow's layer resistance, since the final database is read from DEF.
+throttle-views: $(THROTTLE_CHECK_SPEF)
+	@$(call throttle_check_inputs,$(THROTTLE_TIMING_DIR)/database/6_final.odb $(THROTTLE_RESULTS)/6_final.gds)
+	$(THROTTLE_GRADE_CHECK) grade-938-views VIEWS_DATABASE=$(THROTTLE_TIMING_DIR)/database/6_final.odb
 
 throttle-liberty-check:
 	@$(call throttle_check_inputs,$(THROTTLE_VIEWS_DIR)/heathfield_ss.lib)

@@ -13,6 +13,8 @@ export HEATHFIELD_COMPACT_DIR := $(HEATHFIELD_FLOW_DIR)/compact
 export HEATHFIELD_TARGET_UTILIZATION = 53.0
 export HEATHFIELD_UTILIZATION_START = $(HEATHFIELD_TARGET_UTILIZATION)
 export HEATHFIELD_UTILIZATION_CEILING = 56
+# The final database, with the clock tree and hold buffers, is held to two points more
+export HEATHFIELD_ROUTED_UTILIZATION_CEILING = 58
 
 # Bank macros from y 32.40 um, which leaves the north band 27.15 um and the south band 29.16 um
 export HEATHFIELD_MACRO_BAND_BOTTOM = 0.34
