@@ -19,6 +19,7 @@ include tools/tools.mk
 -include scripts/throttle_equivalence.mk
 -include scripts/throttle_checks.mk
 -include flow/compact.mk
+-include scripts/compact_checks.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth

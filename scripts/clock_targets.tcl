@@ -20,6 +20,10 @@ set insertion_limit [setting INSERTION_LIMIT 300]
 set spread_limit [setting PORT_SPREAD_LIMIT 30]
 set unshared_limit [setting UNSHARED_LIMIT 150]
 set path_count [setting PATH_COUNT 1000]
+# UNSHARED_LIMIT=report measures the latency below the common pin without holding it to a limit.
+if {$unshared_limit ne "report" && ![string is double -strict $unshared_limit]} {
+    fail "UNSHARED_LIMIT must be a number of ps or report, not $unshared_limit"
+}
 set inputs [list $::env(DATABASE) $::env(SDC) {*}$::env(LIBERTY)]
 if {$spef ne ""} {
     lappend inputs $spef
@@ -275,12 +279,18 @@ if {$port_spread > $spread_limit} {
     puts [format "clock_targets: MISS port register spread %.1f ps is above %s ps" $port_spread $spread_limit]
     lappend missed "port register spread"
 }
-if {$unshared_max > $unshared_limit} {
+if {$unshared_limit eq "report"} {
+    puts [format "clock_targets: latency below the common pin %.1f ps is reported, not judged" $unshared_max]
+} elseif {$unshared_max > $unshared_limit} {
     puts [format "clock_targets: MISS latency below the common pin %.1f ps is above %s ps" $unshared_max $unshared_limit]
     lappend missed "latency below the common pin"
 }
 if {[llength $missed]} {
     fail "[join $missed {, }] over target"
 }
-puts [format "clock_targets: PASS mean insertion %.1f ps, port register spread %.1f ps, latency below the common pin %.1f ps" \
-    $insertion_mean $port_spread $unshared_max]
+if {$unshared_limit eq "report"} {
+    puts [format "clock_targets: PASS mean insertion %.1f ps, port register spread %.1f ps" $insertion_mean $port_spread]
+} else {
+    puts [format "clock_targets: PASS mean insertion %.1f ps, port register spread %.1f ps, latency below the common pin %.1f ps" \
+        $insertion_mean $port_spread $unshared_max]
+}

@@ -197,6 +197,11 @@ def read_draw(out, label):
     }
 
 
+# Return the windows to check, the given share of the die's windows rounded up
+def windows_wanted(total, share):
+    return math.ceil(share * total - 1e-9)
+
+
 def draw_line(draw):
     return "draw " + " ".join(f"{field}={draw[field]}" for field in DRAW_FIELDS)
 
@@ -225,8 +230,8 @@ def read_log(path):
     return draws
 
 
-# Write the union of the draws and return whether every window passed
-def write_union(draws, table_path):
+# Write the union of the draws and return whether every window, or the share wanted, passed
+def write_union(draws, table_path, share=1.0):
     first = draws[0]
     total, columns, rows = int(first["total"]), int(first["columns"]), int(first["rows"])
     for draw in draws:
@@ -248,6 +253,7 @@ def write_union(draws, table_path):
         lines.append(f"{draw['label']:<14} {len(windows):>7} {new:>5} {len(checked):>8} {draw['markers']:>8} "
                      f"{draw['violations']:>7}   {draw['status']:<7} {draw['out']}")
     left = [window for window in range(total) if counts[window] == 0]
+    wanted = windows_wanted(total, share)
     failed = [draw for draw in draws if draw["status"] != "pass" or int(draw["violations"]) > 0]
 
     text = [
@@ -262,6 +268,7 @@ def write_union(draws, table_path):
         *lines,
         "",
         f"Checked {len(checked)} of {total} windows in {len(draws)} draws, {len(left)} left.",
+        *([f"The draws must check at least {wanted} windows, {100 * share:.1f}% of {total}."] if share < 1 else []),
         "Judged rules: " + (", ".join(sorted({rule for draw in draws for rule in draw['rules'].split(',')} - {'-'}))
                             or "none"),
         "",
@@ -283,6 +290,14 @@ def write_union(draws, table_path):
     if failed:
         say(f"FAIL, {len(failed)} draws found judged violations or did not pass")
         return False
+    if share < 1:
+        say(f"windows never drawn: {' '.join(str(window) for window in left) or 'none'}")
+        if len(checked) < wanted:
+            say(f"FAIL, {len(checked)} windows checked, fewer than {wanted} ({100 * share:.1f}% of {total}); give more draws")
+            return False
+        say(f"PASS, {len(checked)} of the {total} windows were checked, at least {wanted} ({100 * share:.1f}%), "
+            "and no draw found a judged violation")
+        return True
     if left:
         say(f"FAIL, {len(left)} windows were never drawn; give more draws")
         return False
@@ -313,12 +328,13 @@ def run_seeds(arguments):
         windows = set().union(*(set(entry["windows"].split(",")) for entry in draws))
         say(f"{label}: {draw['status']}, {draw['violations']} judged violations, {draw['markers']} markers, "
             f"{len(windows)} of {draw['total']} windows checked so far")
+        wanted = windows_wanted(int(draw["total"]), arguments.share)
         if prune:
             with open(saved, "w") as handle:
                 handle.write(draw_line(draw) + "\n")
             for clip in glob.glob(os.path.join(out, "drc", "window*.gds")):
                 os.remove(clip)
-        return int(draw["total"]) - len(windows)
+        return max(0, wanted - len(windows))
 
     with open(arguments.log, "w") as handle:
         handle.write(f"# DRC draws of {arguments.config}, GDS {gds}\n")
@@ -338,8 +354,9 @@ def run_seeds(arguments):
             process.wait()
             log.close()
     if seeds and left == 0:
-        say(f"every window is drawn; {len(seeds)} seeds were not needed")
-    return write_union(read_log(arguments.log), arguments.table)
+        say(f"{'every window is' if arguments.share >= 1 else 'the windows wanted are'} drawn; "
+            f"{len(seeds)} seeds were not needed")
+    return write_union(read_log(arguments.log), arguments.table, arguments.share)
 
 
 # Return the configuration's name and the GDS digest of a finished run, or nothing
@@ -382,9 +399,16 @@ def schedule(arguments, seeds, running, record, run_key, left):
                 raise Unreadable(f"sign-off could not run the draw of seed {seed}; see {out}.log")
             left = record(out, f"seed-{seed}", arguments.prune_clips)
             if left == 0:
-                say("every window is drawn, so the runs still going are not needed")
+                say("the windows wanted are drawn, so the runs still going are not needed")
                 return left
     return left
+
+
+def share_of(text):
+    value = float(text)
+    if not 0 < value <= 1:
+        raise argparse.ArgumentTypeError(f"a share must lie above 0 and at most 1, not {text}")
+    return value
 
 
 def main():
@@ -400,9 +424,11 @@ def main():
     run.add_argument("--also", action="append", default=[], help="a finished sign-off run whose draw counts too")
     run.add_argument("--reuse", action="store_true", help="record a seed's existing run instead of running it")
     run.add_argument("--prune-clips", action="store_true", help="delete each draw's window clips once recorded")
+    run.add_argument("--share", type=share_of, default=1.0, help="least share of the windows to check, every one by default")
     run.add_argument("--log", required=True)
     run.add_argument("--table", required=True)
     union = commands.add_parser("union", help="write the union of a draw log")
+    union.add_argument("--share", type=share_of, default=1.0, help="least share of the windows to check")
     union.add_argument("log")
     union.add_argument("table")
     record = commands.add_parser("record", help="print the draw line of a finished sign-off run")
@@ -414,7 +440,7 @@ def main():
         if arguments.command == "run":
             passed = run_seeds(arguments)
         elif arguments.command == "union":
-            passed = write_union(read_log(arguments.log), arguments.table)
+            passed = write_union(read_log(arguments.log), arguments.table, arguments.share)
         else:
             print(draw_line(read_draw(arguments.out, arguments.label)))
             passed = True
