@@ -3,80 +3,109 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
 logs=build/test
 mkdir -p "$logs"
+results=$logs/results.txt
+: > "$results"
 
-# Run one step and count it
+# Run one step into its own log and record its result and time
 step() {
     local name=$1
     shift
     echo "test: $name: $*"
     local start=$SECONDS
-    if "$@" 2>&1 | tee "$logs/$name.log"; then
-        passed=$((passed + 1))
+    if "$@" > "$logs/$name.log" 2>&1; then
+        echo "$name PASS $((SECONDS - start))" >> "$results"
         echo "test: $name: PASS ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
+        echo "$name FAIL $((SECONDS - start))" >> "$results"
         echo "test: $name: FAIL ($((SECONDS - start)) s)"
     fi
 }
 
 placed_def=build/flow/results/asap7/heathfield/base/3_place.def
 grade_placed_def=build/flow/results/asap7/heathfield/grade_938/3_place.def
+compact_placed_def=build/flow/results/asap7/heathfield/compact/3_place.def
 
-# Sign-off of the sources: lock, design description, bench, coverage and mutants
-step function signoff run signoff/heathfield.toml --only lock,design,bench,coverage,mutants --out build/signoff/test-function
+# Sign-off of the release 1.0 sources: lock, design description, bench, coverage and mutants
+release_1_0_function() {
+    step function signoff run signoff/heathfield.toml --only lock,design,bench,coverage,mutants --out build/signoff/test-function
+}
 
-# Release 1.1: the patched sources, their sign-off of the sources, and their proof against release 1.0
-step in-order-sources make in-order-sources
-step in-order-function signoff run signoff/heathfield_in_order.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff/test-in-order-function
-step in-order-rtl-equivalence make in-order-rtl-equivalence
-step in-order-bench-selftest make in-order-bench-selftest
+# Release 1.1: sign-off of the patched sources and their proof against release 1.0
+release_1_1() {
+    step in-order-function signoff run signoff/heathfield_in_order.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff/test-in-order-function
+    step in-order-rtl-equivalence make in-order-rtl-equivalence
+    step in-order-bench-selftest make in-order-bench-selftest
+}
 
-# Release 2.1: the throttle sources, their sign-off of the sources with the in-order and throttle runs, their proof
-# against release 1.1, the throttle runs and the bench's self-test
-step throttle-sources make throttle-sources
-step throttle-function signoff run signoff/heathfield_938_throttle.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff/test-throttle-function
-step throttle-rtl-equivalence make throttle-rtl-equivalence
-step throttle-bench make throttle-bench
-step throttle-bench-selftest make throttle-bench-selftest
+# Release 2.1: sign-off of the throttle sources with the in-order and throttle runs, their proof against release 1.1,
+# the throttle runs and the bench's self-test
+release_2_1() {
+    step throttle-function signoff run signoff/heathfield_938_throttle.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff/test-throttle-function
+    step throttle-rtl-equivalence make throttle-rtl-equivalence
+    step throttle-bench make throttle-bench
+    step throttle-bench-selftest make throttle-bench-selftest
+}
 
 # 938 MHz grade: synthesis of the release 1.1 sources at its clock, its flow through global placement, its early
 # sign-off and its floorplan and scan targets
-step grade-synthesis make grade-938-synth
-step grade-placement make grade-938-place
-step grade-early signoff run signoff/heathfield_938.toml --early "$grade_placed_def" --out build/signoff/test-grade-938-early
-step grade-floorplan make grade-938-check-floorplan-placed
+release_2_0() {
+    step grade-synthesis make grade-938-synth
+    step grade-placement make grade-938-place
+    step grade-early signoff run signoff/heathfield_938.toml --early "$grade_placed_def" --out build/signoff/test-grade-938-early
+    step grade-floorplan make grade-938-check-floorplan-placed
+}
 
-# Synthesis and equivalence with the RTL
-step synthesis make synth
-step equivalence make eq
+# Release 1.0: synthesis and equivalence with the RTL, the flow through global placement, the placed netlist's
+# equivalence, the early sign-off and the floorplan and scan targets
+release_1_0_layout() {
+    step synthesis make synth
+    step equivalence make eq
+    step placement make place
+    step placed-equivalence make eq-placed
+    step early signoff run signoff/heathfield.toml --early "$placed_def" --out build/signoff/test-early
+    step floorplan make check-floorplan
+}
 
-# Flow through global placement, which stops on its own checks
-step placement make place
+# Release 3.0: synthesis of the release 2.1 sources at 1176 ps and its equivalence, the flow through global
+# placement, the derivative's floorplan check and its early sign-off
+release_3_0() {
+    step compact-synthesis make compact-synth
+    step compact-equivalence make compact-eq
+    step compact-placement make compact-place
+    step compact-floorplan make compact-check-floorplan-placed
+    step compact-early signoff run signoff/heathfield_compact.toml --early "$compact_placed_def" \
+        --out build/signoff/test-compact-early
+}
 
-# Equivalence of the placed netlist with the RTL
-step placed-equivalence make eq-placed
+# Patch the sources first, since several groups read them, then run the groups side by side
+start=$SECONDS
+step in-order-sources make in-order-sources
+step throttle-sources make throttle-sources
+release_1_0_function &
+release_1_1 &
+release_2_1 &
+release_2_0 &
+release_1_0_layout &
+release_3_0 &
+wait
+echo "test: all steps ended after $((SECONDS - start)) s"
 
-# Early sign-off of the placed layout
-step early signoff run signoff/heathfield.toml --early "$placed_def" --out build/signoff/test-early
-
-# Floorplan and scan targets of the placed design
-step floorplan make check-floorplan
-
-# Repeat the end of each failed step's output, so that a short excerpt of
-# the whole log still shows why it failed
+# Repeat the end of each failed step's log, so that a short excerpt of the whole log still shows why it failed
+failures=$(awk '$2 == "FAIL" {print $1}' "$results")
 for name in $failures; do
     echo "test: the last 60 lines of $name ($logs/$name.log):"
     tail -n 60 "$logs/$name.log"
 done
 
-echo "test: failed:${failures:- none}"
+passed=$(grep -c " PASS " "$results")
+failed=$(grep -c " FAIL " "$results")
+echo "test: step times (s):"
+sort -k3 -n -r "$results" | sed 's/^/test:   /'
+echo "test: failed: ${failures:-none}" | tr '\n' ' '
+echo
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
