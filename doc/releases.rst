@@ -1,0 +1,815 @@
+Heathfield-OC releases
+======================
+
+Releases 1.0 and 1.1 of Heathfield-OC run at 850 MHz, and releases 2.0 and
+2.1 are the 938 MHz speed grade, all four in the outline of 209.52 um by
+104.76 um. Each release is made from one commit and rebuilt from a clean
+checkout by its own make target. The RTL changes of later releases are
+patches that make applies to a copy of the frozen RTL. The list of what was
+not run or stays open in a release gives what that release adds to the lists
+of the releases before it.
+
+Release 1.0
+-----------
+
+Release 1.0 is made from commit 15cf4a9. ``make signoff`` rebuilt it from a
+clean checkout in 28 minutes (run 23 in runs/): the sign-off command ended
+SIGNOFF PASS, every check that the project runs beside it passed, and
+``signoff/pending`` is empty, so the block is signed off. The sign-off
+command's release bars (``signoff run signoff/heathfield.toml --release``),
+run on the same build, also ended SIGNOFF PASS, with the recorded figures
+compared against runs/signoff.csv. ``make signoff`` still rebuilds it: on a
+clean checkout of commit 20fda16 its final layout came out byte-identical,
+every check passed with the new shift-mode views, and sign-off ended
+SIGNOFF PASS with the recorded figures compared (run 29).
+
+.. image:: images/routed.png
+   :width: 600
+   :alt: Routed layout, 209.52 um by 104.76 um
+
+The routed layout of run 23, 209.52 um by 104.76 um, as ``make doc-pictures``
+draws it. Wires over the middle band hide the eight bank macros, which
+doc/images/placed.png shows.
+
+Targets of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each figure names the run in runs/ that gave it and the commit of the
+sources that it was measured on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+   * - Shader clock at SS, 0.63 V, 100 C, 5% OCV
+     - 1176 ps, setup slack 0
+     - +116.1 ps
+     - 23, 15cf4a9
+   * - Hold at FF, functional and shift modes
+     - 0
+     - +13.4 ps
+     - 23, 15cf4a9
+   * - Scan clock in shift mode
+     - 10 ns
+     - setup +6466.4 ps, hold +13.4 ps
+     - 23, 15cf4a9
+   * - Port budgets, uncertainty, derates, port register skew
+     - the specification's, skew 30 ps
+     - sdc and clocks checks pass, port skew 9.8 ps
+     - 23, 15cf4a9
+   * - Dispatches per 1,000 cycles of the workload
+     - 1000
+     - 1000
+     - 23, 15cf4a9
+   * - Cells
+     - 67,000
+     - 33,759 synthesized, 41,796 placed
+     - 23, 15cf4a9
+   * - Logic cells, first synthesis
+     - about 50,000
+     - 28,649 at ``COLLECTORS`` = 6, 33,542 at 8
+     - 00
+   * - Starting utilization
+     - 46%
+     - 45.8% by the outline, 46.2% placed
+     - 09, ee37ebd
+   * - Outline fixed at RTL freeze
+     - 21,948 to 21,951 um2
+     - 209.52 um by 104.76 um, 21,949 um2
+     - 23, 15cf4a9
+   * - SLVT share of cells
+     - at most 25%
+     - 0%
+     - 23, 15cf4a9
+   * - Static IR drop per rail
+     - at most 2%
+     - 0.96% VDD, 0.98% VSS
+     - 23, 15cf4a9
+   * - Layer RC against extraction, M2 to M7
+     - 10% of the median per layer
+     - R within 1.2%, C within 5.7% (M7 +5.7%, M2 -5.1%)
+     - 23, 15cf4a9
+   * - Estimated against extracted slack, 1,000 worst endpoints
+     - 5% of the period (58.8 ps)
+     - largest +52.0 ps, median 16.1 ps, none over; worst slack +5.9 ps
+     - 23, 15cf4a9
+   * - Stage margins and WNS shift
+     - 59, 47, 35 ps
+     - WNS 124.2, 130.8, 111.9 ps (route 109.1), shifts -6.6, 19.0,
+       2.8 ps
+     - 23, 15cf4a9
+   * - Global route overflow, router violations
+     - 0, 0
+     - 0, 0
+     - 23, 15cf4a9
+   * - DRC and LVS
+     - no error beyond a stock block's
+     - pass; 47,894 markers in stock classes, not judged
+     - 23, 15cf4a9
+   * - Coverage of lines and branches
+     - 90%
+     - 100%, 100%
+     - 23, 15cf4a9
+   * - Mutants caught, all and control
+     - 85%, 70%
+     - 29 of 30, 19 of 20
+     - 23, 15cf4a9
+   * - Timing views against the routed block, each port
+     - 2 ps or 1%
+     - every arc within 0.01 ps at SS, TT and FF
+     - 23, 15cf4a9
+   * - Power of the workload at TT
+     - none
+     - 101.2 mW, of which the macros 84.5 mW (estimate)
+     - 23, 15cf4a9
+
+Closed, open and not checked in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 2b24677, and the outline at 209.52 um by
+104.76 um. The specification, the interface, the reference model, the bench
+with twelve runs, the layout from floorplan to GDS with an ECO stage, the
+hand-off views and the project's own checks are complete.
+
+These checks were not applicable, skipped or left partial, and stay so:
+
+* The sign-off command marks ``frozen``, ``rebuilt``, ``levels``, ``faults``
+  and ``record`` not applicable (no frozen design, committed views,
+  hardened sub-block or planted fault is configured; a recording run
+  compares nothing), and ``antenna``, because the kit has no antenna rules.
+* Sign-off's DRC deck runs on 47 of the die's 231 windows, always the same
+  47 without a seed, and 47,894 markers in classes that stock blocks break
+  too are counted but not judged (run 23).
+* Equivalence (``make eq``, ``make eq-placed`` and sign-off's) compares the
+  functional mode only, with ``scan_en`` at 0. The shift mode rests on the
+  scan shift simulation.
+* The macros have only a typical timing view, so every timing, power and
+  drop figure that includes them is an estimate.
+* Mutant 13 survives, because it is equivalent under an invariant of the
+  alias table, and mutant 98 survives, because the state it changes cannot
+  be reached, which ``make memory-limit-proof`` proves by induction under
+  two stated assumptions.
+* The protocol models cover one warp, since two warps did not finish in the
+  time allowed, and they have deadlock detection but no liveness proof.
+* The clock mux is not glitch-free, so ``scan_mode`` may change only with
+  both clocks stopped. The clock tree builder moves the mux 63 um from the
+  clock pins.
+* The timing views are nominal, without derates or uncertainty, and their
+  clock-to-output tables come from the block's own timing, so the Liberty
+  check confirms how they were written and read rather than an independent
+  model.
+* The layer RC rests on the routing density measured on one layout
+  (tech/routing_density.txt); run 23's own density differs by at most a
+  point of track use, and every layer passed.
+* The estimate of slack is 16 ps pessimistic at the median, because the
+  global routes keep long, high-fanout nets on lower layers than the
+  router does (run 16). Two ways of lifting them overflowed global route.
+* ``rtl/heathfield.sv`` instantiates the eight lanes one by one, so
+  ``duplicates`` reports repeated instance blocks; the RTL is frozen.
+
+Release 1.1 (in-order debug mode)
+---------------------------------
+
+Release 1.1 is made from commit ef65a45. It adds an in-order debug mode, set
+by bit 10 of a configuration packet, in which every warp dispatches in
+program order, so that during compiler and chip bring-up a fault of
+out-of-order issue can be told apart from a fault of the program. Decode
+must drive bit 10 to 0 from this release on unless it wants the mode, since
+release 1.0 ignored the bit. The mode is built as a functional ECO on the
+routed release 1.0 layout: the RTL and testbench changes are patches in
+eco/in_order/ that make applies to a copy, and the layout change is a
+scripted netlist edit of 37 cells with every release 1.0 cell, pin, macro
+and strap kept in place. Release 1.1 also adds timing views of the scan
+shift mode, which ``make views`` writes for either release (run 27).
+
+``make eco-in-order SIGNOFF_FLAGS=--record`` rebuilt release 1.0, whose
+final layout came out byte-identical to run 23's, and then release 1.1 from
+a clean checkout in 45 minutes (run 29). The sign-off command ended SIGNOFF
+PASS on the configuration of release 1.1, signoff/heathfield_in_order.toml,
+with every planned figure of the edit met and every check that the project
+runs beside it passing on the new layout, and ``signoff/pending`` is empty.
+The release bars (``signoff run signoff/heathfield_in_order.toml
+--release``), run on the same build, also ended SIGNOFF PASS.
+
+.. image:: images/in_order.png
+   :width: 600
+   :alt: Release 1.1 layout with the ECO's new cells in red
+
+The release 1.1 layout of run 29 as ``make in-order-picture`` draws it, with
+the lowest metal layers showing the rows and the blank macros, and the ECO's
+37 new cells in red: the ``in_order`` register and its input gate in the
+north-west beside the input stage's configuration registers, and the 32
+memory gates and the buffers beside the issue select logic.
+
+Targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is held to the same limits as release 1.0, and to the planned
+figures of its netlist edit. Each figure names its run and commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+   * - Shader clock at SS
+     - 1176 ps, setup slack 0
+     - +116.3 ps; worst path through the new cells +123.9 ps
+     - 29, ef65a45; 26, ba432d5
+   * - Hold at FF, functional and shift modes
+     - 0
+     - +13.4 ps; new scan links +30.6 and +33.3 ps
+     - 29, ef65a45; 26, ba432d5
+   * - Scan clock in shift mode
+     - 10 ns
+     - setup +6466.6 ps, hold +13.4 ps
+     - 29, ef65a45
+   * - Cells added, removed, moved, resized by the edit
+     - 40, 0, 0, 0 (planned)
+     - 37, 0, 0, 0
+     - 29, ef65a45
+   * - Nets rerouted by the edit
+     - 150 (planned)
+     - 89
+     - 29, ef65a45
+   * - Frozen ports, pins, pin order, outline, placement, clock tree
+     - unchanged but for the new register's clock pin
+     - pass
+     - 29, ef65a45
+   * - Equivalence of the edit to the patched RTL
+     - equal
+     - placed and final netlists equal
+     - 29, ef65a45
+   * - Patched RTL with the register at 0 against release 1.0
+     - equal
+     - 36,963 signals proved equal
+     - 25, 33fdff8
+   * - Memory limit with the register free
+     - a load never reaches rename at the limit
+     - proved by k-induction
+     - 25, 33fdff8
+   * - Dispatches per 1,000 cycles of the workload, bit 10 at 0
+     - 1000
+     - 1000
+     - 29, ef65a45
+   * - Dispatches per 1,000 cycles in the in-order mode
+     - none (measured)
+     - 1000, with all eight warps sending
+     - 29, ef65a45
+   * - Coverage of lines and branches, patched RTL
+     - 90%
+     - 100%, 100%
+     - 29, ef65a45
+   * - Mutants caught, all and control
+     - 85%, 70%
+     - 29 of 30, 19 of 20; and 8 of 8 bad edits of the changed logic
+     - 29, ef65a45; 25, 3f2ab82
+   * - Stage margin of the ECO's routed stage
+     - loss within 35 ps of release 1.0's routed WNS
+     - 109.1 ps, loss 0.0 ps
+     - 29, ef65a45
+   * - Layer RC, slack correlation
+     - 10% median per layer; 58.8 ps
+     - C within 5.7%; largest +52.0 ps
+     - 29, ef65a45
+   * - SLVT share, static IR drop
+     - 25%, 2%
+     - 0%, 0.98%
+     - 29, ef65a45
+   * - DRC and LVS
+     - no error beyond a stock block's
+     - pass; 0 judged on 216 of 231 windows over 37 draws
+     - 29, ef65a45; 28, ef65a45
+   * - Timing views against the block, func and shift
+     - 2 ps or 1%
+     - 9,672 arcs a view, 0 misses
+     - 29, ef65a45
+   * - Power of the workload at TT
+     - none
+     - 101.2 mW (estimate)
+     - 29, ef65a45
+
+Closed, open and not checked in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 changes to the RTL, the reference model and the testbench
+are patches in eco/in_order/, and the locked sources stay as they are.
+
+Release 1.1 adds these:
+
+* On the release 1.1 layout, 37 seeded DRC draws checked 216 of the 231
+  windows with no judged violation, and 15 windows were never drawn: 12
+  along the die's edges and 3 over bank macros (run 28). Sign-off does not
+  name the windows it draws, so ``make drc-windows`` infers each one from
+  the vias of its clip.
+* The shift-mode views (from commit 81871a4, for both releases 1.0 and 1.1)
+  are nominal too. They also carry setup and hold arcs on the functional
+  inputs, because the kit's scan flops check D whatever SE is, and they are
+  written from library copies whose clock gates pass the shift clock (run
+  27).
+* The five in-order runs are an extra bench of the release 1.1
+  configuration, because the design's bench holds at most twelve runs and
+  keeps release 1.0's. Sign-off runs them in its coverage and mutant checks,
+  and ``make test`` runs them too, but the release bars do not.
+* The in-order dispatch rate of 1000 per 1,000 cycles was measured with all
+  eight warps sending, which hides the one-at-a-time limit within a warp. No
+  rate with fewer warps or dependent traffic was measured.
+* The edit's pins are found by a random simulation against the patched
+  synthesis; the proof is ``make eq-in-order``. The timing ECO stage found
+  nothing to repair, so its repair branch did not run on release 1.1.
+* ``[frozen]`` starts from the routed release 1.0 database's DEF, because
+  sign-off's reader refuses the router's database (schema revision 0.139
+  against 0.129).
+* The RTL-to-RTL proof runs in Yosys, since the equivalence checker takes
+  only a netlist as its second design. It models no X and takes unreset
+  registers as equal at power-up.
+* The ECO has no placement, clock tree or global route stage of its own, so
+  only its routed stage is held to a margin, against release 1.0's routed
+  WNS.
+
+Make targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================================== ==================================================
+Target                                 Result
+====================================== ==================================================
+``make eco-in-order``                  release 1.1 from the routed release 1.0 database
+                                       (built first if missing): the layout ECO, its
+                                       equivalence, views, Liberty check, the project's
+                                       checks and the whole sign-off run
+``make in-order-layout``               the layout ECO alone, in the flow variant
+                                       ``in_order``
+``make eq-in-order``                   the ECO's placed and final netlists proved equal
+                                       to the patched RTL
+``make in-order-checks``               the project's checks on the release 1.1 layout, in
+                                       build/in_order/checks
+``make in-order-views``                the hand-off views of release 1.1 in
+                                       build/in_order/views
+``make in-order-liberty-check``        each release 1.1 timing view against the ECO
+                                       layout's own timing
+``make in-order-rtl-equivalence``      the patched RTL with the in-order register at 0
+                                       proved equal to release 1.0
+``make in-order-memory-limit-proof``   the memory limit proof on the patched select, with
+                                       the register free, outside integration
+``make drc-windows``                   further seeded DRC draws on the release 1.1
+                                       layout, and the union of the windows checked
+``make in-order-picture``              doc/images/in_order.png
+====================================== ==================================================
+
+Release 2.0 (938 MHz speed grade)
+---------------------------------
+
+Release 2.0 is the 938 MHz speed grade, for the GPU's faster bin, whose
+shader clock is 937.5 MHz, a quarter of the LPDDR5X-7500 write clock. It
+builds the release 1.1 function again from synthesis to GDS at 1066 ps, in
+the release 1.0 footprint: the die, the core, every signal pin, the pin
+order, the macro places and the M8 and M9 supply straps are those of release
+1.0, so the chip keeps its floorplan and supply vias in all 16 places, and
+retimes with the grade's views. The grade adds a clock tree built below a
+fixed clock mux and a trunk to the middle of the registers, LVT registers,
+and 448 spare cells in 32 groups for later metal-only fixes.
+``make grade-938`` builds it, with its own constraints (constraints/grade_938),
+design description (design_938.json), technology set-up and sign-off
+configuration (signoff/heathfield_938.toml).
+
+``make grade-938 SIGNOFF_FLAGS=--record`` built release 2.0 from a clean
+checkout of commit cb94bee in 59 minutes (run 34). It rebuilt release 1.0
+first, whose final layout came out byte-identical to run 23's. No input of
+the release 1.1 ECO changed, and ``make in-order-layout`` on commit 616f597
+rebuilt release 1.1's final layout byte-identical to run 29's. The sign-off
+command ended SIGNOFF PASS on signoff/heathfield_938.toml, with setup slack
++98.2 ps at 1066 ps, and every check that the project runs beside it passed
+but one: the latency below the last common point of launch and capture is
+169.2 ps against its 150 ps target. That target stands in
+``signoff/pending`` after three kinds of clock tree missed it, so release
+2.0 is not signed off in full, and the release bars were not run.
+
+.. image:: images/grade_938.png
+   :width: 600
+   :alt: Release 2.0 routed layout, 209.52 um by 104.76 um
+
+The routed release 2.0 layout of run 34 as ``make grade-938-picture`` draws
+it, in the outline and with the macros of release 1.0.
+
+Targets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is held to the grade's limits (signoff/heathfield_938.limits.toml)
+and to the specification's targets at 1066 ps. Each figure names its run
+and the commit of the sources; run 34 is the clean build of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+   * - Shader clock at SS, 0.63 V, 100 C, 5% OCV
+     - 1066 ps, setup slack 0
+     - +98.2 ps (``inst_data[74]``); rename path +101.3 ps
+     - 34, cb94bee
+   * - Hold at SS and FF, functional and shift modes
+     - 0
+     - +32.0 ps at SS, +13.6 ps at FF
+     - 34, cb94bee
+   * - Scan clock in shift mode
+     - 10 ns
+     - setup +6513.6 ps, hold +13.6 ps
+     - 34, cb94bee
+   * - Port budgets 535, 481, 427, 481 ps, port register skew
+     - the specification's, skew 53.3 ps
+     - sdc and clocks checks pass, port skew 11.0 ps
+     - 34, cb94bee
+   * - Dispatches per 1,000 cycles of the workload at 1066 ps
+     - 1000
+     - 1000
+     - 34, cb94bee
+   * - Cells
+     - 67,000
+     - 33,982 synthesized, 42,807 placed
+     - 34, cb94bee
+   * - Footprint of release 1.0: outline, pins, pin order, straps
+     - unchanged
+     - frozen check pass; abstract equal, 1,213 signal pins, 68 VDD and
+       69 VSS straps
+     - 34, cb94bee
+   * - Placed utilization
+     - at most 51%
+     - 46.4% placed, 48.2% routed
+     - 34, cb94bee
+   * - Mean clock insertion to the registers at SS
+     - at most 300 ps
+     - 276.5 ps (release 1.0: 367.6 ps)
+     - 34, cb94bee
+   * - Spread of insertion over the port registers at SS
+     - at most 30 ps
+     - 17.5 ps
+     - 34, cb94bee
+   * - Latency below the last common point, 1,000 worst setup paths
+     - at most 150 ps
+     - 169.2 ps, pending (release 1.0: 272.9 ps)
+     - 34, cb94bee; trial 31
+   * - Stage margins and WNS shift
+     - 53, 43, 32 ps
+     - WNS 88.9, 91.6, 87.7 ps (route 89.1)
+     - 34, cb94bee
+   * - SLVT share, static IR drop
+     - 25%, 2%
+     - 0.38%, 1.07% VDD and 1.09% VSS (estimate)
+     - 34, cb94bee
+   * - Layer RC against extraction, M2 to M7
+     - 10% of the median per layer
+     - R within 1.1%, C within 6.2% (M2 -6.2%, M7 +5.8%)
+     - 34, cb94bee
+   * - Estimated against extracted slack, 1,000 worst endpoints
+     - 5% of the period (53.3 ps)
+     - largest +33.8 ps, median 13.8 ps
+     - 34, cb94bee
+   * - Spare cells
+     - about 1%, every cell within 25 um of a group
+     - 448 (1.05%), farthest cell 20.9 um
+     - 34, cb94bee
+   * - DRC and LVS
+     - no error beyond a stock block's
+     - pass; 47,309 markers in stock classes, not judged
+     - 34, cb94bee
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 100% and 100%; 29 of 30, 19 of 20
+     - 34, cb94bee
+   * - Timing views against the block, func and shift
+     - 2 ps or 1%
+     - 9,672 arcs a view, 0 misses
+     - 34, cb94bee
+   * - Power of the workload at TT, leakage
+     - none
+     - 111.9 mW, leakage 1.20 mW (release 1.0: 101.2 mW, 1.17 mW;
+       estimates)
+     - 34, cb94bee
+
+Closed, open and not checked in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 adds these:
+
+* The latency below the last common point of launch and capture is
+  169.2 ps on the 1,000 worst setup paths, over its 150 ps target, and
+  stands in ``signoff/pending``. Three kinds of tree missed it (runs 31 and
+  34): the tree builder puts about 150 ps below any root that it is given,
+  and the worst paths part at the trunk's end. Its cost is the derate on the
+  excess, under 2 ps, and sign-off setup slack is +98.2 ps.
+* The release bars (``--release``) were not run, because the pending list is
+  not empty.
+* The abstract comparison covers the M9 supply pins and the signal pins. The
+  M8 straps lie under the abstract's obstructions and are not compared; the
+  grade runs release 1.0's grid script on the same outline.
+* No fix was made for the cause of the slack difference (long nets that the
+  global routes keep lower than the router), which is tracked instead: the
+  largest difference is 33.8 ps against 53.3 ps, on the bank write enable
+  (run 32).
+* The spares were tried in the sign-off's netlist checks on the routed
+  layout, where they needed no setting; their trial on the placed layout
+  failed on a scan-output net name, not on the spares (run 32). No ECO had
+  used them at release 2.0.
+* The utilization ceiling and the trunk's place come from the placement of
+  this netlist; a netlist change moves both.
+* Hold repair took 3,137 buffers against release 1.0's 2,391, because LVT
+  registers have a shorter clock-to-output.
+
+Make targets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================================== ==================================================
+Target                                 Result
+====================================== ==================================================
+``make grade-938``                     release 2.0: release 1.0's final layout where
+                                       missing, the grade from synthesis to GDS with its
+                                       ECO stage, its views, Liberty check, the project's
+                                       checks and the whole sign-off run
+``make grade-938-eco``                 the grade's layout to GDS in
+                                       build/flow/results/asap7/heathfield/grade_938/eco
+``make grade-938-checks``              release 1.0's own checks on the grade's layout
+                                       with its settings, in build/grade_938/checks
+``make grade-938-clock-targets``       mean insertion, port spread and latency below the
+                                       common point at SS
+``make grade-938-spare-spacing``       the spare cells' count, kinds, ties and spacing
+``make grade-938-abstract``            the grade's abstract against release 1.0's
+``make grade-938-views``               the hand-off views of release 2.0 in
+                                       build/grade_938/views
+``make grade-938-picture``             doc/images/grade_938.png
+====================================== ==================================================
+
+Release 2.1 (dispatch throttle)
+-------------------------------
+
+Release 2.1 adds a dispatch throttle to release 2.0, set by bit 11 of a
+configuration packet, so that firmware can cap each sub-core's dispatch rate,
+and with it the block's current, on the faster bin. While the bit is 1, no
+two consecutive cycles carry a dispatch handshake, and a stream of ready work
+dispatches 500 instructions per 1,000 cycles. Decode must drive bit 11 to 0
+from this release on unless it wants the throttle, since releases 1.0 to 2.0
+ignore the bit. The throttle is a metal-only ECO on the routed release 2.0
+layout: 20 of its 448 spare cells, two spare flops on an existing clock leaf
+and in scan chain 13, and 35 nets routed again on M2 to M5 with every other
+net's wiring held. No cell is added, removed, moved or resized, and only the
+masks of M1 to M5 and V1 to V4 are made again. ``make eco-throttle`` builds
+it, with its own patches (eco/throttle/), flow variant (``grade_938_throttle``)
+and sign-off configuration (signoff/heathfield_938_throttle.toml).
+
+``make eco-throttle SIGNOFF_FLAGS=--record`` built release 2.1 from a clean
+checkout of commit 3db42ba in 69 minutes (run 36). It rebuilt releases 1.0
+and 2.0 first, and the final DEFs of all three releases came out
+byte-identical to runs/layout_checksums.txt. That record was written on the
+machine of runs 35 and 36, since the files of runs 23 and 34 did not survive
+the machine they were made on; the flow inputs of both releases are
+unchanged since, and release 2.0's picture came out byte-identical to the
+committed one. The sign-off command ended SIGNOFF PASS on
+signoff/heathfield_938_throttle.toml, with setup slack +82.6 ps at 1066 ps,
+no cell added, removed, moved or resized, 35 nets rerouted as planned and
+release 2.0's base layers, footprint, clock tree and masks above M5
+unchanged. Every check that the project runs beside it passed but the clock
+latency below the last common point, which the ECO inherits from release
+2.0's tree and which stands in ``signoff/pending``, so release 2.1 is not
+signed off in full and the release bars were not run.
+
+.. image:: images/throttle.png
+   :width: 600
+   :alt: Release 2.1 layout with the used spares in red and the ECO's nets in blue
+
+The release 2.1 layout of run 36 as ``make throttle-picture`` draws it: the
+20 used spares in red, in group 3 beside the dispatch port's pins, group 27
+beside the input stage's configuration logic and group 28 beside the
+dispatch register, and the 35 nets that the ECO routed again in blue. The
+long net from group 28 to group 3 carries the hide term to the port gates.
+
+Targets of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is held to the grade's limits (a copy of them, locked as
+signoff/heathfield_938_throttle.limits.toml) and to the planned figures of
+its edit, which the specification set before the first layout run. Each
+figure names its run and the commit of the sources; run 36 is the clean
+build of release 2.1, from commit 3db42ba.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+   * - Shader clock at SS, 0.63 V, 100 C, 5% OCV
+     - 1066 ps, setup slack 0
+     - +82.6 ps (``disp_ready`` to the lanes' dispatch clock gate);
+       release 2.0 +98.2 ps
+     - 36, 3db42ba
+   * - Hold at SS and FF, functional and shift modes
+     - 0
+     - +32.0 ps at SS, +13.6 ps at FF
+     - 36, 3db42ba
+   * - Port budgets 535, 481, 427, 481 ps, port register skew
+     - the specification's, skew 53.3 ps
+     - sdc and clocks checks pass, port skew 11.0 ps
+     - 36, 3db42ba
+   * - Dispatches per 1,000 cycles, workload and throttled
+     - 1000 with the bit at 0, 500 with it set
+     - 1000 and 500
+     - 36, 3db42ba
+   * - Cells added, removed, moved, resized
+     - 0, 0, 0, 0 (planned)
+     - 0, 0, 0, 0; filler and decap unchanged
+     - 36, 3db42ba
+   * - Nets rerouted, spares used
+     - 35 and 20 (planned)
+     - 35; 20 of 448 (groups 3, 27, 28)
+     - 36, 3db42ba
+   * - Highest layer touched, masks
+     - M5 (planned)
+     - M5; masks M1 to M5 and V1 to V4, base layers unchanged
+     - 36, 3db42ba
+   * - Release 2.0's base layers, pins, pin order, outline, clock tree,
+       M6 to M9 and V5 to V8
+     - unchanged, the two new clock sinks excepted
+     - frozen check pass; abstract equal to release 2.0's, 1,213 signal
+       pins and 2 supply pins
+     - 36, 3db42ba
+   * - Routed stage against release 2.0's routed WNS of 89.1 ps
+     - within 32 ps (57.1 ps)
+     - 70.4 ps (release 2.0 read back from its DEF: 83.1 ps)
+     - 36, 3db42ba
+   * - Clock leaf of the new flops
+     - none
+     - 33 to 35 sinks, +6.5 fF, latency spread 1.9 ps at SS
+     - 36, 3db42ba
+   * - Mean clock insertion, port spread at SS
+     - at most 300 ps, 30 ps
+     - 282.4 ps, 19.5 ps (on the database read back from the DEF)
+     - 36, 3db42ba
+   * - Latency below the last common point, 1,000 worst setup paths
+     - at most 150 ps
+     - 177.5 ps, pending (the tree of release 2.0)
+     - 36, 3db42ba
+   * - Estimated against extracted slack, 1,000 worst endpoints
+     - 5% of the period (53.3 ps)
+     - largest 49.9 ps at ``disp_valid``, median 12.6 ps
+     - 36, 3db42ba
+   * - Scan shift, four-state reset, SLVT share, layer RC
+     - every chain, no unknown control output, 25%, 10%
+     - 16 chains, 0 misses (chain 13 two flops longer); pass; 0.38%;
+       R within 0.2% and C within 5.9% on M7
+     - 36, 3db42ba
+   * - Spares left
+     - every cell within 25 um of a group
+     - 428 (1.00%), farthest cell 20.9 um
+     - 36, 3db42ba
+   * - DRC and LVS
+     - no error beyond a stock block's
+     - pass; seeded draws checked 216 of 231 windows, every window that an
+       ECO net crosses among them, with no judged violation
+     - 36, 3db42ba; draws 36
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 100% and 100%; 29 of 30, 19 of 20
+     - 36, 3db42ba
+   * - Timing views against the block, func and shift
+     - 2 ps or 1%
+     - 9,672 arcs a view, 0 misses
+     - 36, 3db42ba
+   * - Power of the workload at TT, leakage, static drop
+     - none, 2%
+     - 111.9 mW, 107.1 mW throttled; 1.20 mW; 1.09% (estimates)
+     - 36, 3db42ba
+
+Closed, open and not checked in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds these:
+
+* The latency below the last common point is 177.5 ps on the release 2.1
+  database, over its 150 ps target, and stands in ``signoff/pending``. The
+  ECO changes no clock cell, so the cause is release 2.0's tree, and the
+  release bars were not run.
+* The project's checks time a database read back from the final DEF, since
+  the layout is spliced as a DEF. Extraction gives such a database about 23%
+  more resistance on the clock trunk than the flow's own, which moves every
+  register's clock about 10 ps later. Release 2.0 read back the same way
+  (``make throttle-def-control``) has a routed WNS of 83.1 ps against 70.4 ps
+  for release 2.1, beside the 89.1 ps of run 34 that the stage margin holds
+  to. Sign-off reads the DEF itself.
+* The seeded DRC draws run outside ``make eco-throttle``, on the development
+  build, whose final DEF has the checksum of run 36. They checked 216 of the
+  231 windows, every window that an ECO net crosses among them, and 15
+  windows were never drawn: 14, 104, 105, 125, 126, 132, 140, 143, 146, 154,
+  155, 159, 167, 209 and 230.
+* The mutant draw of sign-off held no mutant of the throttle logic, which
+  rests on 14 bad edits, each failing a throttle run (``make
+  throttle-bench-selftest``). The bad edit that takes the throttle from bit
+  12 is caught through the random filler bits of the configuration packets,
+  which depend on the seed.
+* The seven throttle runs are an extra bench. Sign-off runs them in its
+  coverage and mutant checks, and ``make test`` and ``make eco-throttle`` run
+  them, but the gate-level simulation and the release bars run the twelve
+  runs of release 1.0 only.
+* The port rule restated on the dispatch register's valid bit (review row
+  T6) is checked at the ports only, since the testbench does not look inside
+  the block. A lost or changed instruction in a hidden cycle is caught by the
+  operand, order, payload and drain checks.
+* The throttled rate shows in the port counts alone. With three or six
+  warps and without the collector-room term, one or two warps still progress
+  at 6% to 12% of the dispatches, so only the per-warp checks of
+  ``throttle_warps3`` and ``throttle_warps6`` fail on that fault.
+* Estimated against extracted slack differs by 49.9 ps at ``disp_valid``,
+  near the 53.3 ps bar: the placement estimate of the new port gates' long
+  hide wire is pessimistic.
+* The spare flops are RVT ``SDFHx1`` with only an inverted output, 137 ps
+  from clock to output at SS, so the room paths from the throttle register
+  are the slowest new paths.
+* The throttled workload power (107.1 mW) drops the logic's share only: the
+  macros' power is the assumed figure of the limits, 93.8 mW of the 111.9 mW,
+  whatever the dispatch rate.
+* No hold buffer was needed, so the ECO's hold repair with spare buffers did
+  not run. The first layout of the plan broke sign-off's rule that every
+  input port meets a buffer or inverter, which the plan had not listed (run
+  35).
+* The abstract comparison's messages name release 1.0 as their reference,
+  although ``make throttle-abstract`` compares with release 2.0's views.
+
+Make targets of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================================== ==================================================
+Target                                 Result
+====================================== ==================================================
+``make eco-throttle``                  release 2.1: releases 1.0 and 2.0 where missing,
+                                       the throttle sources and synthesis, the layout
+                                       ECO, the layout checksums, the throttle runs, the
+                                       RTL proof, the project's checks and the whole
+                                       sign-off run
+``make grade-938-throttle-layout``     the layout ECO alone, in the flow variant
+                                       ``grade_938_throttle``
+``make throttle-paths-plan``           the slack through each ECO net, on release 2.0
+                                       as routed and estimated, and on the edit
+``make throttle-checks``               the project's checks on the release 2.1 layout,
+                                       in build/grade_938_throttle/checks
+``make throttle-views``                the hand-off views of release 2.1 in
+                                       build/grade_938_throttle/views
+``make throttle-drc-windows``          seeded DRC draws over every window that an ECO
+                                       net crosses, outside ``make eco-throttle``
+``make throttle-rtl-equivalence``      the patched RTL with both new registers at 0
+                                       proved equal to release 1.1
+``make throttle-bench``                the seven throttle runs
+``make throttle-picture``              doc/images/throttle.png
+====================================== ==================================================
+
+Release 3.0 (compact derivative)
+--------------------------------
+
+Release 3.0 is the compact derivative; see the specification, section
+Compact derivative (release 3.0).
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final routed database to
+build/views, and ``make signoff`` builds them too. ``make in-order-views``
+writes the same set for release 1.1 to build/in_order/views, and ``make
+eco-in-order`` builds them too. ``make grade-938-views`` writes the set of
+release 2.0, from the grade's constraints and with its SLVT cells, to
+build/grade_938/views, and ``make grade-938`` builds them too. None is
+committed.
+
+==============================  ===============================================
+File                            Contents
+==============================  ===============================================
+``heathfield.gds``              the merged layout; the register-file macros
+                                are empty cells, since the kit has no layout
+                                for them
+``heathfield.lef``              the abstract: pins, M9 supply straps as pins,
+                                obstructions on M1 to M8
+``heathfield_ss.lib``,          timing views of the functional mode, late
+``_tt``, ``_ff``                arcs, each written with its corner alone
+``heathfield_ss_early.lib``,    the same with early clock-to-output arcs
+``_tt_early``, ``_ff_early``
+``heathfield_shift_ss.lib``,    timing views of the scan shift mode at SS and
+``_shift_ff``, and their        FF, late and early, clocked by ``scan_clk``
+``_early`` views
+``heathfield.v``,               the netlist without and with supply pins
+``heathfield_pg.v``
+``heathfield_ss.spef``,         the extracted parasitics of each corner
+``_tt``, ``_ff``
+``heathfield_func.sdc``,        the constraints of each mode
+``heathfield_shift.sdc``
+==============================  ===============================================
+
+The integration notes tell you how to place the block, connect its
+supplies, balance your clock tree to it, and use the views.
