@@ -375,3 +375,33 @@ compact-drc-windows-selftest:
 	grep "^drc_windows: FAIL, 82 windows checked, fewer than 84 (36.0% of 231)" $(COMPACT_DRC_SELFTEST)/share_36.log
 	grep "^drc_windows: windows never drawn: 0 1 2 " $(COMPACT_DRC_SELFTEST)/share_36.log
 	@echo "compact-drc-windows-selftest: PASS, 82 of 231 windows passed a 35% share and failed a 36% share"
+
+# The flow's DRC deck on the windows that the seeded draws never reach, which the macros cover; a marker in a rule
+# that the draws report but do not judge (a stock rule) passes, any other fails
+COMPACT_UNDRAWN_DIR = $(COMPACT_CHECKS_DIR)/drc_undrawn
+COMPACT_DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+COMPACT_DRC_STOCK = build/signoff/compact-drc-seed-*/drc/violations.txt
+.PHONY: compact-drc-undrawn compact-drc-undrawn-selftest
+compact-drc-undrawn:
+	mkdir -p $(COMPACT_UNDRAWN_DIR)
+	$(DRC_WINDOWS_PYTHON) scripts/drc_windows.py union --share $(COMPACT_DRC_SHARE) $(COMPACT_DRC_DIR)/draws.txt \
+	  $(COMPACT_DRC_DIR)/table.txt > $(COMPACT_DRC_DIR)/union.log 2>&1 || true
+	windows=$$(sed -n 's/^drc_windows: windows never drawn: //p' $(COMPACT_DRC_DIR)/union.log | tr ' ' ','); \
+	test -n "$$windows" || { echo "compact-drc-undrawn: FAIL, no list of windows never drawn"; exit 1; }; \
+	$(DRC_WINDOWS_PYTHON) scripts/drc_undrawn_windows.py $(COMPACT_CHECK_GDS) $(COMPACT_DRC_DECK) $(COMPACT_UNDRAWN_DIR) \
+	  --windows $$windows --stock '$(COMPACT_DRC_STOCK)' --jobs $(CHECK_THREADS) 2>&1 | \
+	  tee $(COMPACT_UNDRAWN_DIR)/check.log; test $${PIPESTATUS[0]} -eq 0
+
+# The check must fail on a copy of the GDS with two M2 squares 10 nm apart in window 80, over lane pair 0's bank 0 macro
+COMPACT_UNDRAWN_SELFTEST = $(COMPACT_UNDRAWN_DIR)/selftest
+compact-drc-undrawn-selftest:
+	mkdir -p $(COMPACT_UNDRAWN_SELFTEST)
+	$(DRC_WINDOWS_PYTHON) tests/cases/drc_add_spacing.py $(COMPACT_CHECK_GDS) $(COMPACT_UNDRAWN_SELFTEST)/bad.gds 5.0 44.0
+	if $(DRC_WINDOWS_PYTHON) scripts/drc_undrawn_windows.py $(COMPACT_UNDRAWN_SELFTEST)/bad.gds $(COMPACT_DRC_DECK) \
+	    $(COMPACT_UNDRAWN_SELFTEST) --windows 80 --stock '$(COMPACT_DRC_STOCK)' --jobs 1 \
+	    > $(COMPACT_UNDRAWN_SELFTEST)/check.log 2>&1; then \
+	  echo "compact-drc-undrawn-selftest: FAIL, the added spacing error passed"; exit 1; \
+	fi
+	grep -m 2 "^drc_undrawn_windows:   window 80: M2\.S\.[0-9]* at" $(COMPACT_UNDRAWN_SELFTEST)/check.log
+	rm -f $(COMPACT_UNDRAWN_SELFTEST)/bad.gds
+	@echo "compact-drc-undrawn-selftest: PASS, the M2 squares 10 nm apart failed"

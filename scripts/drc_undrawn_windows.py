@@ -1,0 +1,126 @@
+# DRC of the windows that the seeded draws never reach
+
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+
+import klayout.db as db
+
+
+def fail(message):
+    print(f"drc_undrawn_windows: FAIL {message}", flush=True)
+    sys.exit(1)
+
+
+def say(message):
+    print(f"drc_undrawn_windows: {message}", flush=True)
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("gds")
+parser.add_argument("deck")
+parser.add_argument("out")
+parser.add_argument("--windows", required=True, help="comma-separated window numbers")
+parser.add_argument("--columns", type=int, default=20)
+parser.add_argument("--rows", type=int, default=10)
+parser.add_argument("--halo", type=float, default=1.0)
+parser.add_argument("--stock", required=True, help="violations.txt files of the sign-off draws, as a glob")
+parser.add_argument("--jobs", type=int, default=4)
+arguments = parser.parse_args()
+
+for path in (arguments.gds, arguments.deck):
+    if not os.path.isfile(path):
+        fail(f"missing {path}")
+arguments.out = os.path.abspath(arguments.out)
+os.makedirs(arguments.out, exist_ok=True)
+
+# Rules that the sign-off draws report but do not judge, since stock blocks break them too
+stock = set()
+draw_files = sorted(glob.glob(arguments.stock))
+if not draw_files:
+    fail(f"no draw matches {arguments.stock}")
+for path in draw_files:
+    with open(path) as handle:
+        for line in handle:
+            if line.strip():
+                stock.add(line.split()[0])
+say(f"{len(stock)} stock rules from {len(draw_files)} draws: {' '.join(sorted(stock))}")
+
+# Cut each window with a halo out of the GDS
+layout = db.Layout()
+layout.read(arguments.gds)
+top = layout.top_cell()
+box = top.dbbox()
+width = box.width() / arguments.columns
+height = box.height() / arguments.rows
+windows = [int(window) for window in arguments.windows.split(",") if window]
+jobs = []
+for window in windows:
+    column, row = window % arguments.columns, window // arguments.columns
+    if row >= arguments.rows:
+        fail(f"window {window} lies outside the {arguments.columns} by {arguments.rows} grid")
+    inner = db.DBox(box.left + column * width, box.bottom + row * height,
+                    box.left + (column + 1) * width, box.bottom + (row + 1) * height)
+    outer = inner.enlarged(arguments.halo, arguments.halo)
+    clip_layout = db.Layout()
+    clip_layout.dbu = layout.dbu
+    clip_index = layout.clip(top.cell_index(), outer)
+    clip_top = clip_layout.create_cell(top.name)
+    clip_top.copy_tree(layout.cell(clip_index))
+    clip_path = os.path.join(arguments.out, f"window{window}.gds")
+    clip_layout.write(clip_path)
+    # Only the clip's top cell goes, since the cells below it can be the original cells, which later clips need
+    layout.delete_cell(clip_index)
+    report = os.path.join(arguments.out, f"window{window}.lyrdb")
+    command = ["klayout", "-b", "-r", arguments.deck, "-rd", f"in_gds={clip_path}", "-rd", f"report_file={report}"]
+    jobs.append((window, inner, report, command))
+say(f"{len(jobs)} windows of {width:.2f} by {height:.2f} um cut with a {arguments.halo} um halo")
+
+# Run the deck on the clips, a few at a time
+running = []
+for window, inner, report, command in jobs:
+    log = open(os.path.join(arguments.out, f"window{window}.log"), "w")
+    running.append((window, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log))
+    if len(running) >= arguments.jobs:
+        window_done, process, handle = running.pop(0)
+        process.wait()
+        handle.close()
+for window_done, process, handle in running:
+    process.wait()
+    handle.close()
+
+# Count the markers inside each window proper, by rule
+number = r"-?\d+(?:\.\d+)?"
+total = {}
+judged = []
+for window, inner, report, command in jobs:
+    if not os.path.isfile(report):
+        fail(f"the deck wrote no report for window {window}; see {arguments.out}/window{window}.log")
+    text = open(report).read()
+    if "<report-database>" not in text:
+        fail(f"the report of window {window} cannot be read")
+    counts = {}
+    for item in re.finditer(r"<item>.*?<category>'?([^<']+)'?</category>.*?<values>(.*?)</values>", text, re.S):
+        rule, values = item.groups()
+        points = [(float(x), float(y)) for x, y in re.findall(rf"({number}),({number})", values)]
+        if not points:
+            continue
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        if not inner.contains(db.DPoint(x, y)):
+            continue
+        counts[rule] = counts.get(rule, 0) + 1
+        total[rule] = total.get(rule, 0) + 1
+        if rule not in stock:
+            judged.append((window, rule, x, y))
+    say(f"window {window}: " + (", ".join(f"{rule} {count}" for rule, count in sorted(counts.items())) or "no marker"))
+
+say("markers by rule: " + (", ".join(f"{rule} {count}" for rule, count in sorted(total.items())) or "none"))
+if judged:
+    for window, rule, x, y in judged[:20]:
+        say(f"  window {window}: {rule} at ({x:.3f}, {y:.3f}) is not a stock rule")
+    fail(f"{len(judged)} markers in rules outside the sign-off draws' stock rules")
+say(f"PASS {len(jobs)} windows, every marker in a stock rule")
