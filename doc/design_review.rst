@@ -521,7 +521,9 @@ was arithmetic, not a layout run. The Heathfield-OC specification, section
      - minor
      - The target is the share, 93.5% of the derivative's windows, with
        those never drawn listed.
-     - the derivative's seeded DRC draws
+     - the derivative's seeded DRC draws (run 39: 183 of 200 windows, 91.5%,
+       pending), and the flow's deck on the 17 never drawn
+       (``make compact-drc-undrawn``)
    * - C5
      - Release 1.0's floorplan check holds utilization to 46% within 4
        points and the payload macro in the north-east corner.

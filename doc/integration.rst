@@ -955,3 +955,119 @@ read as the Hand-off views section describes. ``make
 throttle-liberty-check`` holds every arc to the block's own timing. Time
 the chip again with these views, because the arcs of ``disp_ready`` and
 ``disp_valid`` differ from those of release 2.0.
+
+Compact derivative (release 3.0)
+--------------------------------
+
+Release 3.0 has the function of release 2.1 at 850 MHz (1176 ps) in a
+smaller outline, for chips whose 16 copies of the block must cost less
+area. It is built again from synthesis to GDS with release 1.0's
+constraints, so its port budgets, driver, load and uncertainties are those
+of release 1.0, and it can take the place of a release 1.0 or 1.1 copy only
+after your floorplan makes room for its new footprint and pin positions.
+``make compact`` builds it, and the specification's section on the compact
+derivative gives the design. The register-file macros still have a typical
+timing view only, so every figure below that includes them is an estimate.
+
+Footprint
+~~~~~~~~~
+
+===========================  ==========================  ==========================
+Item                         Release 3.0                 Release 1.0
+===========================  ==========================  ==========================
+Die                          192.78 um by 96.39 um,      209.52 um by 104.76 um,
+                             18,582 um2                  21,949 um2
+Core                         inset 2.16 um, 341 rows     inset 2.16 um, 372 rows
+South edge (M5)              1,091 pins from x 1.068 to  1,091 pins from x 1.068 to
+                             191.724 um                  208.428 um
+North edge (M5)              90 pins from x 39.996 to    90 pins from x 44.220 to
+                             100.476 um                  108.828 um
+West and east edges (M4)     16 pins each from y 2.988   16 pins each from y 3.228
+                             to 93.372 um                to 101.484 um
+Supply pins (M9)             63 VDD and 63 VSS straps,   68 VDD and 69 VSS straps,
+                             0.49 um wide, 3.0 um pitch  0.49 um wide, 3.0 um pitch
+===========================  ==========================  ==========================
+
+Every edge holds the same signal pins in the same order as release 1.0
+(``make compact-abstract`` compares the abstracts), re-spaced over the
+shorter edges by the same pin script, so each pin has a new position. Take
+the positions from the derivative's abstract, build/compact/views/heathfield.lef.
+The M9 straps keep release 1.0's width and pitch, but their offsets follow
+the payload macro's place: the VSS straps lie at x 1.648 um plus multiples of
+3.0 um from the core's west edge (x 3.808 um in the die) and the VDD straps
+1.5 um from them, so a chip grid that was aligned to release 1.0's straps
+must be aligned again. The bank macros stand from y 32.40 um and the payload
+macro in the north-east corner.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built as release 2.0's, from a buffer beside the ``clk``
+pin, the clock mux and a two-buffer trunk to the middle of the registers.
+The figures are read from the flow's routed timing report
+(build/flow/reports/asap7/heathfield/compact/stage_route.txt) and the
+sign-off command's clock check.
+
+==============================================  ===================  ===================
+Figure (ps)                                     SS                   FF
+==============================================  ===================  ===================
+Register insertion delay, least, mean, most     267.0, 274.8, 281.7  155.8, 162.8, 169.8
+Macro clock pins, least to most                 298.7 to 307.1       173.0 to 181.7
+Spread over all registers                       14.7                 14.0
+Port registers (1,406), largest offset from     6.9                  6.9
+the mean
+Sign-off's mean clock arrival at the registers  274.6                163.1
+Sign-off's skew of the port registers           6.9 (limit 58.8)     6.9
+==============================================  ===================  ===================
+
+Let your tree builder treat the ``clk`` pin of each copy as a sink with a
+mean insertion delay of 274.8 ps at SS and 162.8 ps at FF, about 96 ps at
+SS shorter than release 1.0's 371.2 ps.
+
+Timing, power and drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+===================================  ===============  ===============  =====
+Figure                               Release 3.0      Release 1.0,     Limit
+                                                      run 23
+===================================  ===============  ===============  =====
+Setup slack at SS, ``func``          +145.9 ps        +116.1 ps
+Hold slack at FF                     +10.7 ps         +13.4 ps
+Power of the workload at TT          100.4 mW         101.2 mW
+Leakage at TT                        1.17 mW          1.17 mW
+Static drop, VDD                     0.96%, 6.7 mV    0.96%
+Static drop, VSS                     0.98%, 6.8 mV    0.98%, 6.8 mV    2%
+===================================  ===============  ===============  =====
+
+The worst drop on both rails lies at the payload macro, as in release 1.0.
+
+Views of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+You build the derivative's views from its final routed database with::
+
+    make compact-views
+
+They are written to build/compact/views with the file names of release 1.0:
+the functional mode at SS, TT and FF and the shift mode at SS and FF, each
+as a late and an early view, the abstract, the netlists, the SPEF of each
+corner and the mode constraints. ``make compact-liberty-check`` holds every
+arc to the derivative's own timing. The scan chains are stitched again on
+the derivative's placement: take the flop order and the inversions from
+build/flow/results/asap7/heathfield/compact/scan_chains.txt. The derivative
+holds release 2.0's 448 spare cells in 32 groups, named ``spare_G_KIND_N``.
+The rules of releases 1.1 and 2.1 for decode hold: drive bits 10 and 11 of
+every configuration packet to 0 unless you want the in-order debug mode or
+the dispatch throttle.
+
+Open items of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's seeded DRC draws never reach the 17 windows over the
+macros. The flow's DRC deck on those windows finds M4 spacing markers
+(M4.S.2, 24 nm against 40 nm) where a supply strap's via stack meets the
+pin-access wires of lane pair 3's bank 0 macro, and releases 1.0 to 2.1
+hold the same kind at lane pair 2's bank 1 macro. Both items stand in the
+pending list. Run your chip's full DRC over the block's GDS, and treat these
+places as open until a layout keeps the via stacks clear of the macros' pin
+edges.

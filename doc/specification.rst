@@ -1723,4 +1723,6 @@ its own floorplan rule in place of release 1.0's 46% and outline:
   the abstract's signal pin order against release 1.0's (same order, new
   positions).
 * Seeded DRC draws over at least 93.5% of the derivative's windows (release
-  1.1's share), with the windows never drawn listed.
+  1.1's share), with the windows never drawn listed. The flow's DRC deck runs
+  on the windows never drawn (``make compact-drc-undrawn``), where a marker
+  outside the draws' stock rules fails.

@@ -470,3 +470,31 @@ run that did not reach sign-off's timing.
      - 0
      - 7,478 (sign-off's count)
      - 36
+   * - Release 3.0, first floorplan (357 rows, the planned bands and padding)
+     - sign-off, every check but record
+     - +145.9
+     - 0
+     - 25.1 / 10.7
+     - 0
+     - 0
+     - 7,353 (sign-off's count)
+     - 37
+   * - Read-back layer resistance, release 2.1's checks and views
+     - routed timing and views of release 2.1
+     - +79.6 (route)
+     - 0
+     - - / 13.9
+     - -
+     - -
+     - -
+     - 38
+   * - Release 3.0 from a clean checkout of fa2303c
+     - SIGNOFF PASS and release bars; DRC windows 183 of 200 and M4 markers
+       in the windows never drawn pending
+     - +145.9
+     - 0
+     - 25.1 / 10.7
+     - 0
+     - 0
+     - 7,353 (sign-off's count)
+     - 39

@@ -86,6 +86,35 @@ heathfield_938_throttle,setup_slack_ns,0.082642
 heathfield_938_throttle,synth_cells,34063
 heathfield_938_throttle,timed_endpoints,46042
 heathfield_938_throttle,wire_length_um,406362
+heathfield_compact,bench_banks_hash0_bank0_per_200,100
+heathfield_compact,bench_banks_hash0_split_per_200,200
+heathfield_compact,bench_banks_hash1_bank0_per_200,100
+heathfield_compact,bench_banks_hash1_split_per_200,200
+heathfield_compact,bench_banks_hash2_bank0_per_200,100
+heathfield_compact,bench_banks_hash2_split_per_200,200
+heathfield_compact,bench_banks_hash3_bank0_per_200,100
+heathfield_compact,bench_banks_hash3_split_per_200,200
+heathfield_compact,bench_cycles,1757
+heathfield_compact,bench_dispatch_per_kcycle,1000
+heathfield_compact,bench_fairness_worst_wakeup_cycles,3
+heathfield_compact,bench_reset_hash0_bank0_per_200,100
+heathfield_compact,bench_stream_long_latency_per_kcycle,1000
+heathfield_compact,bench_stream_with_loads_latency14_per_kcycle,1000
+heathfield_compact,bench_stream_with_loads_per_kcycle,1000
+heathfield_compact,bench_stream_with_waiting_per_kcycle,1000
+heathfield_compact,bench_taglimit_stream_per_kcycle,1000
+heathfield_compact,cell_area_um2,7353.32
+heathfield_compact,core_area_um2,17351.5
+heathfield_compact,die_area_um2,18582.1
+heathfield_compact,excepted_endpoints,0
+heathfield_compact,exceptions,4
+heathfield_compact,hold_slack_ns,0.010749
+heathfield_compact,period_ns,1.176
+heathfield_compact,power_mw,100.375
+heathfield_compact,setup_slack_ns,0.14594
+heathfield_compact,synth_cells,33863
+heathfield_compact,timed_endpoints,46042
+heathfield_compact,wire_length_um,368879
 heathfield_in_order,bench_banks_hash0_bank0_per_200,100
 heathfield_in_order,bench_banks_hash0_split_per_200,200
 heathfield_in_order,bench_banks_hash1_bank0_per_200,100
