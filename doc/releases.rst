@@ -3,7 +3,8 @@ Heathfield-OC releases
 
 Releases 1.0 and 1.1 of Heathfield-OC run at 850 MHz, and releases 2.0 and
 2.1 are the 938 MHz speed grade, all four in the outline of 209.52 um by
-104.76 um. Each release is made from one commit and rebuilt from a clean
+104.76 um. Release 3.0 has release 2.1's function at 850 MHz in an outline
+of 192.78 um by 96.39 um. Each release is made from one commit and rebuilt from a clean
 checkout by its own make target. The RTL changes of later releases are
 patches that make applies to a copy of the frozen RTL. The list of what was
 not run or stays open in a release gives what that release adds to the lists
