@@ -133,7 +133,13 @@ draws never reached, finds 8 M4.S.2 markers of the same kind at lane pair
 the south band, so the releases before 3.0 share it. Both items stand in
 ``signoff/pending`` (``compact_drc_windows_share``, whose reason starts with
 ``tool:``, and ``compact_m4_spacing_at_macro_pins``). A layout whose via
-stacks keep clear of the macros' pin edges was not built.
+stacks keep clear of the macros' pin edges was not built. The straps of
+both nets lie every 1.5 um, and the eight bank pin edges fall at x 10.844,
+27.054, 60.092, 76.302, 116.684, 132.894, 165.932 and 182.142 um, whose
+phases within 1.5 um leave no gap wider than 0.298 um. No strap offset can
+therefore keep every strap more than 0.15 um from every pin edge, so the fix
+is to leave out the via stacks next to the pin edges, or to move the
+macros, not to shift the straps.
 
 The first run of the stand-in check deleted the clipped window's cells
 recursively, which took the via cells that later windows shared, and left
