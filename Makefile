@@ -20,6 +20,9 @@ include tools/tools.mk
 -include scripts/throttle_checks.mk
 -include flow/compact.mk
 -include scripts/compact_checks.mk
+-include flow/drop_estimate.mk
+-include scripts/pin_edge_stacks.mk
+-include scripts/drc_pin_edge.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth

@@ -534,3 +534,73 @@ was arithmetic, not a layout run. The Heathfield-OC specification, section
        payload macro in the region that the specification chooses (the
        north-east region, as in release 1.0).
      - ``make compact-check-floorplan`` and its self-test
+
+Pin-edge clearance (releases 1.2, 3.1 and 2.2)
+----------------------------------------------
+
+The plan of the point releases was reviewed from the requirements, the
+plan, the grid paragraph of the specification, the release 3.0 run record,
+the pending list, the grid and macro scripts, the stand-in DRC script and the
+bank macro's abstract, with the geometry worked by hand. The Heathfield-OC
+specification, section "Pin-edge clearance (releases 1.2, 3.1 and 2.2)",
+holds every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - Release 3.1, lane pair 3's bank 0, pin edge at x 165.932 um. Each
+       signal pin is a 24 nm M4 square at the edge and each supply row ends
+       48 nm inside it, so a pad on the row's end stands 24 nm from the pin
+       on its track whatever the access wire does. A 0.15 um strap clearance
+       also misstates the zone.
+     - serious
+     - The access wires are not moved. No stack's M4 pad may end within
+       64 nm of a signal pin edge (40 nm from the 24 nm pin), in the edit
+       and in the grid script's rule.
+     - ``make pin-edge-stacks`` on every release, and the flow's deck on
+       every pin-edge window after the fix (``make drcfix-1.2-drc`` and the
+       others)
+   * - D2
+     - The windows checked do not explain where the markers are. Release
+       3.0's straps also reach row ends at x 132.808 and 182.308 um, releases
+       1.0 to 2.1 have their markers in column 14, where none of release
+       1.1's never-drawn windows lies, and the stand-in's default grid of 20
+       by 10 is right only for release 3.0.
+     - serious
+     - The list of affected stacks comes from the geometry on the whole die
+       of each release, and the stand-in runs with the die's grid given on
+       every window that holds a bank macro's pin edge, before and after.
+     - the list and the stand-in before (run 40) and after (runs 41 to 43)
+   * - D3
+     - Removing whole stacks of release 2.2 from V4 to V8 would change up to
+       ten masks, where its base froze M6 to M9 and V5 to V8.
+     - serious
+     - Only the V4 cut and M4 pad of each listed stack are left out, and
+       M1 to M3, M5 to M9 and V1 to V3 and V5 to V8 are frozen in each point
+       release.
+     - each point release's frozen table in sign-off, and
+       ``make drcfix-1.2-masks`` (GDS layers) and the others
+   * - D4
+     - The plan gave 5 mW and 1 mW for all three, where release 2.1's
+       locked limits, which release 2.2 copies, give 5.6 mW and 1.2 mW.
+     - serious
+     - Each point release's drop is stated at its base's locked macro
+       power.
+     - the drop before and after in each run record
+   * - D5
+     - A share of 183 of 200 windows for release 3.1 would lower release
+       3.0's 93.5%, release 2.2 inherits release 2.1's clock latency row, so
+       its release bars cannot run, and real latch-up markers cannot be
+       cleared by a metal-only ECO.
+     - serious
+     - Release 3.1 keeps the 93.5% target with its ``tool:`` row carried
+       forward, release 2.2 ships without release bars, and real latch-up
+       markers become pending rows of every release that has them.
+     - the pending list and the README

@@ -795,6 +795,15 @@ VDD and on VSS, with 5 mW in each bank macro and 1 mW in the payload macro.
 The grid script stops if the payload macro's middle is not midway between a
 VSS and a VDD strap.
 
+No stack's M4 pad may end within 64 nm of a macro's signal pin edge, 40 nm
+from the 24 nm pins on that edge. The grid script holds this rule when
+``HEATHFIELD_PIN_EDGE_CLEARANCE`` gives the clearance in um: once the grid is
+built, it leaves out the V4 cut and M4 pad of every stack nearer the edge and
+keeps the stack from M5 up. Every released variant leaves the setting off, so
+that releases 1.0 to 3.0 rebuild byte-identical, and releases 1.2, 3.1 and
+2.2 make the same change as an ECO (section "Pin-edge clearance (releases
+1.2, 3.1 and 2.2)").
+
 Verification
 ------------
 
@@ -1726,3 +1735,281 @@ its own floorplan rule in place of release 1.0's 46% and outline:
   1.1's share), with the windows never drawn listed. The flow's DRC deck runs
   on the windows never drawn (``make compact-drc-undrawn``), where a marker
   outside the draws' stock rules fails.
+
+Pin-edge clearance (releases 1.2, 3.1 and 2.2)
+----------------------------------------------
+
+Releases 1.2, 3.1 and 2.2 are metal-only DRC ECOs on the routed layouts of
+releases 1.1, 3.0 and 2.1. Each keeps its base's function, bench, clock,
+constraints, cells, placement, clock tree, signal wiring, pins and
+footprint, and changes only the M4 and V4 masks. You build them with ``make
+drcfix-1.2``, ``make drcfix-3.1`` and ``make drcfix-2.2``, in that order of
+priority; each builds its base where missing and holds it to its line in
+``runs/layout_checksums.txt`` first. Their sign-off levels are
+``heathfield_in_order_drcfix``, ``heathfield_compact_drcfix`` and
+``heathfield_938_throttle_drcfix``, with the locked limits of their bases.
+
+Cause
+~~~~~
+
+M4 runs horizontally. The flow's deck measures M4.S.2 between the vertical
+edges of two M4 shapes that face each other along a track, and flags a gap
+under 40 nm (end-to-end spacing). In the bank macro's abstract each signal
+pin is a 24 nm M4 square at the pin edge, and each M4 supply row of VDD and
+VSS ends 48 nm inside that edge. The GDS of the macro holds no supply rows,
+so the deck sees only the stack's pad there. The grid script drops a stack
+from every M9 strap to every supply row under it, and where a strap lies over
+a row's end the grid builder cuts the stack's vias to the overlap, so that
+the M4 pad ends on the row's end, 48 nm inside the edge and 24 nm (release
+3.0, pad 165.564 to 165.884 um) or 26 nm (releases 1.0 to 2.1, a single-cut
+pad 143.744 to 143.790 um) from the signal pin on the same track. The grid
+builder checks no spacing to another net's pins, and the router takes the
+pad and the macro pin as fixed shapes and checks nothing between them, so
+neither stage reports it. A pin-access wire leaves the pin outward, so no
+wire route clears a pad that stands 24 nm from the pin.
+
+The same run of the deck over every pin-edge window (below) also found that
+a pad cut short to 320 nm by 96 nm breaks M4.W.3 on its own. That rule flags
+the vertical edges of an M4 shape under 481 nm wide whose height is 48 to
+480 nm in steps of 48 nm. The four-cut pads (490 nm) and the two-cut rail
+pads (24 nm tall) do not break it. Release 3.0 has two columns of such
+three-cut pads, the VSS column at lane pair 3's bank 0 pin edge and a VDD
+column 69 nm inside lane pair 3's bank 1 pin edge, where no spacing marker
+arises.
+
+Affected stacks
+~~~~~~~~~~~~~~~
+
+``make pin-edge-stacks`` (``scripts/pin_edge_stacks.py``) lists the stacks
+from the geometry on the whole die. It reads each bank macro's abstract
+(signal pins and supply rows, turned by the instance's orientation) and
+every special-net via from M4 in the final DEF, and lists each stack whose
+M4 pad ends within 64 nm of a signal pin edge (40 nm from the 24 nm pin), by
+macro, edge, net and row. With ``--narrow-pads`` it also lists each stack
+over a macro whose pad breaks M4.W.3 on its own.
+
+.. list-table:: Stacks within 64 nm of a pin edge
+   :header-rows: 1
+
+   * - Release
+     - Macro and edge
+     - Net, rows
+     - Pad
+     - Distance to edge
+     - Signal pins on a pad's track
+   * - 1.0, 1.1, 2.0, 2.1
+     - lane pair 2 bank 1 (``u_bank1.u_sram2``), west edge at x 143.694 um
+     - VSS, rows 0 to 43
+     - single cut, 46 by 24 nm, at x 143.767 um
+     - 50 nm
+     - 15
+   * - 3.0
+     - lane pair 3 bank 0 (``u_bank0.u_sram3``), east edge at x 165.932 um
+     - VSS, rows 0 to 43
+     - three cuts, 320 by 96 nm, at x 165.724 um
+     - 48 nm
+     - 27
+
+No other pin edge of any release has a stack within the zone. The nearest
+pad elsewhere lies 131 nm from a pin edge in release 3.0 and 191 nm in
+releases 1.0 to 2.1. Of release 3.0's two candidates, no stack lies within
+the zone at x 132.808 um (lane pair 2's bank 1: the nearest is a single-cut
+VSS stack at x 132.997 um, 80 nm from the edge) or at x 182.308 um (lane pair
+3's bank 1: the nearest is the VDD column of three-cut pads at x 182.371 um,
+69 nm from the edge, which breaks M4.W.3 instead). The rail stacks at x
+132.808 um lie outside the macro's height.
+
+Each listed stack sits on a row that meets three stacks of its net, so
+each such row keeps two. In every release six VDD rows of each bank macro
+(rows 3, 10, 17, 24, 31 and 38, under the VSS M8 straps over the macro) meet
+no stack at all and rely on the macro's own joining of its supply pin. The
+edit leaves them as they are.
+
+DRC before the fix
+~~~~~~~~~~~~~~~~~~
+
+``make drc-pin-edge`` runs the flow's deck on every window that holds a bank
+macro's pin edge, on the die's own grid (21 by 11 for the outline of releases
+1.0 to 2.1, 20 by 10 for release 3.0), and on the windows that the base's
+sign-off draws never reached. Each window is cut with a 1 um halo and
+flattened, and a marker in a rule outside the 16 stock rules of the sign-off
+draws fails.
+
+.. list-table:: Markers outside the stock rules, before the fix (run 40)
+   :header-rows: 1
+
+   * - Base
+     - Windows
+     - M4.S.2
+     - M4.W.3
+     - ACTIVE.LUP.1
+   * - 1.1
+     - 32 pin-edge and release 1.1's 15 never drawn, 45 in all
+     - 30, at x 143.72 um, in windows 98, 119, 140 and 161
+     - 0
+     - 4, in windows 211 and 228
+   * - 2.1
+     - 32 pin-edge and release 2.1's 15 never drawn, 43 in all
+     - 30, at x 143.72 um, in windows 98, 119, 140 and 161
+     - 0
+     - 2, in window 14
+   * - 3.0
+     - 32 pin-edge and release 3.0's 17 never drawn, 46 in all
+     - 54, at x 165.88 to 165.91 um, in windows 77, 97, 117 and 137
+     - 164, on the 44 VSS and 38 VDD three-cut pads, in windows 77, 78,
+       97, 98, 117, 118, 137 and 138
+     - 0
+
+Every M4.S.2 marker lies at the x of a listed pad's end, and their count is
+two for each pin that shares a track with a listed pad: 15 pins in releases
+1.1 and 2.1 and 27 in release 3.0. No M4.S.2 marker lies elsewhere. Releases 1.0 and 2.0 hold the
+same stacks as releases 1.1 and 2.1 (the list above), and the edit leaves
+them as released.
+
+The stand-in of release 3.0 (run 39) missed most of these, because it counted
+a marker that the deck reports inside a child cell in that cell's own frame,
+and so left it out of the window. The check now flattens each clip.
+``make drc-pin-edge-selftest`` adds two M2 squares 10 nm apart to a pin-edge
+window of release 1.1 with the 21 by 11 grid given, and must fail.
+``make drc-pin-edge-placed-selftest`` does the same on a GDS drawn over
+release 1.0's placed DEF, adds a device with no tap, which must fail the
+wide-cut latch-up recheck, and gives a GDS of another die size, which must
+fail; continuous integration runs it.
+
+Latch-up markers
+~~~~~~~~~~~~~~~~
+
+ACTIVE.LUP.1 flags active area of a device farther than 30 um from a
+substrate or well tap in the same well. A window cut with a 1 um halo holds
+no tap beyond the halo, so the rule can fire on a cut where the full layout
+passes. ``make drc-latchup-recheck`` cuts the window again with a 31 um
+halo, which carries every tap within the rule's reach, and names the nearest
+tap to each marker from the DEF. Release 1.1's four markers, two in window
+211 (north-west corner) and two in window 228 (north-east corner), are gone
+on the wide cut, and every point of them lies within 12.4 um and 11.6 um of a
+tap (nearest taps 6.2 um and 1.7 um away), so they are false. The two markers
+that run 39 reported in the south band of releases 1.0 and 2.1 lie in window
+14 of the 21 by 11 grid (x 139.68 to 149.66 um, y 0 to 9.52 um). The 1 um
+cut of that window shows two markers in each release, each spanning the
+whole cut (x 138.68 to 150.66 um), and the 31 um cut shows none (run 40). The
+nearest taps, ``TAP_TAPCELL_ROW_0_2345`` and ``TAP_TAPCELL_ROW_1_2350`` at x
+151.848 um, stand 1.2 um beyond the narrow cut's edge, and every point of
+each marker lies within 12.4 um of a tap, so these markers are false too,
+and no latch-up row enters ``signoff/pending``. Window 14 is one that
+release 2.1's draws never reached, and release 1.1's draws did reach it.
+The point releases' stand-in judges ACTIVE.LUP.1 on such a wide cut, with a
+run-time deck of that rule alone, and every other rule on the usual cut.
+
+Planned edit
+~~~~~~~~~~~~
+
+Each point release leaves out the V4 cut and M4 pad of every listed stack,
+and keeps the stack from M5 up. The M5 pad of the left-out via lies inside
+the M5 pad of the stack's M5 to M6 via at the same point, which the edit
+stage checks, so the M5 mask does not change. No cell is added, removed,
+moved or resized, and signal wiring, clock tree, pins and footprint are the
+base's. The pin-access wires are not moved.
+
+.. list-table:: Planned edit
+   :header-rows: 1
+
+   * - Release
+     - Stacks changed
+     - Supply rows after
+     - Masks changed
+   * - 1.2 on 1.1
+     - 44 on VSS at lane pair 2's bank 1
+     - each of the 44 rows keeps 2 VSS stacks
+     - M4, V4
+   * - 3.1 on 3.0
+     - 44 on VSS at lane pair 3's bank 0, and 38 on VDD (three-cut pads)
+       at lane pair 3's bank 1
+     - each of the 82 rows keeps 2 stacks of its net
+     - M4, V4
+   * - 2.2 on 2.1
+     - 44 on VSS at lane pair 2's bank 1
+     - each of the 44 rows keeps 2 VSS stacks
+     - M4, V4
+
+The drop before and after comes from the router's static analysis
+(``make drop-estimate``, ``flow/drop_estimate.tcl``) at each base's locked
+macro power, with the stacks taken out in memory only. It feeds each rail
+over its M9 pin shapes, takes each macro's locked power on top of its Liberty
+power, and gives the cells a global activity of 0.1, so it runs 1% to 3%
+under sign-off's figure.
+
+.. list-table:: Static drop, estimate before and after, and sign-off before
+   :header-rows: 1
+
+   * - Release
+     - Macro power
+     - Worst, each rail, before and after
+     - Changed macro's VSS, before and after
+     - Sign-off before, VDD and VSS
+   * - 1.2
+     - 5.0 and 1.0 mW
+     - 0.946% and 0.946%
+     - 2.37 and 2.77 mV
+     - 0.98% (run 29)
+   * - 3.1
+     - 5.0 and 1.0 mW
+     - 0.946% and 0.946%
+     - 2.07 and 2.95 mV
+     - 0.96% and 0.98% (run 39)
+   * - 2.2
+     - 5.6 and 1.2 mW
+     - 1.057% and 1.057%
+     - 2.64 and 3.07 mV
+     - 1.07% and 1.09% (run 34, release 2.0)
+
+The worst point of every release stays at the payload macro, so the block's
+drop does not move, and the changed macro's VSS stays under 0.45%. The 38
+VDD stacks of release 3.1 raise lane pair 3's bank 1 VDD drop from 4.51 to
+6.02 mV (0.86%), still under the payload macro's 6.62 mV.
+
+Grid rule
+~~~~~~~~~
+
+The grid script holds the same rule behind ``HEATHFIELD_PIN_EDGE_CLEARANCE``
+(``HEATHFIELD_NARROW_PADS`` for the narrow pads), which the released variants
+leave off. ``make drcfix-grid`` builds release 3.0's grid stage with both on
+into the variant ``compact_pin_edge``, and checks the rule on release 3.0's
+grid stage (44 stacks, fails) and on that one (passes). The two grid stages
+differ by the 82 left-out vias alone.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+   * - ``make drcfix-1.2-edit`` (and 3.1, 2.2)
+     - The final DEF differs from the base's only by the listed vias, and
+       the stacks that the edit stage left out equal the list.
+   * - ``make drcfix-1.2-masks``
+     - Every GDS layer compared with the base's, flattened: only M4 and V4
+       differ.
+   * - ``make drcfix-1.2-drc``
+     - The flow's deck on every pin-edge window and on the base's windows
+       never drawn, with the die's grid, and no marker outside the stock
+       rules.
+   * - ``make drcfix-1.2-drop``
+     - The router's drop estimate on the point release.
+   * - ``make drcfix-1.2-checks``
+     - The base's views and their Liberty check, clock targets, the routed
+       stage's margin, scan shift, layer RC and slack correlation, on the
+       point release.
+   * - Sign-off
+     - Every check at the point release's level. The frozen table holds the
+       base layers, netlist, placement, clock tree, ports, pins and outline,
+       and M1 to M3, M5 to M9, V1 to V3 and V5 to V8. Goals hold no cell
+       change and one net rerouted (the supply net changed).
+
+A window whose shapes the edit leaves unchanged keeps its base's DRC
+record, so release 3.1 keeps release 3.0's 93.5% window target with the
+``tool:`` row of the draws carried forward, and every window that the edit
+changes lies in a pin-edge window that the stand-in runs. Release 2.2 keeps
+release 2.0's clock tree and so carries release 2.1's clock latency row, and
+its release bars are not run.

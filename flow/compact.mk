@@ -172,7 +172,7 @@ compact:
 	$(MAKE) compact-outline
 	$(MAKE) compact-eco
 	status=0; \
-	scripts/layout_checksums.sh || status=1; \
+	scripts/layout_checksums.sh 1.0 2.0 2.1 3.0 || status=1; \
 	$(MAKE) compact-bands || status=1; \
 	$(MAKE) compact-eq || status=1; \
 	test -f $(VIEWS_DIR)/$(VIEWS_NAME).lef || $(MAKE) views || status=1; \

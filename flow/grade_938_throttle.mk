@@ -99,7 +99,7 @@ eco-throttle:
 	$(MAKE) throttle-synth
 	$(MAKE) grade-938-throttle-layout
 	status=0; \
-	scripts/layout_checksums.sh || status=1; \
+	scripts/layout_checksums.sh 1.0 2.0 2.1 || status=1; \
 	$(MAKE) throttle-bench || status=1; \
 	$(MAKE) throttle-rtl-equivalence || status=1; \
 	$(MAKE) throttle-checks || status=1; \
