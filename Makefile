@@ -23,6 +23,8 @@ include tools/tools.mk
 -include flow/drop_estimate.mk
 -include scripts/pin_edge_stacks.mk
 -include scripts/drc_pin_edge.mk
+-include scripts/drcfix.mk
+-include scripts/drcfix_checks.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth

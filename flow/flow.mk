@@ -6,7 +6,7 @@ FLOW_REPORTS := $(FLOW_WORK_DIR)/reports/asap7/heathfield/base
 FLOW_THREADS ?= 8
 FLOW_NETLIST ?= $(CURDIR)/build/synth/heathfield.v
 FLOW_SDC := $(CURDIR)/flow/flow.sdc
-FLOW_SCRIPTS := $(addprefix $(CURDIR)/flow/,config.mk pins.tcl macros.tcl tapcell.tcl pdn.tcl scan_swap.tcl \
+FLOW_SCRIPTS := $(addprefix $(CURDIR)/flow/,config.mk pins.tcl macros.tcl tapcell.tcl pdn.tcl pin_edge_clearance.tcl scan_swap.tcl \
   checks.tcl floorplan_checks.tcl)
 FLOW_LOGS := $(FLOW_WORK_DIR)/logs/asap7/heathfield/base
 

@@ -89,3 +89,20 @@ add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114} -max_colum
 # Four columns keep the wrong-way pads on M5 and M7 within their widest allowed, 0.48 and 0.64 um.
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} \
   -fixed_vias {VIA45 VIA56 VIA67 VIA78 VIA89} -max_columns 4
+
+# Keep the M4 pads of the macro stacks clear of the macros' signal pin edges, when a clearance in um is set.
+# Each supply pin row ends 48 nm inside the pin edge, so a pad on a row's end stands 24 nm from the pins on its track
+# against the 40 nm end-to-end rule. The grid builder has no keep-out for vias, so the V4 cut and M4 pad of each such
+# stack are taken out as soon as it has built the grid, and the stack keeps its vias from M5 up.
+# HEATHFIELD_NARROW_PADS also takes out the pads cut short to a width under 481 nm at 96 nm tall, which the deck's
+# width rule M4.W.3 flags on their own.
+if {[info exists ::env(HEATHFIELD_PIN_EDGE_CLEARANCE)] && $::env(HEATHFIELD_PIN_EDGE_CLEARANCE) > 0} {
+  source $::env(HEATHFIELD_FLOW_DIR)/pin_edge_clearance.tcl
+  proc clear_pin_edges {args} {
+    set block [ord::get_db_block]
+    set narrow [expr {[info exists ::env(HEATHFIELD_NARROW_PADS)] && $::env(HEATHFIELD_NARROW_PADS)}]
+    set stacks [pin_edge_stacks $block $::env(HEATHFIELD_PIN_EDGE_CLEARANCE) $narrow]
+    remove_pin_edge_stacks $block $stacks $::env(REPORTS_DIR)/pin_edge_stacks.txt
+  }
+  trace add execution pdngen leave clear_pin_edges
+}

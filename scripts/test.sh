@@ -38,6 +38,7 @@ release_1_1() {
         --out build/signoff/test-in-order-function
     step in-order-rtl-equivalence make in-order-rtl-equivalence
     step in-order-bench-selftest make in-order-bench-selftest
+    step drcfix-masks-selftest make drcfix-masks-selftest
 }
 
 # Release 2.1: sign-off of the throttle sources with the in-order and throttle runs, their proof against release 1.1,
@@ -59,23 +60,28 @@ release_2_0() {
     step grade-floorplan make grade-938-check-floorplan-placed
 }
 
-# Release 1.0: synthesis and equivalence with the RTL, the flow through global placement, the placed netlist's
-# equivalence, the early sign-off and the floorplan and scan targets
+# Release 1.0: synthesis and equivalence with the RTL, the flow through global placement, the pin-edge DRC stand-in's
+# self-test with the die's grid given, the placed netlist's equivalence, the early sign-off and the floorplan and scan
+# targets
 release_1_0_layout() {
     step synthesis make synth
     step equivalence make eq
     step placement make place
+    step drc-pin-edge-placed-selftest make drc-pin-edge-placed-selftest
     step placed-equivalence make eq-placed
     step early signoff run signoff/heathfield.toml --early "$placed_def" --out build/signoff/test-early
     step floorplan make check-floorplan
 }
 
 # Release 3.0: synthesis of the release 2.1 sources at 1176 ps and its equivalence, the flow through global
-# placement, the derivative's floorplan check and its early sign-off
+# placement, the pin-edge rule's self-test and its grid-stage check, the derivative's floorplan check and its early
+# sign-off
 release_3_0() {
     step compact-synthesis make compact-synth
     step compact-equivalence make compact-eq
     step compact-placement make compact-place
+    step pin-edge-stacks-selftest make pin-edge-stacks-selftest
+    step drcfix-grid make drcfix-grid
     step compact-floorplan make compact-check-floorplan-placed
     step compact-early signoff run signoff/heathfield_compact.toml --early "$compact_placed_def" \
         --out build/signoff/test-compact-early

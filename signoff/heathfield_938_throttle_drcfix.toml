@@ -1,0 +1,104 @@
+include = "signoff/heathfield_938_throttle_drcfix.limits.toml"
+design = "eco/throttle/design.json"
+
+[files]
+synth = "build/throttle/synth/heathfield.v"
+def = "build/flow/results/asap7/heathfield/grade_938_throttle_drcfix/6_final.def"
+gds = "build/flow/results/asap7/heathfield/grade_938_throttle_drcfix/6_final.gds"
+
+# Kit macros with the project's own models, which carry the LEF's pin names
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_938/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_938/shift.sdc"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and the two throttle flops are spliced in by the ECO"
+
+# The workload power is also measured with the throttle on: -D power_workload=test=throttle
+[vars]
+power_workload = "test=workload"
+
+[power]
+workload = "$power_workload"
+
+# Runs of the in-order debug mode and of the dispatch throttle, beside the twelve runs of release 1.0
+[[extra_bench]]
+top = "heathfield_tb"
+files = [
+  "macros/fakeregfile_128x64.v",
+  "macros/fakeregfile_32x46.v",
+  "build/throttle/model/heathfield_model.sv",
+  "build/throttle/tb/heathfield_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=in_order",
+  "+test=in_order_switch",
+  "+test=in_order_reset",
+  "+test=in_order_hash",
+  "+test=in_order_memory",
+  "+test=throttle",
+  "+test=throttle_warps3",
+  "+test=throttle_warps6",
+  "+test=throttle_switch",
+  "+test=throttle_reset",
+  "+test=throttle_in_order",
+  "+test=throttle_ready",
+]
+
+# Outline of release 1.0
+[[goal]]
+figure = "die_width_um"
+min = 209.51
+max = 209.53
+
+[[goal]]
+figure = "die_height_um"
+min = 104.75
+max = 104.77
+
+# Release 2.1's final layout: the V4 cut and M4 pad of the via stacks beside the macros' pin edges are left out, and
+# every other mask, cell, net and pin is kept
+[frozen]
+start = "build/flow/results/asap7/heathfield/grade_938_throttle/6_final.def"
+keep = ["netlist", "base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M1", "M2", "M3", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V5", "V6", "V7", "V8"]
+reason = "release 2.2 changes only M4 and V4, where the stacks from the M9 straps to the macros' supply pins end beside the signal pin edge"
+
+# Planned figures of the edit: no cell changes
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Only VSS changes, at the stacks of one bank macro
+[[goal]]
+figure = "nets_rerouted"
+max = 1
