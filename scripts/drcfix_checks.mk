@@ -131,8 +131,14 @@ DRCFIX_CHECK_2.2_MAKE = $(MAKE) --no-print-directory -o $(THROTTLE_RESULTS)/6_1_
   GRADE_CHECK_DB=$(call drcfix_inputs,2.2)/6_final.odb GRADE_CHECK_DEF=$(call drcfix_inputs,2.2)/6_final.def \
   GRADE_CHECK_NETLIST=$(call drcfix_inputs,2.2)/6_final.v VIEWS_GDS=$(call drcfix_inputs,2.2)/6_final.gds
 
+# The slack correlation's estimate starts from release 2.1's edited database with its route guides, and its set-up
+# holds that edit to the final DEF's cells, connections and special nets. Release 2.2 changes the VSS vias alone
+# (make drcfix-2.2-edit), so the set-up compares the edit with release 2.1's final DEF, through a link, and the
+# extracted side times release 2.2's database.
 drcfix-2.2-checks:
 	$(call drcfix_check_start,2.2)
+	@test -f $(abspath $(THROTTLE_RESULTS))/6_final.def || echo "drcfix-2.2-checks: release 2.1's 6_final.def is missing"
+	@ln -sfn $(abspath $(THROTTLE_RESULTS))/6_final.def $(call drcfix_inputs,2.2)/base_6_final.def
 	@status=0; \
 	$(call drcfix_check,2.2,throttle-stage-margins,$(DRCFIX_CHECK_2.2_MAKE) throttle-stage-margins) \
 	$(call drcfix_check,2.2,throttle-views,$(DRCFIX_CHECK_2.2_MAKE) throttle-views) \
@@ -140,5 +146,6 @@ drcfix-2.2-checks:
 	$(call drcfix_check,2.2,throttle-clock-targets,$(DRCFIX_CHECK_2.2_MAKE) throttle-clock-targets) \
 	$(call drcfix_check,2.2,throttle-scan-shift,$(DRCFIX_CHECK_2.2_MAKE) throttle-scan-shift) \
 	$(call drcfix_check,2.2,throttle-rc-correlation,$(DRCFIX_CHECK_2.2_MAKE) throttle-rc-correlation) \
-	$(call drcfix_check,2.2,throttle-slack-correlation,$(DRCFIX_CHECK_2.2_MAKE) throttle-slack-correlation) \
+	$(call drcfix_check,2.2,throttle-slack-correlation,$(DRCFIX_CHECK_2.2_MAKE) throttle-slack-correlation \
+	  THROTTLE_CHECK_DEF=$(call drcfix_inputs,2.2)/base_6_final.def) \
 	$(call drcfix_check_end,2.2)
