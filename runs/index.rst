@@ -498,3 +498,44 @@ run that did not reach sign-off's timing.
      - 0
      - 7,353 (sign-off's count)
      - 39
+   * - Pin-edge clearance: stack list, the flow's deck before the fix,
+       latch-up recheck, drop estimate and the edit on a development build
+     - development build of releases 1.0 to 3.0 and the three edits
+     - +116.3, +82.6, +145.9 (1.1, 2.1, 3.0)
+     - 0
+     - -
+     - -
+     - M4.S.2 30, 30, 54 before; 0 after
+     - -
+     - 40
+   * - Release 1.2 from a clean checkout of 0435f61
+     - SIGNOFF OPEN at ``heathfield_in_order_drcfix``, frozen M5 pending
+       (``tool:``)
+     - +116.3
+     - 0
+     - 38.1 / 13.4
+     - 0
+     - 0
+     - 7,398 (sign-off's count)
+     - 41
+   * - Release 3.1 from a clean checkout of 0435f61; sign-off's DRC draws
+       with further seeds on releases 3.0 and 3.1
+     - SIGNOFF OPEN at ``heathfield_compact_drcfix``, frozen M5 pending
+       (``tool:``)
+     - +145.9
+     - 0
+     - 25.1 / 10.7
+     - 0
+     - 0
+     - 7,353 (sign-off's count)
+     - 42
+   * - Release 2.2 from a clean checkout of 5c05ab7
+     - SIGNOFF OPEN at ``heathfield_938_throttle_drcfix``, frozen M5
+       (``tool:``) and release 2.1's clock latency pending
+     - +82.6
+     - 0
+     - 32.0 / 13.6
+     - 0
+     - 0
+     - 7,478 (sign-off's count)
+     - 43

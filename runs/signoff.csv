@@ -86,6 +86,35 @@ heathfield_938_throttle,setup_slack_ns,0.082642
 heathfield_938_throttle,synth_cells,34063
 heathfield_938_throttle,timed_endpoints,46042
 heathfield_938_throttle,wire_length_um,406362
+heathfield_938_throttle_drcfix,bench_banks_hash0_bank0_per_200,100
+heathfield_938_throttle_drcfix,bench_banks_hash0_split_per_200,200
+heathfield_938_throttle_drcfix,bench_banks_hash1_bank0_per_200,100
+heathfield_938_throttle_drcfix,bench_banks_hash1_split_per_200,200
+heathfield_938_throttle_drcfix,bench_banks_hash2_bank0_per_200,100
+heathfield_938_throttle_drcfix,bench_banks_hash2_split_per_200,200
+heathfield_938_throttle_drcfix,bench_banks_hash3_bank0_per_200,100
+heathfield_938_throttle_drcfix,bench_banks_hash3_split_per_200,200
+heathfield_938_throttle_drcfix,bench_cycles,1757
+heathfield_938_throttle_drcfix,bench_dispatch_per_kcycle,1000
+heathfield_938_throttle_drcfix,bench_fairness_worst_wakeup_cycles,3
+heathfield_938_throttle_drcfix,bench_reset_hash0_bank0_per_200,100
+heathfield_938_throttle_drcfix,bench_stream_long_latency_per_kcycle,1000
+heathfield_938_throttle_drcfix,bench_stream_with_loads_latency14_per_kcycle,1000
+heathfield_938_throttle_drcfix,bench_stream_with_loads_per_kcycle,1000
+heathfield_938_throttle_drcfix,bench_stream_with_waiting_per_kcycle,1000
+heathfield_938_throttle_drcfix,bench_taglimit_stream_per_kcycle,1000
+heathfield_938_throttle_drcfix,cell_area_um2,7478.26
+heathfield_938_throttle_drcfix,core_area_um2,20610.3
+heathfield_938_throttle_drcfix,die_area_um2,21949.3
+heathfield_938_throttle_drcfix,excepted_endpoints,0
+heathfield_938_throttle_drcfix,exceptions,4
+heathfield_938_throttle_drcfix,hold_slack_ns,0.013626
+heathfield_938_throttle_drcfix,period_ns,1.066
+heathfield_938_throttle_drcfix,power_mw,111.862
+heathfield_938_throttle_drcfix,setup_slack_ns,0.082642
+heathfield_938_throttle_drcfix,synth_cells,34063
+heathfield_938_throttle_drcfix,timed_endpoints,46042
+heathfield_938_throttle_drcfix,wire_length_um,406362
 heathfield_compact,bench_banks_hash0_bank0_per_200,100
 heathfield_compact,bench_banks_hash0_split_per_200,200
 heathfield_compact,bench_banks_hash1_bank0_per_200,100
@@ -115,6 +144,35 @@ heathfield_compact,setup_slack_ns,0.14594
 heathfield_compact,synth_cells,33863
 heathfield_compact,timed_endpoints,46042
 heathfield_compact,wire_length_um,368879
+heathfield_compact_drcfix,bench_banks_hash0_bank0_per_200,100
+heathfield_compact_drcfix,bench_banks_hash0_split_per_200,200
+heathfield_compact_drcfix,bench_banks_hash1_bank0_per_200,100
+heathfield_compact_drcfix,bench_banks_hash1_split_per_200,200
+heathfield_compact_drcfix,bench_banks_hash2_bank0_per_200,100
+heathfield_compact_drcfix,bench_banks_hash2_split_per_200,200
+heathfield_compact_drcfix,bench_banks_hash3_bank0_per_200,100
+heathfield_compact_drcfix,bench_banks_hash3_split_per_200,200
+heathfield_compact_drcfix,bench_cycles,1757
+heathfield_compact_drcfix,bench_dispatch_per_kcycle,1000
+heathfield_compact_drcfix,bench_fairness_worst_wakeup_cycles,3
+heathfield_compact_drcfix,bench_reset_hash0_bank0_per_200,100
+heathfield_compact_drcfix,bench_stream_long_latency_per_kcycle,1000
+heathfield_compact_drcfix,bench_stream_with_loads_latency14_per_kcycle,1000
+heathfield_compact_drcfix,bench_stream_with_loads_per_kcycle,1000
+heathfield_compact_drcfix,bench_stream_with_waiting_per_kcycle,1000
+heathfield_compact_drcfix,bench_taglimit_stream_per_kcycle,1000
+heathfield_compact_drcfix,cell_area_um2,7353.32
+heathfield_compact_drcfix,core_area_um2,17351.5
+heathfield_compact_drcfix,die_area_um2,18582.1
+heathfield_compact_drcfix,excepted_endpoints,0
+heathfield_compact_drcfix,exceptions,4
+heathfield_compact_drcfix,hold_slack_ns,0.010749
+heathfield_compact_drcfix,period_ns,1.176
+heathfield_compact_drcfix,power_mw,100.375
+heathfield_compact_drcfix,setup_slack_ns,0.14594
+heathfield_compact_drcfix,synth_cells,33863
+heathfield_compact_drcfix,timed_endpoints,46042
+heathfield_compact_drcfix,wire_length_um,368879
 heathfield_in_order,bench_banks_hash0_bank0_per_200,100
 heathfield_in_order,bench_banks_hash0_split_per_200,200
 heathfield_in_order,bench_banks_hash1_bank0_per_200,100
@@ -144,3 +202,32 @@ heathfield_in_order,setup_slack_ns,0.116315
 heathfield_in_order,synth_cells,33918
 heathfield_in_order,timed_endpoints,46034
 heathfield_in_order,wire_length_um,400069
+heathfield_in_order_drcfix,bench_banks_hash0_bank0_per_200,100
+heathfield_in_order_drcfix,bench_banks_hash0_split_per_200,200
+heathfield_in_order_drcfix,bench_banks_hash1_bank0_per_200,100
+heathfield_in_order_drcfix,bench_banks_hash1_split_per_200,200
+heathfield_in_order_drcfix,bench_banks_hash2_bank0_per_200,100
+heathfield_in_order_drcfix,bench_banks_hash2_split_per_200,200
+heathfield_in_order_drcfix,bench_banks_hash3_bank0_per_200,100
+heathfield_in_order_drcfix,bench_banks_hash3_split_per_200,200
+heathfield_in_order_drcfix,bench_cycles,1757
+heathfield_in_order_drcfix,bench_dispatch_per_kcycle,1000
+heathfield_in_order_drcfix,bench_fairness_worst_wakeup_cycles,3
+heathfield_in_order_drcfix,bench_reset_hash0_bank0_per_200,100
+heathfield_in_order_drcfix,bench_stream_long_latency_per_kcycle,1000
+heathfield_in_order_drcfix,bench_stream_with_loads_latency14_per_kcycle,1000
+heathfield_in_order_drcfix,bench_stream_with_loads_per_kcycle,1000
+heathfield_in_order_drcfix,bench_stream_with_waiting_per_kcycle,1000
+heathfield_in_order_drcfix,bench_taglimit_stream_per_kcycle,1000
+heathfield_in_order_drcfix,cell_area_um2,7398.43
+heathfield_in_order_drcfix,core_area_um2,20610.3
+heathfield_in_order_drcfix,die_area_um2,21949.3
+heathfield_in_order_drcfix,excepted_endpoints,0
+heathfield_in_order_drcfix,exceptions,4
+heathfield_in_order_drcfix,hold_slack_ns,0.013402
+heathfield_in_order_drcfix,period_ns,1.176
+heathfield_in_order_drcfix,power_mw,101.165
+heathfield_in_order_drcfix,setup_slack_ns,0.116315
+heathfield_in_order_drcfix,synth_cells,33918
+heathfield_in_order_drcfix,timed_endpoints,46034
+heathfield_in_order_drcfix,wire_length_um,400069
