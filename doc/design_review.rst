@@ -603,4 +603,7 @@ holds every fix.
      - Release 3.1 keeps the 93.5% target with its ``tool:`` row carried
        forward, release 2.2 ships without release bars, and real latch-up
        markers become pending rows of every release that has them.
-     - the pending list and the README
+     - the pending list and the README; run 40 found the latch-up markers
+       false; run 42's further draws reached 189 of release 3.0's windows
+       and every window that release 3.1 changes, so the draws' row was
+       removed

@@ -1063,11 +1063,77 @@ the dispatch throttle.
 Open items of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's seeded DRC draws never reach the 17 windows over the
-macros. The flow's DRC deck on those windows finds M4 spacing markers
-(M4.S.2, 24 nm against 40 nm) where a supply strap's via stack meets the
-pin-access wires of lane pair 3's bank 0 macro, and releases 1.0 to 2.1
-hold the same kind at lane pair 2's bank 1 macro. Both items stand in the
-pending list. Run your chip's full DRC over the block's GDS, and treat these
-places as open until a layout keeps the via stacks clear of the macros' pin
-edges.
+The sign-off command's seeded DRC draws never reached 17 windows over the
+macros in release 3.0. The flow's DRC deck on those windows finds M4 spacing
+markers (M4.S.2, 24 nm against 40 nm) where a supply strap's via stack meets
+the pin-access wires of lane pair 3's bank 0 macro, and releases 1.0 to 2.1
+hold the same kind at lane pair 2's bank 1 macro. Release 3.1 fixes them
+for release 3.0, release 1.2 for release 1.1 and release 2.2 for release
+2.1 (next section). Do not take the GDS of releases 1.0 to 3.0 as it is.
+
+Point releases 1.2, 3.1 and 2.2 (M4 spacing at the macros' pin edges)
+---------------------------------------------------------------------
+
+Releases 1.2, 3.1 and 2.2 fix the M4 spacing markers at the bank macros'
+pin edges in the released layouts of releases 1.1, 3.0 and 2.1. Each is a
+metal-only ECO on its base's routed layout: it leaves out the V4 cut and the
+M4 pad of each supply via stack whose pad ends within 64 nm of a macro's
+signal pin edge, and in release 3.1 also of each stack whose M4 pad is cut
+short to a shape that breaks the width rule M4.W.3. The stacks keep their
+vias from M5 up. The Heathfield-OC specification, section "Pin-edge
+clearance (releases 1.2, 3.1 and 2.2)", gives the cause and the list, and
+the run records of runs 41 to 43 give the figures.
+
+Which release supersedes which
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========  =========================  =======================================
+Point        Supersedes                 What changes in its hand-off views
+release
+===========  =========================  =======================================
+1.2          1.1 (and 1.0)              the GDS; the SPEF of each corner in 2
+                                        capacitance values (run 41)
+3.1          3.0                        the GDS; the SPEF of each corner in 9
+                                        capacitance values (run 42)
+2.2          2.1 (and 2.0)              the GDS alone (run 43)
+===========  =========================  =======================================
+
+Each point release's views were compared file by file with its base's views,
+both written from a clean checkout: the abstract, every timing view of both
+modes, both netlists and both mode constraints are byte-identical, and the
+SPEF differs only in a few capacitance values of releases 1.2 and 3.1, each
+by at most 5 parts per million. Take the point release's GDS
+in place of its base's; its other views may stand as they are.
+
+A copy of a point release takes the place of a copy of its base with no
+change to your floorplan, routing, grid, timing or constraints. The function,
+bench, ports, pins and their shapes, outline, cells, placement, clock tree,
+signal wiring and scan chains are the base's. Only the M4 and V4 masks
+change, and only over the changed macros: lane pair 2's bank 1 macro in
+releases 1.2 and 2.2 (44 VSS stacks at its west pin edge), and lane pair 3's
+bank 0 and bank 1 macros in release 3.1 (44 VSS stacks at the bank 0 east
+pin edge and 38 VDD stacks over bank 1). The abstract is unchanged, since it
+obstructs M1 to M8 over the whole die and its M9 supply pins are untouched.
+The block's static drop stays at its base's figure, with its worst point at
+the payload macro. The rules for decode of releases 1.1 and 2.1 hold.
+
+Build a point release with ``make drcfix-1.2``, ``make drcfix-3.1`` or
+``make drcfix-2.2``. Each builds its base, the ECO, the views in
+build/drcfix/1.2/views (3.1, 2.2), the base's project checks and the
+sign-off. The final layout lies in build/flow/results/asap7/heathfield/
+``in_order_drcfix``, ``compact_drcfix`` and ``grade_938_throttle_drcfix``.
+Take the scan chain record of the base (the point release's folder holds a
+copy as scan_chains.txt).
+
+Open items of the point releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's frozen check counts each left-out M4-to-M5 via as a
+change on M5, because a via carries an M5 enclosure, although the M5 pad of
+the stack's M5-to-M6 via covers it and the M5 mask does not change. The
+project's mask comparison finds only M4 and V4 changed. This item stands in
+the pending list with a reason that starts with ``tool:``, so none of the
+three point releases is signed off in full, and their release bars were not
+run. Release 2.2 also carries release 2.1's clock latency item. Six VDD supply rows of each bank macro
+meet no via stack from the grid in every release and rely on the macro's
+own joining of its supply pin, as before.

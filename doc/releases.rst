@@ -4,7 +4,9 @@ Heathfield-OC releases
 Releases 1.0 and 1.1 of Heathfield-OC run at 850 MHz, and releases 2.0 and
 2.1 are the 938 MHz speed grade, all four in the outline of 209.52 um by
 104.76 um. Release 3.0 has release 2.1's function at 850 MHz in an outline
-of 192.78 um by 96.39 um. Each release is made from one commit and rebuilt from a clean
+of 192.78 um by 96.39 um. Releases 1.2, 3.1 and 2.2 are metal-only ECOs on
+releases 1.1, 3.0 and 2.1 that fix M4 spacing markers at a bank macro's pin
+edge, found after release in all of releases 1.0 to 3.0. Each release is made from one commit and rebuilt from a clean
 checkout by its own make target. The RTL changes of later releases are
 patches that make applies to a copy of the frozen RTL. The list of what was
 not run or stays open in a release gives what that release adds to the lists
@@ -16,7 +18,11 @@ Release 1.0
 Release 1.0 is made from commit 15cf4a9. ``make signoff`` rebuilt it from a
 clean checkout in 28 minutes (run 23 in runs/): the sign-off command ended
 SIGNOFF PASS, every check that the project runs beside it passed, and
-``signoff/pending`` is empty, so the block is signed off. The sign-off
+``signoff/pending`` was empty, so the block was signed off at release.
+Run 39 later found M4 spacing markers at a bank macro's pin edge in windows
+that the sign-off draws never reached, which release 1.0 shares with
+releases 1.1 to 3.0, so release 1.0 is no longer taken as signed off; release
+1.2 carries the fix (section "Releases 1.2, 3.1 and 2.2"). The sign-off
 command's release bars (``signoff run signoff/heathfield.toml --release``),
 run on the same build, also ended SIGNOFF PASS, with the recorded figures
 compared against runs/signoff.csv. ``make signoff`` still rebuilds it: on a
@@ -194,7 +200,10 @@ PASS on the configuration of release 1.1, signoff/heathfield_in_order.toml,
 with every planned figure of the edit met and every check that the project
 runs beside it passing on the new layout, and ``signoff/pending`` is empty.
 The release bars (``signoff run signoff/heathfield_in_order.toml
---release``), run on the same build, also ended SIGNOFF PASS.
+--release``), run on the same build, also ended SIGNOFF PASS. The M4 spacing
+markers that run 39 found after release lie in release 1.1 too, at lane pair
+2's bank 1 pin edge, so release 1.1 is no longer taken as signed off, and
+release 1.2 fixes them.
 
 .. image:: images/in_order.png
    :width: 600
@@ -580,7 +589,9 @@ release 2.0's base layers, footprint, clock tree and masks above M5
 unchanged. Every check that the project runs beside it passed but the clock
 latency below the last common point, which the ECO inherits from release
 2.0's tree and which stands in ``signoff/pending``, so release 2.1 is not
-signed off in full and the release bars were not run.
+signed off in full and the release bars were not run. Releases 2.0 and 2.1
+also carry the M4 spacing markers at lane pair 2's bank 1 pin edge that run
+39 found after release; release 2.2 fixes them for release 2.1.
 
 .. image:: images/throttle.png
    :width: 600
@@ -787,13 +798,17 @@ out byte-identical to the first layout of run 37, whose checksum
 runs/layout_checksums.txt now records. The sign-off command ended SIGNOFF
 PASS at ``heathfield_compact``, and so did its release bars, run on the same
 build. Every check that the project runs beside it passed but two, which
-stand in ``signoff/pending``, so release 3.0 is not signed off in full:
+stood in ``signoff/pending``, so release 3.0 is not signed off in full
+(release 3.1 fixes the markers, and run 42 revisits the draws):
 
 * ``compact_drc_windows_share``: the seeded DRC draws reach 183 of the
   die's 200 windows (91.5%), against the 93.5% that release 1.1's draws
   reached. In 16 draws of 40 windows the sign-off command never picked the
-  17 windows that the macros cover, so more draws would not help, and the
-  row's reason starts with ``tool:``.
+  17 windows that the macros cover, and the row's reason, which started
+  with ``tool:``, took it that more draws would not help. That was wrong:
+  the draws follow the seed, seeds 17 and 19 picked six of those windows on
+  release 3.0 with no judged marker, and release 3.0's draws now reach 189
+  of 200 windows (94.5%, run 42), so the row is removed.
 * ``compact_m4_spacing_at_macro_pins``: ``make compact-drc-undrawn`` runs the
   flow's DRC deck on those 17 windows in the draws' stead. It finds 12
   M4.S.2 markers (24 nm against 40 nm) where the M4 pads of a VSS strap's
@@ -922,8 +937,9 @@ Runs 37 and 39 built the same final DEF.
      - sign-off pass; seeded draws over 183 of 200 windows (91.5%, 16 draws,
        0 judged markers), never drawn 74 80 88 99 100 102 108 111 119 120
        126 129 134 137 139 179 199; the flow's deck on those 17 finds 12
-       M4.S.2 markers (pending)
-     - 39, draws on the build of 37
+       M4.S.2 markers (fixed in release 3.1); seeds 17 and 19 add 74, 102,
+       111, 126, 129 and 179, 189 of 200 (94.5%)
+     - 39, draws on the build of 37; 42 for seeds 17 and 19
 
 Closed, open and not checked in release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -940,8 +956,11 @@ Closed, open and not checked in release 3.0
 * The latency below the last common point is measured and reported, and is
   not a target of this release.
 * The seeded DRC draws ran outside ``make compact``, on the build of run 37,
-  whose final DEF is byte-identical to run 39's. Two items stay pending (see
-  above).
+  whose final DEF is byte-identical to run 39's. Two items stood pending
+  (see above). Release 3.1 fixes the M4 markers, and further draws on the
+  development build of run 40 (seeds 17 and 19, run 42) took the windows
+  drawn to 189 of 200, so neither row stands now; the released GDS still
+  carries the markers.
 * The macros have only a typical timing view, so every timing, power and
   drop figure that includes them is an estimate, as for release 1.0.
 
@@ -968,6 +987,170 @@ Target                                 Result
 ``make compact-drc-undrawn``           the flow's DRC deck on the windows that the draws
                                        never reach
 ``make compact-picture``               doc/images/compact.png
+====================================== ==================================================
+
+Releases 1.2, 3.1 and 2.2 (pin-edge clearance)
+----------------------------------------------
+
+Run 39 found M4 spacing markers (M4.S.2, 24 nm against 40 nm) at a bank
+macro's pin edge, in windows that the sign-off draws never reached, in every
+release from 1.0 to 3.0. Each supply via stack from the M9 straps to a
+macro's supply rows had its M4 pad cut to the row's end, 48 nm inside the
+pin edge, so the pad stood 24 or 26 nm from the signal pins on its track.
+Releases 1.2, 3.1 and 2.2 are metal-only ECOs on the routed layouts of
+releases 1.1, 3.0 and 2.1 that leave out the V4 cut and the M4 pad of each
+such stack and keep the stack from M5 up: 44 VSS stacks at lane pair 2's
+bank 1 west edge in releases 1.2 and 2.2, and in release 3.1 44 VSS stacks
+at lane pair 3's bank 0 east edge and 38 VDD stacks whose cut-short pads
+over lane pair 3's bank 1 broke the width rule M4.W.3. Nothing else
+changes: function, cells, placement, clock tree, signal wiring, pins,
+outline and every mask but M4 and V4 are the base's. The specification's
+section "Pin-edge clearance (releases 1.2, 3.1 and 2.2)" gives the cause,
+the list and the plan, run 40 the measurements before the edit, and runs 41
+to 43 each point release from a clean checkout.
+
+=======  ==============  =============  ========  =====================================
+Release  Base            Commit         Run       Sign-off
+=======  ==============  =============  ========  =====================================
+1.2      1.1             0435f61        41        SIGNOFF OPEN at
+                                                  ``heathfield_in_order_drcfix``, 58 min
+3.1      3.0             0435f61        42        SIGNOFF OPEN at
+                                                  ``heathfield_compact_drcfix``, 51 min
+2.2      2.1             5c05ab7        43        SIGNOFF OPEN at
+                                                  ``heathfield_938_throttle_drcfix``,
+                                                  75 min
+=======  ==============  =============  ========  =====================================
+
+Each point release's sign-off passed every check but one item of the frozen
+check, ``layer/M5``. The frozen check counts each left-out M4-to-M5 via as
+a change on M5, because the via carries an M5 enclosure, although the M5 pad
+of the stack's M5-to-M6 via at the same point covers it and the M5 mask does
+not change. The project's mask comparison (``make drcfix-1.2-masks`` and the
+others) compares every GDS layer with the base's, flattened, and finds only
+M4 and V4 changed. The item stands in ``signoff/pending`` with a reason that
+starts with ``tool:``, so the three point releases are not signed off in
+full, and their release bars were not run. Release 2.2 also keeps release 2.1's clock tree and its pending clock latency item (169.2 ps below the last common point against 150 ps, run 43), so it ships without release bars in any case.
+
+.. image:: images/drcfix_3.1.png
+   :width: 600
+   :alt: Release 3.1 routed layout with the changed stacks in red
+
+Release 3.1 as ``make drcfix-3.1-picture`` draws it: the routed layout with
+the 82 changed stacks marked in red, the VSS column at lane pair 3's bank 0
+east edge and the VDD column over lane pair 3's bank 1.
+doc/images/drcfix_1.2.png and doc/images/drcfix_2.2.png show the 44
+changed stacks of releases 1.2 and 2.2.
+
+Targets of the point releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the figures that the edit moves, or that a point release measures
+anew, are listed. Every other figure of the targets tables of releases 1.1,
+2.1 and 3.0 holds for its point release, and the sign-off of each point
+release gave the same timing at each corner, cell count, wire length and
+workload power as its base, to the last digit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Target
+     - Limit
+     - 1.2 (run 41)
+     - 3.1 (run 42)
+     - 2.2 (run 43)
+   * - M4 markers in the pin-edge windows and the base's windows never
+       drawn (the flow's deck)
+     - none outside the stock rules
+     - 0, against 30 M4.S.2 in release 1.1
+     - 0, against 54 M4.S.2 and 164 M4.W.3 in release 3.0
+     - 0, against 30 M4.S.2 in release 2.1
+   * - Windows in that stand-in, with the die's grid
+     - every pin-edge window and every window never drawn
+     - 45 of 231 (21 by 11)
+     - 46 of 200 (20 by 10)
+     - 43 of 231 (21 by 11)
+   * - Latch-up markers on a 1 um cut, on the 31 um cut
+     - none on the cut that carries the taps
+     - 4, 0
+     - 0, 0
+     - 2, 0
+   * - Masks changed against the base
+     - M4 and V4 only
+     - M4 (44 pads), V4 (44 cuts)
+     - M4 (82 pads), V4 (246 cuts)
+     - M4 (44 pads), V4 (44 cuts)
+   * - Static IR drop per rail (sign-off)
+     - at most 2%
+     - 0.957% VDD, 0.977% VSS
+     - 0.957% VDD, 0.976% VSS
+     - 1.069% VDD, 1.091% VSS
+   * - Changed macro's rail, router's estimate before and after
+     - none
+     - VSS 2.37 to 2.77 mV
+     - VSS 2.07 to 2.95 mV, VDD 4.51 to 6.02 mV
+     - VSS 2.64 to 3.07 mV
+   * - Setup at SS, hold at FF
+     - 0
+     - +116.3 ps, +13.4 ps (as 1.1)
+     - +145.9 ps, +10.7 ps (as 3.0)
+     - +82.6 ps, +13.6 ps (as 2.1)
+   * - Sign-off's seeded DRC draws
+     - 93.5% of the windows
+     - release 1.1's record kept (216 of 231), 4 windows changed
+     - 187 of 200 on release 3.1 itself (93.5%, seeds 17 to 36, run 42), the
+       8 windows changed among them
+     - release 2.1's record kept (216 of 231), 4 windows changed
+
+Closed, open and not checked in the point releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The M4 spacing markers of releases 1.0 to 3.0 are fixed in releases 1.2,
+  2.2 and 3.1 (releases 1.0 and 2.0 get no point release of their own, and
+  hold the same stacks as releases 1.1 and 2.1). The released GDS of
+  releases 1.0 to 3.0 still carries them.
+* The latch-up markers that the 1 um cuts showed (windows 211 and 228 of
+  releases 1.0 to 2.1, window 14 of releases 1.0 and 2.1) are gone on a
+  31 um cut that carries the taps, so they are false, and no row was added.
+* The frozen ``layer/M5`` item stays open with a ``tool:`` reason (above).
+* Six VDD supply rows of each bank macro (rows 3, 10, 17, 24, 31 and 38)
+  meet no via stack in any release; the point releases leave them so.
+* The stand-in of run 39 counted a marker that the deck reports inside a
+  child cell in that cell's own frame, and so missed most of the markers in
+  its windows; it now flattens each clip.
+* The drop before and after each edit is the router's estimate at each
+  base's locked macro power; sign-off gives each point release's own drop.
+* Releases 1.0 and 2.0 were not run through the stand-in after the fix,
+  since they get no point release.
+
+Make targets of the point releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================================== ==================================================
+Target                                 Result
+====================================== ==================================================
+``make drcfix-1.2`` (3.1, 2.2)         the point release: the base where missing and its
+                                       checksum, the edit and its checks, the stand-in
+                                       DRC, the drop estimate, the base's project checks
+                                       and sign-off
+``make drcfix-1.2-layout``             the edit stage on the base's routed database
+``make drcfix-1.2-edit``               the edit against the list, and the DEF otherwise
+                                       unchanged
+``make drcfix-1.2-masks``              every GDS layer against the base's
+``make drcfix-1.2-drc``                the flow's deck on the pin-edge windows and the
+                                       base's windows never drawn, grid given
+``make drcfix-1.2-drop``               the router's drop estimate
+``make drcfix-1.2-checks``             the base's project checks, views in
+                                       build/drcfix/1.2/views
+``make drcfix-1.2-picture``            doc/images/drcfix_1.2.png
+``make pin-edge-stacks``               the stacks within 64 nm of a pin edge, every
+                                       release
+``make drc-pin-edge``                  the stand-in on any layout, grid given
+``make drc-latchup-recheck``           latch-up markers of a window on a 1 um and a 31 um
+                                       cut, with the nearest taps
+``make drop-estimate``                 the router's drop at a given macro power
+``make drcfix-grid``                   release 3.0's grid stage with the rule on, and the
+                                       rule's check on both grids
 ====================================== ==================================================
 
 Hand-off views

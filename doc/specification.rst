@@ -2008,8 +2008,13 @@ Checks
        change and one net rerouted (the supply net changed).
 
 A window whose shapes the edit leaves unchanged keeps its base's DRC
-record, so release 3.1 keeps release 3.0's 93.5% window target with the
-``tool:`` row of the draws carried forward, and every window that the edit
-changes lies in a pin-edge window that the stand-in runs. Release 2.2 keeps
-release 2.0's clock tree and so carries release 2.1's clock latency row, and
-its release bars are not run.
+record, so release 3.1 keeps release 3.0's 93.5% window target, and every
+window that the edit changes lies in a pin-edge window that the stand-in
+runs. The plan carried release 3.0's ``tool:`` row of the draws forward to
+release 3.1. Run 42 drew further seeds, which reach the windows over the
+macros on both layouts: the draws follow the seed, and seeds 1 to 16 had
+missed those windows. Release 3.0's windows drawn rose to 189 of 200
+(94.5%), and every window that release 3.1's edit changes was drawn on
+release 3.1 itself, so the row was removed. Release 2.2 keeps release 2.0's
+clock tree and so carries release 2.1's clock latency row, and its release
+bars are not run.
