@@ -25,6 +25,10 @@ include tools/tools.mk
 -include scripts/drc_pin_edge.mk
 -include scripts/drcfix.mk
 -include scripts/drcfix_checks.mk
+-include flow/in_order_respin.mk
+-include scripts/in_order_respin_checks.mk
+-include scripts/macro_rows.mk
+-include scripts/hold_buffers.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth

@@ -607,3 +607,48 @@ holds every fix.
        false; run 42's further draws reached 189 of release 3.0's windows
        and every window that release 3.1 changes, so the draws' row was
        removed
+
+Release 1.3 (re-implementation with a complete macro grid)
+----------------------------------------------------------
+
+The plan of release 1.3 was reviewed from the requirements, the architecture,
+the grid script, release 1.1's final DEF and grid log and the two macros'
+abstracts. The Heathfield-OC specification, section "Release 1.3: the release
+1.1 function with a complete macro grid", holds every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The grid lays the bank macros' M8 straps 0.32 um wide at 2.7 um plus
+       multiples of 5.4 um, alternately VSS and VDD, so each of the six
+       stackless VDD rows (centres 2.736 um plus multiples of 5.376 um) lies
+       under a strap, and three of those straps are VDD. The recorded cause, a
+       VSS strap over each row, explains only half, and straps centred on
+       rows of their own net would leave rows of both nets without stacks.
+     - serious
+     - The cause is shown from release 1.1's DEF and grid log and by
+       grid-only trials, and no M8 strap lies over any supply row: 0.20 um
+       straps in the gaps, centred 0.624 um above each macro's lower edge,
+       every 10.752 um per net.
+     - ``make respin-macro-rows-grid`` on the grid stage before placement,
+       ``make respin-macro-rows`` on the final layout, and its self-test on
+       releases 1.1 and 3.0
+   * - P2
+     - A payload row is 5.888 um long and meets exactly two whole crossings
+       of its net, so one M8 strap over it leaves it with none, at the
+       block's worst drop point. The macro types' row lattices differ (768 nm
+       against 384 nm between nets), and a lattice centred on bank rows can
+       land half over a payload row.
+     - serious
+     - The lattice's 10.752 um pitch is fourteen bank row pitches and seven
+       payload periods, and its two offsets lie in row gaps of both macros.
+       The specification states that payload rows have no spare crossing.
+     - the macro row check on the payload macro (22 rows, two stacks each),
+       and the drop at its rails in the plan and the run record

@@ -2018,3 +2018,172 @@ missed those windows. Release 3.0's windows drawn rose to 189 of 200
 release 3.1 itself, so the row was removed. Release 2.2 keeps release 2.0's
 clock tree and so carries release 2.1's clock latency row, and its release
 bars are not run.
+
+Release 1.3: the release 1.1 function with a complete macro grid
+----------------------------------------------------------------
+
+Release 1.3 places and routes the release 1.1 netlist again (the locked RTL
+with the in-order patch, ``COLLECTORS`` = 8) at 1176 ps with release 1.0's
+constraints, in release 1.0's footprint: the die, core, signal pin shapes,
+pin order and M9 straps are unchanged, so the chip keeps its floorplan, its
+routing over the block and its supply vias. The macros keep release 1.0's
+places. Three things are new: a macro grid designed from the macros'
+abstracts, release 2.0's clock plan and spare cells, and the pin-edge rule of
+releases 1.2 to 2.2 switched on in the grid stage. You build it with ``make
+respin-1.3`` (flow variant ``in_order_respin``, sign-off level
+``heathfield_in_order_respin``); the target also builds releases 1.0 and 1.1
+where missing, since release 1.1's final DEF is the start of the footprint
+table. Every other release leaves the new grid settings unset and rebuilds
+to its checksum.
+
+Why six rows per bank macro get no stack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank macro's supply rows are 96 nm tall on M4, VSS from 0 and VDD from
+0.384 um above its lower edge, 768 nm apart per net and 288 nm apart
+between nets. The grid of releases 1.0 to 3.0 lays six M8 straps of 0.32 um
+over each bank macro, centred 2.7 um plus multiples of 5.4 um above its
+lower edge (the grid builder counts a macro grid's offset from the macro's
+own edge to the strap's centre line), VSS first. In release 1.1's final DEF
+the bank macros stand at y 41.040 um, the VSS straps at 43.740, 54.540 and
+65.340 um and the VDD straps at 49.140, 59.940 and 70.740 um. Each strap
+covers one VDD row whole: rows 3, 17 and 31 lie under the VSS straps and
+rows 10, 24 and 38 under the VDD straps.
+
+The grid builder drops no stack from M4 to M9 where any M8 shape covers the
+crossing, of either net, and logs nothing for it. Its 120 warnings in the
+grid log (PDN-0195) are all about stacks at the rows' ends, at x 58.060,
+182.518 and 199.165 um; at x 58.060 um they list 38 of the 44 VDD rows, and
+the six rows left out are the stackless ones, where no stack was tried. In
+the DEF, rows 10, 24 and 38 carry only the M8-to-M9 via of the strap above
+them and rows 3, 17 and 31 no VDD via at all. Grid-only trials on release
+1.1's database confirm it: without the macro straps every row has stacks,
+with only the VSS straps rows 3, 17 and 31 lose theirs, and with only the VDD
+straps rows 10, 24 and 38 lose theirs, also with the M8-to-M9 connection
+left out. Under a VDD strap the stack would fit, since its M8 pads (396 by
+40 nm) lie inside the strap of the same net, so the builder's own rule and
+not a spacing conflict removes it. The earlier cause, a VSS strap over each
+row, explains only rows 3, 17 and 31, and a strap centred on a row of its
+own net would take that row's stacks too.
+
+Macro grid
+~~~~~~~~~~
+
+No M8 strap lies over a supply row of either macro. One lattice serves both
+macro types: 0.20 um straps centred 0.624 um above each macro's lower edge,
+every 10.752 um per net, with the other net 5.376 um on, VSS first as
+before. The bank macro's rows leave 288 nm gaps centred 0.240 um plus
+multiples of 0.384 um above its edge, and 0.624 and 6.000 um are such
+centres, so each strap keeps 44 nm from the rows on both sides, above the
+40 nm M8 spacing. The payload macro's rows alternate every 768 nm (VSS from
+0.048 um, VDD from 0.816 um) and repeat every 1,536 nm per net, and 10.752 um
+is seven of those periods, so its straps keep at least 92 nm from its rows.
+A bank macro gets seven straps and the payload macro three; the payload's top
+strap ends 52 nm beyond the macro's top edge, inside the grid's halo, 1.03
+um from the nearest rail. The M8 straps still run on to the far edges of the
+M9 straps beside each macro, and the M9 straps, the rails and their two-cut
+stacks are release 1.0's. The settings are ``HEATHFIELD_MACRO_M8`` =
+``0.20 5.176 10.752 0.624`` (width, spacing, pitch, offset),
+``HEATHFIELD_PIN_EDGE_CLEARANCE`` = 0.064 and ``HEATHFIELD_NARROW_PADS`` = 1,
+in the variant's flow settings only.
+
+Stacks are dropped from M4 to M9 at every crossing of a supply row with an M9
+strap of its net, four columns wide as before. The pin-edge rule then leaves
+out the V4 cut and M4 pad of each stack whose pad ends within 64 nm of a
+signal pin edge, or whose pad breaks M4.W.3 on its own. On this grid that is
+the 44 VSS stacks at lane pair 2's bank 1 pin edge (x 143.767 um), each on a
+row that keeps two others. The grid builder itself removes the stacks at the
+rows' ends where an M9 strap straddles a macro's edge (132 warnings, at x
+58.060, 182.518 and 199.165 um).
+
+.. list-table:: Stacks of its own net to M9 on each supply row, grid stage
+   :header-rows: 1
+
+   * - Macro
+     - Rows
+     - Release 1.1, rows without a stack
+     - Release 1.3, fewest stacks on a row
+   * - Bank (8)
+     - 88 each, 44 per net
+     - 6 each, VDD rows 3, 10, 17, 24, 31 and 38
+     - 2 (3 on three of the eight)
+   * - Payload (1)
+     - 22, 11 per net
+     - none
+     - 2
+
+A payload row is 5.888 um long, and with the M9 straps at 3.0 um per net and
+0.49 um wide it meets exactly two whole crossings of its net, so it has no
+spare: one M8 strap over a payload row would leave it with none. The grid
+keeps both on every row.
+
+``make respin-macro-rows`` (``scripts/macro_rows.py``) counts the stacks of
+each supply row of each macro by net from a DEF and the abstracts: a stack
+counts where the V4 cut lands on the row and V5 to V8 of the same net stand
+at the same point. It fails on a row with fewer than two, on a stack of the
+other net on a row, on a pad within 64 nm of a signal pin edge and on a pad
+that breaks M4.W.3. ``make respin-macro-rows-grid`` runs it on the grid
+stage and passed on 726 rows of the 9 macros. Its self-test fails on release
+1.1's final DEF (48 rows without a stack) and on release 3.0's (44 pads within
+the zone and 82 narrow pads).
+
+Tracks and drop
+~~~~~~~~~~~~~~~
+
+Stacks pass through M5 to M7 over the macros, where signals route. A track
+counts as blocked over the length where a minimum-width wire on it would
+come within the layer's spacing of a supply shape. Figures are the blocked
+length per macro on the grid stage, from ``make -f
+scripts/respin_plan/plan.mk respin-plan``, which rebuilds both grids on a
+copy of release 1.1's final database (the control rebuild equals release
+1.1's special wiring shape for shape).
+
+.. list-table:: Blocked track length over each macro (um, share of the track length)
+   :header-rows: 1
+
+   * - Macro, layer
+     - Release 1.1
+     - Release 1.3
+   * - Bank, M5
+     - 488 (8.35%)
+     - 524 (8.96%)
+   * - Bank, M6
+     - 466 (10.60%)
+     - 500 (11.38%)
+   * - Bank, M7
+     - 363 (8.27%)
+     - 391 (8.89%)
+   * - Payload, M5, M6, M7
+     - 100, 95, 76
+     - unchanged
+
+The 126 new VDD stacks take about 7% more track length over each bank
+macro. Runs 12 and 19 overflowed over the macros, so the global-route record
+reports the tightest region over each macro and in the channels.
+
+The router's static drop estimate on the same two databases, with every macro
+at 5 mW and then at 1 mW, is at most 1.609% and 0.946% per rail in both
+releases, at the payload macro, whose rows are unchanged. The worst drop on
+the bank macros' VDD rails halves (0.869% to 0.436% at 5 mW, 0.512% to
+0.257% at 1 mW), since the six rows now have stacks, and their VSS rails
+stay at 0.432% and 0.254%, except lane pair 2's bank 1, whose VSS rises from
+0.339% to 0.395% at 5 mW for its 44 left-out V4 cuts. The estimate lies 1 to
+3% below sign-off's figure.
+
+Clock tree, spares and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock plan is release 2.0's at 1176 ps: the clock mux and its select
+inverter fixed where the clock pins enter, a shared trunk to the middle of
+the registers, the written clock cell list, a mean insertion to the
+registers of at most 300 ps and at most 30 ps spread at the port registers,
+measured at SS by ``make respin-clock-targets``. The latency below the last
+common point is reported beside releases 1.1 and 3.0 and is not a target.
+Spare cells are release 2.0's, about 1% of the placed cells in small groups,
+every cell within 25 um of a group. ``make respin-hold-buffers`` counts the
+hold buffers by class (``scripts/hold_buffers.py``): scan shift (a load is a
+scan input or the chain starts at ``scan_in``), macro pins (a load is a macro
+input or the chain starts at a macro output), port registers (the chain
+starts at an input port or ends at an output port) and other, in that order.
+Release 1.1 has 615, 267, 1,091 and 428 (2,401) and release 3.0 418, 268, 830
+and 280 (1,796).
