@@ -98,3 +98,17 @@ model:
 
 model-selftest:
 	model/murphi/run.sh --selftest build/model
+
+# Every release layout from the sources where missing, each held to its line in runs/layout_checksums.txt
+.PHONY: release-layouts
+release-layouts:
+	$(MAKE) in-order-sources
+	$(MAKE) throttle-sources
+	test -f $(IN_ORDER_RESULTS)/6_final.gds || $(MAKE) in-order-layout
+	test -f $(DRCFIX_1.2_RESULTS)/6_final.gds || $(MAKE) drcfix-1.2-layout
+	test -f $(GRADE_ECO_RESULTS)/6_final.def || { $(MAKE) grade-938-tech && $(MAKE) grade-938-synth && $(MAKE) grade-938-eco; }
+	test -f $(THROTTLE_RESULTS)/6_final.gds || { $(MAKE) throttle-synth && $(MAKE) grade-938-throttle-layout; }
+	test -f $(DRCFIX_2.2_RESULTS)/6_final.gds || $(MAKE) drcfix-2.2-layout
+	test -f $(COMPACT_ECO_RESULTS)/6_final.gds || { $(MAKE) compact-tech && $(MAKE) compact-synth && $(MAKE) compact-eco; }
+	test -f $(DRCFIX_3.1_RESULTS)/6_final.gds || $(MAKE) drcfix-3.1-layout
+	scripts/layout_checksums.sh 1.0 1.1 1.2 2.0 2.1 2.2 3.0 3.1
