@@ -95,7 +95,7 @@ respin-grt: $(RESPIN_RESULTS)/5_1_grt.odb
 respin-bands: $(RESPIN_RESULTS)/5_1_grt.odb $(CURDIR)/tools/band_congestion.tcl
 	mkdir -p $(RESPIN_REPORTS)
 	LAYOUT=$(RESPIN_RESULTS)/5_1_grt.odb REPORT=$(RESPIN_REPORTS)/bands_global_route.txt THREADS=$(FLOW_THREADS) \
-	  PADDING_SITES=$$(awk -F' = ' '/^export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT/ {print $$2}' flow/config.mk) \
+	  PADDING_SITES=$$(awk -F' = ' '/^export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT/ {print $$2}' flow/in_order_respin/config.mk) \
 	  $(TIMER) tools/band_congestion.tcl
 
 # Detailed routing and filler cells

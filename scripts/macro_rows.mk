@@ -8,9 +8,11 @@ MACRO_ROWS_ZONE_NM ?= 64
 RESPIN_MACRO_ROWS_DEF ?= $(MACRO_ROWS_RESULTS)/in_order_respin/eco/6_final.def
 RESPIN_MACRO_ROWS_GRID_DEF ?= $(MACRO_ROWS_RESULTS)/in_order_respin/2_floorplan.def
 
-# Release 1.1's final layout lacks six VDD rows per bank macro, release 3.0's has pads beside the pin edges
-MACRO_ROWS_SELFTEST_ROWS_DEF ?= $(MACRO_ROWS_RESULTS)/in_order/6_final.def
-MACRO_ROWS_SELFTEST_EDGE_DEF ?= $(MACRO_ROWS_RESULTS)/compact/eco/6_final.def
+# Release 1.1's grid lacks stacks on six VDD rows per bank macro, release 3.0's has pads beside the pin edges.
+# Their grid stages serve, which make test builds: release 1.1 keeps release 1.0's grid, and the final DEFs
+# (in_order/6_final.def, compact/eco/6_final.def) fail the same way.
+MACRO_ROWS_SELFTEST_ROWS_DEF ?= $(MACRO_ROWS_RESULTS)/base/2_floorplan.def
+MACRO_ROWS_SELFTEST_EDGE_DEF ?= $(MACRO_ROWS_RESULTS)/compact/2_floorplan.def
 MACRO_ROWS_BANKS ?= u_bank0.u_sram0 u_bank0.u_sram1 u_bank0.u_sram2 u_bank0.u_sram3 \
   u_bank1.u_sram0 u_bank1.u_sram1 u_bank1.u_sram2 u_bank1.u_sram3
 MACRO_ROWS_STACKLESS ?= 3 10 17 24 31 38

@@ -26,6 +26,7 @@ step() {
 placed_def=build/flow/results/asap7/heathfield/base/3_place.def
 grade_placed_def=build/flow/results/asap7/heathfield/grade_938/3_place.def
 compact_placed_def=build/flow/results/asap7/heathfield/compact/3_place.def
+respin_placed_def=build/flow/results/asap7/heathfield/in_order_respin/3_place.def
 
 # Sign-off of the release 1.0 sources: lock, design description, bench, coverage and mutants
 release_1_0_function() {
@@ -87,6 +88,18 @@ release_3_0() {
         --out build/signoff/test-compact-early
 }
 
+# Release 1.3: synthesis of the release 1.1 sources and its equivalence, the flow through global placement, the
+# macro row check on its grid stage, its floorplan check and its early sign-off
+release_1_3() {
+    step respin-synthesis make respin-synth
+    step respin-equivalence make respin-eq
+    step respin-placement make respin-place
+    step respin-macro-rows-grid make respin-macro-rows-grid
+    step respin-floorplan make respin-check-floorplan-placed
+    step respin-early signoff run signoff/heathfield_in_order_respin.toml --early "$respin_placed_def" \
+        --out build/signoff/test-respin-early
+}
+
 # Patch the sources first, since several groups read them, then run the groups side by side
 start=$SECONDS
 step in-order-sources make in-order-sources
@@ -97,7 +110,12 @@ release_2_1 &
 release_2_0 &
 release_1_0_layout &
 release_3_0 &
+release_1_3 &
 wait
+
+# The macro row check's self-test reads the grid stages of releases 1.0 and 3.0
+step macro-rows-selftest make respin-macro-rows-selftest
+step hold-buffers-selftest make hold-buffers-selftest
 echo "test: all steps ended after $((SECONDS - start)) s"
 
 # Repeat the end of each failed step's log, so that a short excerpt of the whole log still shows why it failed

@@ -11,6 +11,11 @@ export HEATHFIELD_MACRO_M8 = 0.20 5.176 10.752 0.624
 export HEATHFIELD_PIN_EDGE_CLEARANCE = 0.064
 export HEATHFIELD_NARROW_PADS = 1
 
+# Pad each cell by three sites in global placement, as release 2.0 does in this die with the same clock plan and
+# spares: with release 1.0's two sites, global routing left four gcell edges one track over capacity in the north band
+# at x 60 to 64 um
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 3
+
 # Clock entry, spare cells and port buffers after the first global placement, as in release 2.0
 export POST_GLOBAL_PLACE_TCL = $(HEATHFIELD_GRADE_DIR)/post_global_place.tcl
 
