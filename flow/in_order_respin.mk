@@ -158,7 +158,7 @@ respin-drop:
 
 # Release 1.3: the release 1.0 and 1.1 layouts where missing and held to their checksums, the release 1.1 sources
 # from synthesis to GDS with the ECO stage, the macro row check on the grid stage and on the final layout, views,
-# checks and sign-off. Every step after the layout runs even when one before it fails, and the target fails at the end
+# checks, sign-off, the seeded DRC draws with the flow's deck on the pin-edge and undrawn windows, and the grid picture. Every step after the layout runs even when one before it fails, and the target fails at the end
 # if any did.
 RESPIN_SIGNOFF_OUT ?= build/signoff/in_order_respin
 .PHONY: respin-1.3
@@ -174,6 +174,7 @@ respin-1.3:
 	status=0; \
 	scripts/layout_checksums.sh 1.3 || status=1; \
 	$(MAKE) respin-bands || status=1; \
+	$(MAKE) respin-macro-congestion || status=1; \
 	$(MAKE) respin-eq || status=1; \
 	$(MAKE) respin-views || status=1; \
 	$(MAKE) respin-liberty-check || status=1; \
@@ -185,6 +186,9 @@ respin-1.3:
 	$(MAKE) respin-hold-buffers || status=1; \
 	$(MAKE) respin-drop || status=1; \
 	signoff run signoff/heathfield_in_order_respin.toml $(SIGNOFF_FLAGS) --out $(RESPIN_SIGNOFF_OUT) || status=1; \
+	$(MAKE) respin-drc-windows RESPIN_DRC_JOBS=2 RESPIN_DRC_CORES=4 || status=1; \
+	$(MAKE) respin-drc-pin-edge || status=1; \
+	$(MAKE) respin-grid-picture || status=1; \
 	exit $$status
 
 # Hold buffers of the final layout by class
@@ -192,3 +196,29 @@ respin-1.3:
 respin-hold-buffers:
 	$(MAKE) --no-print-directory hold-buffers HOLD_BUFFERS_NETLIST=$(RESPIN_ECO_RESULTS)/6_final.v \
 	  HOLD_BUFFERS_LABEL="release 1.3" HOLD_BUFFERS_OUT=$(RESPIN_DIR)/checks/hold_buffers/release_1.3.txt
+
+# Routing demand over each macro and in the channels at global route, with release 1.0's and 1.1's beside it
+.PHONY: respin-macro-congestion respin-macro-congestion-selftest
+respin_macro_congestion = LAYOUT=$(1) REPORT=$(2) $(TIMER) -threads $(FLOW_THREADS) scripts/macro_congestion.tcl
+respin-macro-congestion:
+	mkdir -p $(RESPIN_REPORTS)
+	$(call respin_macro_congestion,$(RESPIN_RESULTS)/5_1_grt.odb,$(RESPIN_REPORTS)/macro_congestion.txt)
+	test ! -f $(FLOW_RESULTS)/5_1_grt.odb || \
+	  $(call respin_macro_congestion,$(FLOW_RESULTS)/5_1_grt.odb,$(RESPIN_REPORTS)/macro_congestion_release_1.1.txt)
+
+# The report must fail on the grid stage, which holds no global route
+respin-macro-congestion-selftest:
+	mkdir -p $(RESPIN_DIR)/checks/macro_congestion
+	if $(call respin_macro_congestion,$(RESPIN_RESULTS)/2_floorplan.odb,$(RESPIN_DIR)/checks/macro_congestion/bad.txt) \
+	    > $(RESPIN_DIR)/checks/macro_congestion/selftest.log 2>&1; then \
+	  echo "respin-macro-congestion-selftest: FAIL, the grid stage passed"; exit 1; \
+	fi
+	grep "^macro_congestion: FAIL" $(RESPIN_DIR)/checks/macro_congestion/selftest.log
+	@echo "respin-macro-congestion-selftest: PASS, the grid stage failed"
+
+# The macro grid over lane pair 1's bank 0 macro, from the final GDS: M8 and M9 straps and the stacks' M8 pads
+.PHONY: respin-grid-picture
+respin-grid-picture: $(RESPIN_ECO_RESULTS)/6_final.gds $(CURDIR)/flow/respin_grid_picture.py
+	mkdir -p $(CURDIR)/doc/images
+	$(DRC_WINDOWS_PYTHON) flow/respin_grid_picture.py $(RESPIN_ECO_RESULTS)/6_final.gds \
+	  $(CURDIR)/doc/images/$(RESPIN_PICTURE_NAME)_grid.png 55.5,40.2,69.5,49
