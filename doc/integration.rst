@@ -1137,3 +1137,67 @@ three point releases is signed off in full, and their release bars were not
 run. Release 2.2 also carries release 2.1's clock latency item. Six VDD supply rows of each bank macro
 meet no via stack from the grid in every release and rely on the macro's
 own joining of its supply pin, as before.
+
+Release 1.3 (release 1.1 with a complete macro grid)
+----------------------------------------------------
+
+Release 1.3 replaces release 1.1 (and release 1.2) with a new layout of the
+same function. The Heathfield-OC specification, section "Release 1.3: the
+release 1.1 function with a complete macro grid", gives the macro grid, and
+run 46 gives every figure below.
+
+What stays as release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function, the bench and the rule for decode are release 1.1's: drive bit
+10 of the configuration packet to 0 unless you want the in-order mode. The
+die (209.52 um by 104.76 um), the core, every signal pin shape, the pin order
+and the M9 supply straps are release 1.0's, so your floorplan, your routing
+over the block and your supply vias to its M9 straps in all 16 places stay
+as they are. The abstract equals release 1.1's, its M9 supply pins included
+(``make respin-abstract``). The constraints are release 1.0's.
+
+What changes
+~~~~~~~~~~~~
+
+Every mask is new: cells, placement, clock tree, signal wiring, scan chains
+and grid. Take every view of release 1.3 (build/in_order_respin/views) and
+its scan chain record (build/flow/results/asap7/heathfield/in_order_respin/
+scan_chains.txt); none of release 1.1's views applies. The block now holds
+448 spare cells in 32 groups, every cell within 25 um of a group, with their
+inputs tied, for later metal-only ECOs.
+
+The clock tree is release 2.0's plan at 1176 ps, from a buffer beside the
+``clk`` pin, the clock mux and a trunk to the middle of the registers, so its
+insertion delay is about 92 ps shorter than release 1.1's.
+
+==============================================  ===================  ===================
+Figure (ps)                                     SS                   FF
+==============================================  ===================  ===================
+Register insertion delay, least, mean, most     267.8, 275.6, 283.6  155.2, 164.4, 170.3
+Macro clock pins, least to most                 294.6 to 302.8       173.2 to 179.8
+Spread over all registers                       15.8                 15.2
+Port registers (1,409), largest offset from     7.8                  6.1
+the mean
+Sign-off's mean clock arrival at the registers  275.3                164.5
+Sign-off's skew of the port registers           7.2 (limit 58.8)     7.2
+==============================================  ===================  ===================
+
+Let your tree builder treat the ``clk`` pin of each copy as a sink with a
+mean insertion delay of 275.6 ps at SS and 164.4 ps at FF, against release
+1.1's 367.6 ps at SS (measured by the same script in run 46).
+
+===================================  ===============  ===============  =====
+Figure                               Release 1.3      Release 1.1,     Limit
+                                                      run 29
+===================================  ===============  ===============  =====
+Setup slack at SS, ``func``          +117.1 ps        +116.3 ps
+Hold slack at FF                     +12.7 ps         +13.4 ps
+Power of the workload at TT          100.4 mW         101.2 mW
+Leakage at TT                        1.17 mW          1.17 mW
+Static drop                          0.98%, 6.83 mV   0.98%, 6.8 mV    2%
+===================================  ===============  ===============  =====
+
+The worst drop on both rails still lies at the payload macro. The bank
+macros' VDD rails drop about half as much as in release 1.1, since every
+supply row now meets at least two stacks of its own net.

@@ -1153,6 +1153,132 @@ Target                                 Result
                                        rule's check on both grids
 ====================================== ==================================================
 
+
+Release 1.3 (release 1.1 with a complete macro grid)
+----------------------------------------------------
+
+Release 1.3 is release 1.1's function, the locked RTL with the in-order
+patch, placed and routed again from synthesis at 850 MHz (1176 ps) with
+release 1.0's constraints, in release 1.0's footprint. The die, core, signal
+pin shapes, pin order, macro places and M9 straps are release 1.0's. Three
+things are new: a macro grid whose M8 straps lie in the gaps between the
+macros' supply rows, so that every supply row of every macro meets at least
+two via stacks of its own net, the pin-edge rule of releases 1.2 to 2.2 in
+the grid stage, and release 2.0's clock plan and spare cells. The
+Heathfield-OC specification, section "Release 1.3: the release 1.1 function
+with a complete macro grid", gives the cause of the six stackless rows, the
+grid and its planned figures. Release 1.3 is commit 5aa2b35. A clean
+checkout of it ran ``make respin-1.3 SIGNOFF_FLAGS="--record -j 8"`` with 8
+threads (run 46). That run rebuilt releases 1.0 and 1.1 to their recorded
+checksums, and release 1.3's final DEF came out byte-identical to the
+development build's (run 44), whose checksum runs/layout_checksums.txt
+records. The sign-off command ended SIGNOFF PASS at
+``heathfield_in_order_respin``, and so did its release bars, with no row of
+this level in ``signoff/pending``.
+
+.. image:: images/in_order_respin.png
+   :width: 600
+   :alt: Release 1.3 routed layout, 209.52 um by 104.76 um
+
+The routed layout of release 1.3 as ``make respin-picture`` draws it.
+
+.. image:: images/in_order_respin_grid.png
+   :width: 600
+   :alt: Macro grid over lane pair 1's bank 0 macro
+
+The macro grid over lane pair 1's bank 0 macro (x 55.5 to 69.5 um, y 40.2
+to 49.0 um) as ``make respin-grid-picture`` draws it: M9 straps in grey,
+M8 in green. The two 0.20 um M8 straps lie in row gaps, and every short
+green bar on an M9 strap is the M8 pad of a stack on a supply row.
+
+Targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is run 46's unless another run is named. Release 1.3 is held to
+release 1.1's limits, the block's, and to release 2.0's clock and spare
+targets.
+
+==============================  ====================  =============================
+Target                          Limit                 Release 1.3 (run 46)
+==============================  ====================  =============================
+Setup slack at SS, func         0                     +117.1 ps
+Hold slack at FF, func / shift  0                     +12.7 / +13.8 ps
+Shift mode setup at SS          0 at 10 ns            +6478.0 ps
+Mean insertion, port spread     300 ps, 30 ps         275.6 ps, 14.3 ps
+Latency below common point      reported              166.0 ps (1.1: 272.9 ps,
+                                                      3.0: 169.1 ps, run 39)
+Spare cells                     about 1%, 25 um       448 in 32 groups (1.08%),
+                                                      worst cell 22.09 um away
+Die area                        1.0's outline         21,949 um2
+Cells                           67,000                41,479 placed
+Utilization                     46% within 4 points   46.5% placed, 47.6% final
+                                                      without fill
+SLVT share                      at most 25%           0%
+Static IR drop per rail         at most 2%            0.976% (6.83 mV)
+Macro supply rows               2 stacks of own net   726 of 726 rows
+Layer RC, M2 to M7              10% of median         R 1.1%, C 6.3% at most
+Estimated vs extracted slack    5% of period          46.8 ps (4.0%)
+Stage margins                   59, 47, 35 ps         92.9, 128.8, 104.4 ps
+DRC draws                       93.5% of 231 windows  216 of 231, 0 judged markers
+DRC, pin-edge and undrawn       no marker beyond the  44 windows, none; 2
+windows                         stock rules           ACTIVE.LUP.1 false
+Timing views, Liberty check     0 misses              0 misses, 4,836 arcs a mode
+Workload power at TT            none                  100.4 mW, 1.17 mW leakage
+==============================  ====================  =============================
+
+Closed, open and not checked in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The six VDD rows of each bank macro that had no stack in every earlier
+  release now meet two or three stacks, and the bank macros' worst VDD drop
+  halves (0.869% to 0.436% with every macro at 5 mW, plan figures).
+* The pin-edge rule leaves out the V4 cut and M4 pad of 44 VSS stacks at
+  lane pair 2's bank 1 pin edge, as in release 1.2, and the flow's deck
+  finds no M4 marker in any pin-edge window.
+* The new M8 straps stand 72 nm from the M8 pads of the stacks on the rows
+  either side. The flow's deck flags that as M8.S.6 (120 nm where an edge
+  is 120 to 500 nm long), 174 times in the pin-edge windows and on every
+  bank macro. Sign-off reports M8.S.6 and does not judge it, as for the
+  other M8 and M9 wire rules that the technology LEF does not give the
+  router (M8.S.8 and M8.W.2 fire on the grids of every release), so it
+  stands as a stock marker. A strap narrow enough to clear it (104 nm)
+  would break M8.W.4, and one-cut stacks would raise the drop; neither was
+  tried.
+* The payload macro's rows meet exactly two stacks each and have no spare
+  crossing. It remains the block's worst drop point (0.946% in the router's
+  estimate, run 46).
+* The macros have only a typical timing view, so every timing, power and
+  drop figure that includes them is an estimate.
+* The drop before the build (the plan) is the router's estimate on release
+  1.1's database with the new grid, 1% to 3% under sign-off's figure.
+
+Make targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================  ===========================================
+Target                                  Result
+======================================  ===========================================
+``make respin-1.3``                     releases 1.0 and 1.1 where missing, release
+                                        1.3 from synthesis to GDS, its checks,
+                                        sign-off and DRC draws
+``make respin-floorplan``               the grid stage
+``make respin-macro-rows-grid``         the macro row check on the grid stage
+``make respin-macro-rows``              the same on the final layout
+``make respin-eco``                     the layout to GDS with its ECO stage
+``make respin-checks``                  release 1.1's project checks on release 1.3
+``make respin-views``                   views in build/in_order_respin/views
+``make respin-clock-targets``           release 2.0's clock targets
+``make respin-spare-spacing``           spare cell spacing and ties
+``make respin-abstract``                the abstract against release 1.1's
+``make respin-hold-buffers``            hold buffers by class
+``make respin-macro-congestion``        demand over each macro and channel
+``make respin-drc-windows``             sign-off's seeded DRC draws
+``make respin-drc-pin-edge``            the flow's deck on the pin-edge and
+                                        undrawn windows
+``make respin-picture``                 doc/images/in_order_respin.png
+``make respin-grid-picture``            doc/images/in_order_respin_grid.png
+======================================  ===========================================
+
 Hand-off views
 --------------
 

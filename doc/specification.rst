@@ -2187,3 +2187,12 @@ input or the chain starts at a macro output), port registers (the chain
 starts at an input port or ends at an output port) and other, in that order.
 Release 1.1 has 615, 267, 1,091 and 428 (2,401) and release 3.0 418, 268, 830
 and 280 (1,796).
+
+The grid keeps one rule of the flow's deck broken that the earlier grids did
+not: each stack's M8 pad (382 to 396 nm long, 40 nm tall) stands 72 nm from
+the 0.20 um strap beside its row, and M8.S.6 asks 120 nm where an edge is 120
+to 500 nm long. Sign-off reports M8.S.6 without judging it, with the other
+M8 and M9 wire rules that the technology LEF does not give the router, which
+every release's grid breaks (M8.S.8, M8.W.2). A strap of at most 104 nm would
+clear it but break M8.W.4, and stacks of one cut from M7 up would clear it
+but add resistance at every stack, so the grid keeps 0.20 um straps.

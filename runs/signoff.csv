@@ -231,3 +231,32 @@ heathfield_in_order_drcfix,setup_slack_ns,0.116315
 heathfield_in_order_drcfix,synth_cells,33918
 heathfield_in_order_drcfix,timed_endpoints,46034
 heathfield_in_order_drcfix,wire_length_um,400069
+heathfield_in_order_respin,bench_banks_hash0_bank0_per_200,100
+heathfield_in_order_respin,bench_banks_hash0_split_per_200,200
+heathfield_in_order_respin,bench_banks_hash1_bank0_per_200,100
+heathfield_in_order_respin,bench_banks_hash1_split_per_200,200
+heathfield_in_order_respin,bench_banks_hash2_bank0_per_200,100
+heathfield_in_order_respin,bench_banks_hash2_split_per_200,200
+heathfield_in_order_respin,bench_banks_hash3_bank0_per_200,100
+heathfield_in_order_respin,bench_banks_hash3_split_per_200,200
+heathfield_in_order_respin,bench_cycles,1757
+heathfield_in_order_respin,bench_dispatch_per_kcycle,1000
+heathfield_in_order_respin,bench_fairness_worst_wakeup_cycles,3
+heathfield_in_order_respin,bench_reset_hash0_bank0_per_200,100
+heathfield_in_order_respin,bench_stream_long_latency_per_kcycle,1000
+heathfield_in_order_respin,bench_stream_with_loads_latency14_per_kcycle,1000
+heathfield_in_order_respin,bench_stream_with_loads_per_kcycle,1000
+heathfield_in_order_respin,bench_stream_with_waiting_per_kcycle,1000
+heathfield_in_order_respin,bench_taglimit_stream_per_kcycle,1000
+heathfield_in_order_respin,cell_area_um2,7365.51
+heathfield_in_order_respin,core_area_um2,20610.3
+heathfield_in_order_respin,die_area_um2,21949.3
+heathfield_in_order_respin,excepted_endpoints,0
+heathfield_in_order_respin,exceptions,4
+heathfield_in_order_respin,hold_slack_ns,0.012706
+heathfield_in_order_respin,period_ns,1.176
+heathfield_in_order_respin,power_mw,100.373
+heathfield_in_order_respin,setup_slack_ns,0.117084
+heathfield_in_order_respin,synth_cells,33918
+heathfield_in_order_respin,timed_endpoints,46034
+heathfield_in_order_respin,wire_length_um,409249
