@@ -539,3 +539,40 @@ run that did not reach sign-off's timing.
      - 0
      - 7,478 (sign-off's count)
      - 43
+   * - Release 1.3, first layout with release 1.0's two sites of padding
+     - global route
+     - route
+     - -
+     - -
+     - 4 edges
+     - -
+     - -
+     - 44
+   * - Release 1.3 with three sites of padding (development build of
+       5824f0d)
+     - GDS and ECO stage
+     - +102.8 route
+     - 0
+     - 24.1 / 9.1
+     - 0
+     - -
+     - 9,812
+     - 44
+   * - Releases 1.0 to 3.1 rebuilt from a clean checkout of 31179f5
+     - GDS, checksums only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 45
+   * - Release 1.3 from a clean checkout of 5aa2b35, with its release bars
+     - SIGNOFF PASS and release bars at ``heathfield_in_order_respin``
+     - +117.1
+     - 0
+     - 28.7 / 12.7
+     - 0
+     - 0
+     - 7,366 (sign-off's count)
+     - 46
