@@ -22,10 +22,23 @@ none over a macro or in a channel. Release 1.3 adds release 2.0's spare
 cells (448 in 32 groups) and clock entry to release 1.0's placement, and
 release 2.0, with the same die, clock plan and spares, places with three
 sites of padding and routed clean. The next run used three sites
-(commit 5824f0d) and routed with no overflow::
+(commit 5824f0d) and routed with no overflow. The router's log counts the
+overflow after each of its extra iterations, and an earlier version of this
+record quoted the count after the second (12 tracks on 12 gcell edges) as if
+it were the result. The router went on to a third iteration, and its final
+congestion report, which the flow's check reads, has no edge over capacity::
 
+    [INFO GRT-0102] Start extra iteration 2/30
     [INFO GRT-9038] Overflow: 12 tracks on 12 gcell edges, 0 edges short of tracks.
+    [INFO GRT-0102] Start extra iteration 3/30
+    [INFO GRT-0096] Final congestion report:
+    Total          2787866        700932           25.14%             0 /  0 /  0
+    route_overflow: PASS, no gcell edge over capacity
     band_congestion: die tightest (135.7, 90.1) (137.9, 92.3) um 85%, 0 tracks past 115%, 0 gcell edges lack tracks
+
+The router writes a congestion report file only where edges are over
+capacity, and this run has none (``tclsh flow/route_overflow.tcl`` on its
+reports folder, the same check that the flow's global-route stage runs).
 
 The flow then ran to GDS and the ECO stage, which found nothing to repair:
 
