@@ -29,6 +29,9 @@ include tools/tools.mk
 -include scripts/in_order_respin_checks.mk
 -include scripts/macro_rows.mk
 -include scripts/hold_buffers.mk
+-include flow/compact_respin.mk
+-include scripts/compact_respin_checks.mk
+-include scripts/respin_plan/compact_plan.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth

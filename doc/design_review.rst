@@ -652,3 +652,91 @@ abstracts. The Heathfield-OC specification, section "Release 1.3: the release
        The specification states that payload rows have no spare crossing.
      - the macro row check on the payload macro (22 rows, two stacks each),
        and the drop at its rails in the plan and the run record
+
+Release 1.3 as built, and release 3.2 (the compact derivative with the complete macro grid)
+------------------------------------------------------------------------------------------
+
+Release 1.3 was read as landed (runs 44 to 46, the grid section, the grid
+script, the flow's deck and the technology LEF's M8 rules), together with a
+plan of a release 1.3 variant without M8 straps that was not built; its
+findings G1 to G5 carry into release 3.2. The plan of release 3.2 was then
+reviewed from the requirements, the sections on releases 3.0, 1.2 to 2.2, 1.3
+and 3.2, the grid, floorplan-check and flow settings of releases 3.0 and 1.3,
+runs 39, 40, 42 and 46, both sign-off configurations and the pending list
+(H1). The Heathfield-OC specification, section "Release 3.2: the compact
+derivative with the complete macro grid", holds every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - Release 1.3's 0.20 um M8 straps stand 72 nm from the stacks' M8 pads
+       (382 to 396 by 40 nm) on the rows either side, and the flow's deck
+       flags M8.S.6 (120 nm beside an edge of 120 to 500 nm) 174 times in run
+       46's 44 windows. The technology LEF asks 40 nm at these widths, and
+       sign-off does not judge M8.S.6.
+     - minor
+     - Release 1.3 keeps it, listed. Release 3.2 builds both M8 designs on
+       its grid stage and chooses no M8 strap over the macros: 0 M8.S.6
+       against 274 with straps on the 67 macro windows.
+     - ``make compact-respin-plan-stage`` (deck counts by rule for both
+       designs), and the deck's count of each M8 rule over every macro
+       window of release 3.2 beside releases 1.3 and 3.0 in the run record
+   * - G2
+     - A release cannot pass by narrowing its frozen table: leaving M9 out
+       of a metal-only change's frozen layers hides the M8-to-M9 vias that
+       the frozen check counts as M9 changes.
+     - serious
+     - A new implementation keeps its footprint (``ports``, ``pins``,
+       ``pin_order``, ``outline``) in a frozen table from its base's final
+       DEF and holds its supply pins with the abstract comparison; a
+       metal-only change keeps every layer it claims and carries a
+       ``tool:`` row where the check miscounts.
+     - the ``[frozen]`` table of ``signoff/heathfield_compact_respin.toml``
+       against release 3.0's final DEF, and ``make
+       compact-respin-abstract`` with its self-test (M9 straps moved by half
+       a pitch fail)
+   * - G3
+     - The floorplan check requires M8 among the grid layers, so a grid
+       without M8 straps (M8 holding only stack pads) fails it on the
+       placed and final databases.
+     - serious
+     - Release 3.2 sets its grid layers to M9 (``HEATHFIELD_GRID_LAYERS``),
+       with the reason in the specification.
+     - the floorplan check on the grid stage of both designs (each passes
+       with its own layers and fails with the other's), on the placed and
+       final databases, and its self-test case ``m8_strap``
+   * - G4
+     - The drop estimate and sign-off feed each net along its M9 straps, and
+       the rails and macro rows tie those straps too, so removing the M8
+       ties is not expected to move the drop.
+     - minor
+     - The plan says so, reports the drop per macro for both designs (equal
+       to the last digit) and states that the ties' effect is not measured.
+     - ``make compact-respin-plan-drop``, and the drop per macro and rail in
+       the run record
+   * - G5
+     - Run 44's record prints "Overflow: 12 tracks on 12 gcell edges" for
+       the three-site run beside "routed with no overflow".
+     - minor
+     - The line is the router's count after its second extra iteration; it
+       went on to a third and its final report has no edge over capacity,
+       which the flow's congestion check reads. The record now shows both.
+     - runs/44-respin-first-layouts.rst, from the run's global-route log
+       and ``flow/route_overflow.tcl`` on its reports
+   * - H1
+     - The plan held every band to 95% of capacity at global route, but
+       release 3.0's plan holds the north band to 90%, so a route with the
+       north band at 92% would pass the plan and fail release 3.0's bar.
+     - serious
+     - The bars are release 3.0's: north at most 90%, middle and south at
+       most 95%, no gcell edge over capacity.
+     - the project check ``compact-respin-band-bars`` on the band report of
+       release 3.2's global route, and its self-test (north at 92% and one
+       south gcell edge over capacity fail)

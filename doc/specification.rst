@@ -2196,3 +2196,287 @@ M8 and M9 wire rules that the technology LEF does not give the router, which
 every release's grid breaks (M8.S.8, M8.W.2). A strap of at most 104 nm would
 clear it but break M8.W.4, and stacks of one cut from M7 up would clear it
 but add resistance at every stack, so the grid keeps 0.20 um straps.
+
+Release 3.2: the compact derivative with the complete macro grid
+----------------------------------------------------------------
+
+Release 3.2 places and routes the release 2.1 netlist again (the locked RTL
+with the in-order and throttle patches, ``COLLECTORS`` = 8) at 1176 ps with
+release 1.0's constraints, in release 3.0's footprint: the die (192.78 by
+96.39 um), core, rows, signal pin shapes, pin order, macro places and M9
+straps (offsets from the payload macro's place) are release 3.0's, so the
+chip keeps its floorplan, its routing over the block and its supply vias.
+Release 3.0's band plan, padding, placement density, clock plan, spares and
+utilization rule are kept. The synthesized netlist is byte-identical to
+release 3.0's. What is new is the macro grid: release 1.3's rules on release
+3.0's strap phase, with no M8 strap over either macro. You build it with
+``make respin-3.2`` (flow variant ``compact_respin``, sign-off level
+``heathfield_compact_respin``); the target also builds release 3.0's layout
+where missing, since its final DEF starts the footprint table. Every other
+release leaves the grid settings unset and rebuilds to its checksum.
+
+Stacks on release 3.0's strap phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M9 straps keep release 3.0's offsets, VSS 1.648 um and VDD 0.148 um from
+the core's west edge, pitch 3.0 um, taken from the payload macro's middle at
+x 187.558 um. The bank macros stand at y 32.400 um; lane pair *n*'s bank 0
+(``u_bank0.u_sram``\ *n*) is mirrored with its pin edge east, and bank 1
+(``u_bank1.u_sram``\ *n*) is upright with its pin edge west. Stacks are
+dropped from M4 to M9 at every crossing of a supply row with an M9 strap of
+its net. The pin-edge rule (no M4 pad ending within 64 nm of a signal pin
+edge, no pad that breaks M4.W.3 on its own) then leaves out the V4 cut and
+M4 pad of 88 stacks, which keep their vias from M5 up:
+
+- 44 VSS stacks at lane pair 3's bank 0, x 165.724 um, beside its pin edge
+  at 165.932 um (release 3.0's 54 M4.S.2 markers, run 40);
+- 44 VDD stacks at lane pair 3's bank 1, x 182.371 um, whose pads the macro's
+  west edge cuts narrow (release 3.0's 164 M4.W.3 markers).
+
+Release 3.1 left out 82 at the same places: there, six VDD rows of lane pair
+3's bank 1 had no stack to leave out. The grid stage of the variant then
+has these stacks of its own net on each supply row (``make
+compact-respin-macro-rows-grid``; x in um of the stacks kept):
+
+.. list-table:: Stacks of its own net on each supply row, grid stage
+   :header-rows: 1
+
+   * - Macro
+     - VDD rows
+     - VSS rows
+   * - Lane pair 0, bank 0
+     - 2 (5.308, 8.308)
+     - 3
+   * - Lane pair 0, bank 1
+     - 2 (29.308, 32.308)
+     - 3
+   * - Lane pairs 1 and 2, banks 0 and 1
+     - 3
+     - 3
+   * - Lane pair 3, bank 0
+     - 3
+     - 2 (159.808, 162.808); 165.724 left out
+   * - Lane pair 3, bank 1
+     - 2 (185.308, 188.308); 182.371 left out
+     - 3
+   * - Payload
+     - 2 (185.308, 188.308)
+     - 2 (186.808, 189.808)
+
+Every one of the 726 rows (88 on each bank macro, 22 on the payload macro)
+keeps at least two; the rows that keep the fewest are the VDD rows of lane
+pair 0's two banks and lane pair 3's bank 1, the VSS rows of lane pair 3's
+bank 0, and every payload row, which has no spare crossing. Release 3.0 fails
+the same check with 48 rows short of two stacks (the six VDD rows of each
+bank macro have none), 44 pads within the 64 nm zone and 82 narrow pads.
+
+Two M8 designs
+~~~~~~~~~~~~~~
+
+Both designs meet the technology LEF (40 nm M8 spacing at these widths), the
+pin-edge rule and the rails' two-cut stacks, and put no M8 strap over a
+supply row:
+
+- *Straps*: release 1.3's lattice, 0.20 um M8 straps centred 0.624 um
+  above each macro's lower edge, every 10.752 um per net, in the row gaps of
+  both macros (``HEATHFIELD_MACRO_M8`` = ``0.20 5.176 10.752 0.624``).
+- *None*: no M8 strap over either macro (``HEATHFIELD_MACRO_M8`` =
+  ``none``); M8 there holds only the stacks' pads, and the M9 straps are
+  tied by the rails and the macros' own supply rows.
+
+Each was built on release 3.2's grid stage (taps, macros and grid, no signal
+wire) by ``make compact-respin-plan-stage``, and rebuilt on a copy of
+release 3.0's final database, whose control rebuild with release 3.0's
+settings equals release 3.0's special wiring shape for shape (``make
+compact-respin-plan``). On the grid stage:
+
+.. list-table:: The two designs on the grid stage
+   :header-rows: 1
+
+   * - Figure
+     - Straps
+     - None
+   * - Macro row check
+     - PASS, 726 rows
+     - PASS, 726 rows
+   * - Flow's deck on the 67 windows that hold part of a macro (20 by 10
+       grid): M8 rules
+     - M8.S.6 274, M8.S.8 565, M8.W.2 11,344
+     - M8.W.2 11,344
+   * - Same: M4 and M9 rules
+     - none
+     - none
+   * - Same: via rules (V2 to V7 AUX.2, stock)
+     - 44,948
+     - 44,948
+   * - Floorplan check's grid layers
+     - M1 M2 M8 M9 (passes with M8 M9, fails with M9)
+     - M1 M2 M9 (passes with M9, fails with M8 M9)
+
+The deck's M8.S.6 (120 nm beside an edge of 120 to 500 nm) and M8.S.8 flag
+each stack's M8 pad beside a strap, 72 nm away; M8.W.2 flags the pads
+themselves, the same count in both. All three are rules that sign-off reports
+without judging. On release 3.0's final GDS the same 67 windows hold M4.S.2
+54, M4.S.3 118, M4.S.4 13, M4.S.5 885, M4.W.3 164, M8.S.8 483 and M8.W.2
+11,080 among the rules of the signal wiring; the rebuilt copies of both
+designs keep M4.S.3 23 and lose M4.S.2 and M4.W.3. On those rebuilt copies
+the deck also flags M5.AUX.3 8, M6.AUX.3 108, M6.S.1 90, M7.AUX.3 4 and
+V6.S.1-2-3 2, every one within 0.5 um of a stack that release 3.0 did not
+have, where release 3.0's signal wires run; a new route avoids them, so the
+release's own deck run, not the plan, settles those rules.
+
+Blocked track length on M5 to M7 over each macro, from the DEFs of the
+rebuilt copies, counting the 88 stacks whose V4 cut is left out, is the same
+for both designs, since the stacks stand at the same places:
+
+.. list-table:: Blocked track length over each macro, M5 / M6 / M7 (um)
+   :header-rows: 1
+
+   * - Macro
+     - Release 3.0
+     - Release 3.2, both designs
+   * - Lane pair 0, banks 0 and 1
+     - 468 / 448 / 354
+     - 495 / 474 / 373 (+5.8, +5.8, +5.4%)
+   * - Lane pair 1, bank 0
+     - 523 / 490 / 380
+     - 565 / 529 / 408 (+7.9, +7.9, +7.5%)
+   * - Lane pair 1, bank 1
+     - 474 / 465 / 348
+     - 516 / 504 / 377 (+8.8, +8.4, +8.2%)
+   * - Lane pair 2, bank 0
+     - 559 / 530 / 421
+     - 599 / 569 / 452 (+7.2, +7.3, +7.3%)
+   * - Lane pair 2, bank 1
+     - 467 / 470 / 355
+     - 507 / 509 / 386 (+8.7, +8.3, +8.7%)
+   * - Lane pair 3, bank 0
+     - 533 / 509 / 403
+     - 573 / 548 / 434 (+7.6, +7.6, +7.7%)
+   * - Lane pair 3, bank 1
+     - 535 / 512 / 405
+     - 573 / 549 / 434 (+7.1, +7.1, +7.3%)
+   * - Payload
+     - 100 / 95 / 74
+     - unchanged
+
+The router's static drop estimate on the rebuilt copies, with every macro at
+5 mW and then at 1 mW, is the same for both designs to the last digit
+printed:
+
+.. list-table:: Drop of each macro's rails, VDD / VSS (% of the supply)
+   :header-rows: 1
+
+   * - Macro
+     - 3.0, 5 mW
+     - 3.2, 5 mW
+     - 3.0, 1 mW
+     - 3.2, 1 mW
+   * - Lane pair 0, bank 0
+     - 0.831 / 0.228
+     - 0.393 / 0.228
+     - 0.489 / 0.134
+     - 0.231 / 0.134
+   * - Lane pair 0, bank 1
+     - 0.854 / 0.239
+     - 0.420 / 0.239
+     - 0.503 / 0.141
+     - 0.247 / 0.141
+   * - Lane pair 1, bank 0
+     - 0.580 / 0.307
+     - 0.237 / 0.307
+     - 0.341 / 0.181
+     - 0.140 / 0.181
+   * - Lane pair 1, bank 1
+     - 0.569 / 0.339
+     - 0.228 / 0.339
+     - 0.335 / 0.200
+     - 0.134 / 0.200
+   * - Lane pair 2, bank 0
+     - 0.609 / 0.260
+     - 0.269 / 0.260
+     - 0.359 / 0.153
+     - 0.158 / 0.153
+   * - Lane pair 2, bank 1
+     - 0.571 / 0.334
+     - 0.229 / 0.334
+     - 0.336 / 0.196
+     - 0.135 / 0.196
+   * - Lane pair 3, bank 0
+     - 0.583 / 0.296
+     - 0.241 / 0.421
+     - 0.343 / 0.174
+     - 0.142 / 0.248
+   * - Lane pair 3, bank 1
+     - 0.644 / 0.244
+     - 0.426 / 0.244
+     - 0.379 / 0.144
+     - 0.251 / 0.144
+   * - Payload
+     - 1.609 / 1.609
+     - 1.609 / 1.609
+     - 0.946 / 0.946
+     - 0.946 / 0.946
+
+The bank macros' VDD drop halves, since their six stackless rows now have
+stacks; lane pair 3's bank 0 VSS rises for its 44 left-out V4 cuts, and lane
+pair 3's bank 1 VDD falls less than the others for its 44. The worst per
+rail stays at the payload macro, 1.609% at 5 mW and 0.946% at 1 mW, within
+2%. Both the estimate and sign-off feed each net along its M9 straps, the
+abstract's supply pins, and the rails and macro rows also tie those straps
+together, so neither figure can show what the M8 ties over the macros do:
+the ties' effect is not measured. The estimate lies 1 to 3% below
+sign-off's figure.
+
+**Choice: no M8 strap over either macro.** The row check, the blocked tracks
+and the drop cannot tell the designs apart, and the straps add 274 M8.S.6 and
+565 M8.S.8 markers over the macro windows, where release 3.0's grid had none
+of the first. Without M8 straps the variant's grid layers for the floorplan
+check are M1, M2 and M9 (``HEATHFIELD_GRID_LAYERS`` = ``M9``), because M8
+holds only stack pads, none longer than 2 um; the check still fails a stray
+M8 strap (its self-test lays a 5 um strap over a bank macro). The settings,
+in the variant's flow settings only, are ``HEATHFIELD_MACRO_M8`` = ``none``,
+``HEATHFIELD_PIN_EDGE_CLEARANCE`` = 0.064, ``HEATHFIELD_NARROW_PADS`` = 1
+and ``HEATHFIELD_GRID_LAYERS`` = ``M9``.
+
+Congestion
+~~~~~~~~~~
+
+The global route of release 3.2 is held to release 3.0's bars: the north
+band's tightest region at most 90% of capacity, the middle and south bands
+at most 95%, and no gcell edge over capacity (``make compact-respin-bands``
+and the project check ``compact-respin-band-bars``). Release 3.0's global
+route (``scripts/macro_congestion.tcl`` and ``tools/band_congestion.tcl`` on
+its database) reads:
+
+.. list-table:: Release 3.0 at global route
+   :header-rows: 1
+
+   * - Region
+     - Tightest, share of capacity
+   * - North / middle / south band
+     - 83% / 83% / 81%, no gcell edge over capacity
+   * - Over the bank macros (M5 to M7)
+     - 59 to 76% (lane pair 2's bank 0 the tightest)
+   * - Over the payload macro (M5 to M7)
+     - 39%
+   * - The four channels (M2 to M7)
+     - 71 to 77%
+
+The new stacks block 5 to 9% more track length over each bank macro, in the
+middle band. The run record reports the same regions for release 3.2.
+
+Clock tree, spares, hold and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock plan, spares and hold-buffer classes are release 3.0's (release
+2.0's clock targets: mean insertion at most 300 ps, port spread at most 30
+ps), with the latency below the last common point reported beside releases
+3.0 and 1.3. Every project check that release 3.0 passed runs on release 3.2
+with release 3.0's utilization rule (start 53% within 4 points, placed
+ceiling 56%, routed 58%), and beside them the macro row check on the grid
+stage and the final DEF, the band bars, and the abstract against release
+3.0's, M9 supply pins included. The seeded DRC draws cover at least 93.5% of
+the 200 windows, and the flow's deck runs with the 20 by 10 grid on every
+window that holds part of a macro (67, the pin-edge windows among them) and
+every window never drawn.

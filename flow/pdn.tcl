@@ -82,13 +82,17 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeregfile_32x46} \
   -halo [lrepeat 4 [expr {$::env(HEATHFIELD_MACRO_HALO) / 2}]]
 # HEATHFIELD_MACRO_M8 gives width, spacing, pitch and offset in um, the offset to the first strap's centre line.
+# The word none leaves M8 over the macros to the stacks' pads, so that the M9 straps are tied by the rails and the
+# macros' own supply rows alone.
 set macro_m8 {0.32 5.08 10.8 2.7}
 if {[info exists ::env(HEATHFIELD_MACRO_M8)] && $::env(HEATHFIELD_MACRO_M8) ne ""} {
   set macro_m8 $::env(HEATHFIELD_MACRO_M8)
 }
-lassign $macro_m8 m8_width m8_spacing m8_pitch m8_offset
-add_pdn_stripe -grid macros -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114} -max_columns 2
+if {$macro_m8 ne "none"} {
+  lassign $macro_m8 m8_width m8_spacing m8_pitch m8_offset
+  add_pdn_stripe -grid macros -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+  add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114} -max_columns 2
+}
 
 # Stack vias from the M9 straps to each macro's M4 supply pins.
 # The kit's vias are arrayed here because the generated M5 to M6 via has one cut only, which alone gave a third of the drop.

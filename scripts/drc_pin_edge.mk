@@ -6,6 +6,8 @@ DRC_PIN_EDGE_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 DRC_PIN_EDGE_MACRO ?= fakeregfile_128x64
 DRC_PIN_EDGE_JOBS ?= 4
 PIN_EDGE_ALSO ?=
+# Set PIN_EDGE_WHOLE_MACRO = 1 to take every window that holds part of a macro, not only those at its pin edges
+PIN_EDGE_WHOLE_MACRO ?=
 
 # Rules that the sign-off draws report but do not judge, from the committed list
 DRC_PIN_EDGE_STOCK ?= runs/drc_stock_rules.txt
@@ -39,6 +41,7 @@ drc-pin-edge:
 	$(DRC_PIN_EDGE_PYTHON) scripts/pin_edge_windows.py $(PIN_EDGE_DEF) --gds $(PIN_EDGE_GDS) \
 	  $(foreach lef,$(DRC_PIN_EDGE_LEF),--lef $(lef)) $(foreach macro,$(DRC_PIN_EDGE_MACRO),--macro $(macro)) \
 	  --columns $(PIN_EDGE_COLUMNS) --rows $(PIN_EDGE_ROWS) --also '$(PIN_EDGE_ALSO)' --list $(PIN_EDGE_OUT)/windows.txt \
+	  $(if $(filter 1,$(PIN_EDGE_WHOLE_MACRO)),--whole-macro) \
 	  2>&1 | tee $(PIN_EDGE_OUT)/windows.log; test $${PIPESTATUS[0]} -eq 0
 	$(DRC_PIN_EDGE_PYTHON) scripts/drc_undrawn_windows.py $(PIN_EDGE_GDS) $(DRC_PIN_EDGE_DECK) $(PIN_EDGE_OUT) \
 	  --windows $$(cat $(PIN_EDGE_OUT)/windows.txt) --columns $(PIN_EDGE_COLUMNS) --rows $(PIN_EDGE_ROWS) \

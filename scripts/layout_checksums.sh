@@ -10,7 +10,8 @@ results=build/flow/results/asap7/heathfield
 releases="1.0:$results/eco/6_final.def 1.1:$results/in_order/6_final.def 2.0:$results/grade_938/eco/6_final.def
   2.1:$results/grade_938_throttle/6_final.def 3.0:$results/compact/eco/6_final.def
   1.2:$results/in_order_drcfix/6_final.def 3.1:$results/compact_drcfix/6_final.def
-  2.2:$results/grade_938_throttle_drcfix/6_final.def 1.3:$results/in_order_respin/eco/6_final.def"
+  2.2:$results/grade_938_throttle_drcfix/6_final.def 1.3:$results/in_order_respin/eco/6_final.def
+  3.2:$results/compact_respin/eco/6_final.def"
 
 final_def() {
     for entry in $releases; do

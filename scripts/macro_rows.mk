@@ -63,3 +63,17 @@ respin-macro-rows-selftest:
 	  $(MACRO_ROWS_DIR)/selftest/edge.log || \
 	  { echo "respin-macro-rows-selftest: FAIL, no FAIL line on the pin-edge zone"; exit 1; }
 	@echo "respin-macro-rows-selftest: PASS, both layouts fail as expected"
+
+# The same check on release 3.2's grid stage and final layout
+COMPACT_RESPIN_MACRO_ROWS_DIR := build/compact_respin/checks/macro_rows
+COMPACT_RESPIN_MACRO_ROWS_DEF ?= $(MACRO_ROWS_RESULTS)/compact_respin/eco/6_final.def
+COMPACT_RESPIN_MACRO_ROWS_GRID_DEF ?= $(MACRO_ROWS_RESULTS)/compact_respin/2_floorplan.def
+
+.PHONY: compact-respin-macro-rows compact-respin-macro-rows-grid
+compact-respin-macro-rows:
+	@test -n "$(FLOW_HOME)" || { echo "macro_rows: FAIL, FLOW_HOME is not set"; exit 1; }
+	@bash -c '$(call macro_rows_run,$(COMPACT_RESPIN_MACRO_ROWS_DEF),$(COMPACT_RESPIN_MACRO_ROWS_DIR)/final)'
+
+compact-respin-macro-rows-grid:
+	@test -n "$(FLOW_HOME)" || { echo "macro_rows: FAIL, FLOW_HOME is not set"; exit 1; }
+	@bash -c '$(call macro_rows_run,$(COMPACT_RESPIN_MACRO_ROWS_GRID_DEF),$(COMPACT_RESPIN_MACRO_ROWS_DIR)/grid)'

@@ -25,6 +25,8 @@ parser.add_argument("--macro", action="append", required=True, help="macro whose
 parser.add_argument("--columns", type=int, required=True)
 parser.add_argument("--rows", type=int, required=True)
 parser.add_argument("--margin", type=float, default=0.1, help="um; a window this close to an edge also holds it")
+parser.add_argument("--whole-macro", action="store_true",
+                    help="count every window that holds part of a macro, not only its pin edges")
 parser.add_argument("--also", default="", help="comma-separated windows to add")
 parser.add_argument("--list", help="file for the comma-separated window list")
 arguments = parser.parse_args()
@@ -81,6 +83,9 @@ for name in arguments.macro:
     if not sides:
         fail(f"no signal pin of {name} lies on the macro's outline")
     edges[name] = sides
+    if arguments.whole_macro:
+        edges[name] = [((0.0, 0.0), (width, height))]
+        say(f"{name}: the whole outline of {width:.3f} by {height:.3f} um counts")
     say(f"{name}: {len(pins)} signal pin shapes on {len(sides)} side(s), " +
         ", ".join(f"x {a[0]:.3f} to {b[0]:.3f}, y {a[1]:.3f} to {b[1]:.3f}" for a, b in sides))
 
@@ -176,7 +181,7 @@ extra = [int(window) for window in arguments.also.split(",") if window.strip()]
 for window in extra:
     if not 0 <= window < arguments.columns * arguments.rows:
         fail(f"window {window} lies outside the {arguments.columns} by {arguments.rows} grid")
-say(f"{len(selected)} pin-edge windows on the {arguments.columns} by {arguments.rows} grid of "
+say(f"{len(selected)} {'macro' if arguments.whole_macro else 'pin-edge'} windows on the {arguments.columns} by {arguments.rows} grid of "
     f"{width:.3f} by {height:.3f} um: {' '.join(str(window) for window in sorted(selected))}")
 windows = sorted(selected | set(extra))
 if extra:

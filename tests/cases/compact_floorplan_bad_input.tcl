@@ -36,6 +36,21 @@ switch $::env(CASE) {
       }
     }
   }
+  m8_strap {
+    # Lay a 5 um VDD strap on M8 over the first bank macro, which a grid with no M8 strap must not have
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        set box [$inst getBBox]
+        set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+        set dbu [$block getDbUnitsPerMicron]
+        set y [expr {[$box yMin] + int(0.624 * $dbu)}]
+        odb::dbSBox_create $swire [[$block getTech] findLayer M8] [expr {[$box xMin] + $dbu}] [expr {$y - $dbu / 10}] \
+          [expr {[$box xMin] + 6 * $dbu}] [expr {$y + $dbu / 10}] STRIPE
+        puts "compact_floorplan_bad_input: M8 VDD strap 5 um long over [$inst getName]"
+        break
+      }
+    }
+  }
   default {
     puts "compact_floorplan_bad_input: no case $::env(CASE)"
     exit 1
