@@ -27,6 +27,7 @@ placed_def=build/flow/results/asap7/heathfield/base/3_place.def
 grade_placed_def=build/flow/results/asap7/heathfield/grade_938/3_place.def
 compact_placed_def=build/flow/results/asap7/heathfield/compact/3_place.def
 respin_placed_def=build/flow/results/asap7/heathfield/in_order_respin/3_place.def
+compact_respin_placed_def=build/flow/results/asap7/heathfield/compact_respin/3_place.def
 
 # Sign-off of the release 1.0 sources: lock, design description, bench, coverage and mutants
 release_1_0_function() {
@@ -100,6 +101,18 @@ release_1_3() {
         --out build/signoff/test-respin-early
 }
 
+# Release 3.2: synthesis of the release 2.1 sources and its equivalence, the flow through global placement, the
+# macro row check on its grid stage, its floorplan check (grid layers M9) and its early sign-off
+release_3_2() {
+    step compact-respin-synthesis make compact-respin-synth
+    step compact-respin-equivalence make compact-respin-eq
+    step compact-respin-placement make compact-respin-place
+    step compact-respin-macro-rows-grid make compact-respin-macro-rows-grid
+    step compact-respin-floorplan make compact-respin-check-floorplan-placed
+    step compact-respin-early signoff run signoff/heathfield_compact_respin.toml --early "$compact_respin_placed_def" \
+        --out build/signoff/test-compact-respin-early
+}
+
 # Patch the sources first, since several groups read them, then run the groups side by side
 start=$SECONDS
 step in-order-sources make in-order-sources
@@ -111,6 +124,7 @@ release_2_0 &
 release_1_0_layout &
 release_3_0 &
 release_1_3 &
+release_3_2 &
 wait
 
 # The macro row check's self-test reads the grid stages of releases 1.0 and 3.0
