@@ -114,4 +114,7 @@ release-layouts:
 	test -f $(DRCFIX_2.2_RESULTS)/6_final.gds || $(MAKE) drcfix-2.2-layout
 	test -f $(COMPACT_ECO_RESULTS)/6_final.gds || { $(MAKE) compact-tech && $(MAKE) compact-synth && $(MAKE) compact-eco; }
 	test -f $(DRCFIX_3.1_RESULTS)/6_final.gds || $(MAKE) drcfix-3.1-layout
-	scripts/layout_checksums.sh 1.0 1.1 1.2 2.0 2.1 2.2 3.0 3.1
+	test -f $(RESPIN_ECO_RESULTS)/6_final.gds || { $(MAKE) respin-tech && $(MAKE) respin-synth && $(MAKE) respin-eco; }
+	test -f $(CRESPIN_ECO_RESULTS)/6_final.gds || \
+	  { $(MAKE) compact-respin-tech && $(MAKE) compact-respin-synth && $(MAKE) compact-respin-eco; }
+	scripts/layout_checksums.sh 1.0 1.1 1.2 2.0 2.1 2.2 3.0 3.1 1.3 3.2

@@ -191,7 +191,7 @@ respin-3.2:
 	$(MAKE) compact-respin-drop || status=1; \
 	signoff run signoff/heathfield_compact_respin.toml $(SIGNOFF_FLAGS) --out $(CRESPIN_SIGNOFF_OUT) || status=1; \
 	$(MAKE) compact-respin-trunk-resistance || status=1; \
-	$(MAKE) compact-respin-drc-windows CRESPIN_DRC_JOBS=2 CRESPIN_DRC_CORES=4 || status=1; \
+	$(MAKE) compact-respin-drc-windows CRESPIN_DRC_JOBS=3 CRESPIN_DRC_CORES=4 || status=1; \
 	$(MAKE) compact-respin-drc-pin-edge || status=1; \
 	$(MAKE) compact-respin-grid-picture || status=1; \
 	exit $$status

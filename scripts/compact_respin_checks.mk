@@ -275,16 +275,16 @@ compact-respin-clock-targets: $(CRESPIN_CLOCK_SPEF)
 compact-respin-clock-compare:
 	@$(call crespin_check_inputs,$(COMPACT_ECO_RESULTS)/6_final.odb $(COMPACT_ECO_RESULTS)/6_final.spef)
 	mkdir -p $(CRESPIN_CLOCK_DIR)/release_3.0
-	$(call crespin_clock_targets,$(COMPACT_ECO_RESULTS)/6_final.odb,$(COMPACT_ECO_RESULTS)/6_final.spef,\
-	  $(CRESPIN_CLOCK_DIR)/release_3.0,1000) 2>&1 | tee $(CRESPIN_CLOCK_DIR)/release_3.0/check.log; test $${PIPESTATUS[0]} -eq 0
+	$(call crespin_clock_targets,$(COMPACT_ECO_RESULTS)/6_final.odb,$(COMPACT_ECO_RESULTS)/6_final.spef,$(CRESPIN_CLOCK_DIR)/release_3.0,1000) \
+	  2>&1 | tee $(CRESPIN_CLOCK_DIR)/release_3.0/check.log; test $${PIPESTATUS[0]} -eq 0
 
 # Release 1.3's layout is not part of release 3.2's build, so its measurement is a target of its own
 .PHONY: compact-respin-clock-compare-1.3
 compact-respin-clock-compare-1.3:
 	@$(call crespin_check_inputs,$(RESPIN_ECO_RESULTS)/6_final.odb $(RESPIN_ECO_RESULTS)/6_final.spef)
 	mkdir -p $(CRESPIN_CLOCK_DIR)/release_1.3
-	$(call crespin_clock_targets,$(RESPIN_ECO_RESULTS)/6_final.odb,$(RESPIN_ECO_RESULTS)/6_final.spef,\
-	  $(CRESPIN_CLOCK_DIR)/release_1.3,1000) 2>&1 | tee $(CRESPIN_CLOCK_DIR)/release_1.3/check.log; test $${PIPESTATUS[0]} -eq 0
+	$(call crespin_clock_targets,$(RESPIN_ECO_RESULTS)/6_final.odb,$(RESPIN_ECO_RESULTS)/6_final.spef,$(CRESPIN_CLOCK_DIR)/release_1.3,1000) \
+	  2>&1 | tee $(CRESPIN_CLOCK_DIR)/release_1.3/check.log; test $${PIPESTATUS[0]} -eq 0
 
 # The targets must fail on release 3.2 on its mean insertion alone once that limit is 200 ps, with the latency
 # below the common point reported and not judged

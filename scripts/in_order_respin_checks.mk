@@ -274,8 +274,8 @@ respin-clock-compare:
 respin-clock-compare-3.0:
 	@$(call respin_check_inputs,$(COMPACT_ECO_RESULTS)/6_final.odb $(COMPACT_ECO_RESULTS)/6_final.spef)
 	mkdir -p $(RESPIN_CLOCK_DIR)/release_3.0
-	$(call respin_clock_targets,$(COMPACT_ECO_RESULTS)/6_final.odb,$(COMPACT_ECO_RESULTS)/6_final.spef,\
-	  $(RESPIN_CLOCK_DIR)/release_3.0,1000) 2>&1 | tee $(RESPIN_CLOCK_DIR)/release_3.0/check.log; test $${PIPESTATUS[0]} -eq 0
+	$(call respin_clock_targets,$(COMPACT_ECO_RESULTS)/6_final.odb,$(COMPACT_ECO_RESULTS)/6_final.spef,$(RESPIN_CLOCK_DIR)/release_3.0,1000) \
+	  2>&1 | tee $(RESPIN_CLOCK_DIR)/release_3.0/check.log; test $${PIPESTATUS[0]} -eq 0
 
 # The targets must fail on release 1.3 on its mean insertion alone once that limit is 200 ps, with the latency
 # below the common point reported and not judged
