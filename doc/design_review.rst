@@ -654,7 +654,7 @@ abstracts. The Heathfield-OC specification, section "Release 1.3: the release
        and the drop at its rails in the plan and the run record
 
 Release 1.3 as built, and release 3.2 (the compact derivative with the complete macro grid)
-------------------------------------------------------------------------------------------
+-------------------------------------------------------------------------------------------
 
 Release 1.3 was read as landed (runs 44 to 46, the grid section, the grid
 script, the flow's deck and the technology LEF's M8 rules), together with a

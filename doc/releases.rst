@@ -1279,6 +1279,145 @@ Target                                  Result
 ``make respin-grid-picture``            doc/images/in_order_respin_grid.png
 ======================================  ===========================================
 
+Release 3.2 (the compact derivative with the complete macro grid)
+-----------------------------------------------------------------
+
+Release 3.2 is release 3.0's function, release 2.1's sources (the locked RTL
+with the in-order and throttle patches), placed and routed again from
+synthesis at 850 MHz (1176 ps) with release 1.0's constraints, in release
+3.0's footprint. The die (192.78 by 96.39 um), core, rows, signal pin shapes,
+pin order, macro places and M9 straps are release 3.0's, and so are the band
+plan, the padding, the placement density, the clock plan, the spares and the
+utilization rule. The synthesized netlist is byte-identical to release 3.0's.
+What is new is the macro grid: every supply row of every macro meets at least
+two via stacks of its own net, no M8 strap lies over either macro, and the
+pin-edge rule leaves out the V4 cut and M4 pad of the 88 stacks beside lane
+pair 3's pin edges. The Heathfield-OC specification, section "Release 3.2:
+the compact derivative with the complete macro grid", gives the grid, the two
+M8 designs that were built on the grid stage and the reason for the choice.
+Release 3.2 is commit 2a69309. A clean checkout of it ran ``make respin-3.2
+SIGNOFF_FLAGS="--record -j 8"`` with 8 threads (run 49). That run rebuilt
+release 3.0 to its recorded checksum, and release 3.2's final DEF came out
+byte-identical to the development build's (run 47), whose checksum
+runs/layout_checksums.txt records. The sign-off command ended SIGNOFF PASS at
+``heathfield_compact_respin``, and so did its release bars, with no row of
+this level in ``signoff/pending``.
+
+.. image:: images/compact_respin.png
+   :width: 600
+   :alt: Release 3.2 routed layout, 192.78 um by 96.39 um
+
+The routed layout of release 3.2 as ``make compact-respin-picture`` draws it.
+
+.. image:: images/compact_respin_grid.png
+   :width: 600
+   :alt: Macro grid over lane pair 3's bank 0 macro and its pin edge
+
+The macro grid over lane pair 3's bank 0 macro and the channel east of its
+pin edge (x 157.0 to 171.0 um, y 40.2 to 49.0 um) as ``make
+compact-respin-grid-picture`` draws it: M9 straps in grey outline, M8 in
+green, V4 in red. There is no M8 strap; every short green bar on an M9 strap
+over the macro is the M8 pad of a stack on a supply row. The column at x
+165.7 um, next to the pin edge, has its pads but no V4 cut under them, and
+the scattered red squares are the signal wiring's V4 cuts.
+
+Targets of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is run 49's unless another run is named. Release 3.2 is held to
+release 3.0's limits and utilization rule, and to release 2.0's clock and
+spare targets.
+
+==============================  ====================  =============================
+Target                          Limit                 Release 3.2 (run 49)
+==============================  ====================  =============================
+Setup slack at SS, func         0                     +142.3 ps
+Hold slack at FF, func / shift  0                     +12.9 / +13.5 ps
+Shift mode setup at SS          0 at 10 ns            +6497.8 ps
+Mean insertion, port spread     300 ps, 30 ps         285.7 ps, 10.9 ps
+Latency below common point      reported              178.0 ps (3.0: 169.1 ps,
+                                                      1.3: 166.0 ps)
+Spare cells                     about 1%, 25 um       448 in 32 groups (1.09%),
+                                                      worst cell 22.16 um away
+Die area                        18,650 um2            18,582 um2 (3.0's outline)
+Cells                           67,000                41,081 placed
+Utilization                     53% start, 56%        55.0% placed, 56.4% final
+                                placed, 58% final     without fill
+SLVT share                      at most 25%           0%
+Static IR drop per rail         at most 2%            0.976% (6.83 mV)
+Macro supply rows               2 stacks of own net   726 of 726 rows
+Band congestion at global       north 90%, middle     north 82%, middle 84%, south
+route                           and south 95%, no     78%, no edge over capacity
+                                edge over capacity
+Layer RC, M2 to M7              10% of median         R 1.3%, C 6.6% at most
+Estimated vs extracted slack    5% of period          25.0 ps (2.1%)
+Stage margins                   59, 47, 35 ps         149.1, 157.4, 139.1 ps
+DRC draws                       93.5% of 200 windows  189 of 200, 0 judged markers
+DRC, macro, pin-edge and        no marker beyond the  67 windows, none; no
+undrawn windows                 stock rules           ACTIVE.LUP.1 marker
+Timing views, Liberty check     0 misses              0 misses, 4,836 arcs a
+                                                      functional view
+Workload power at TT            none                  100.3 mW, 1.17 mW leakage
+==============================  ====================  =============================
+
+Closed, open and not checked in release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The six VDD rows of each bank macro that had no stack in releases 3.0 and
+  3.1 now meet two or three stacks, and the bank macros' worst VDD drop in
+  the router's estimate halves (0.854% to 0.426% at 5 mW).
+* The 54 M4.S.2 and 164 M4.W.3 markers of release 3.0 at lane pair 3's pin
+  edges are gone: the flow's deck finds no M4 marker outside the stock rules
+  on the 67 windows that hold part of a macro.
+* There is no M8 strap over the macros, so the M8.S.6 markers of release
+  1.3's straps do not arise, and neither do release 3.0's M8.S.8 markers
+  over the macros. The M9 straps over the macros are tied only through the
+  rails and the macros' own supply rows; the drop estimate and sign-off
+  both feed each net along its M9 straps, so the effect of the missing M8
+  ties is not measured.
+* The payload macro's rows meet exactly two stacks each and have no spare
+  crossing. It remains the block's worst drop point (0.946% in the router's
+  estimate).
+* The macros have only a typical timing view, so every timing, power and
+  drop figure that includes them is an estimate.
+* The drop figures of the plan are the router's estimate on release 3.0's
+  database with each grid rebuilt, 1% to 3% under sign-off's figure.
+* Hold-buffer causes are measured per class and per macro, not traced path
+  by path (run 47).
+
+Make targets of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ===========================================
+Target                                      Result
+==========================================  ===========================================
+``make respin-3.2``                         release 3.0 where missing, release 3.2
+                                            from synthesis to GDS, its checks,
+                                            sign-off and DRC draws
+``make compact-respin-plan``                the plan's grid rebuilds on release 3.0's
+                                            database: rows, tracks, drop, deck
+``make compact-respin-plan-stage``          both M8 designs on the grid stage
+``make compact-respin-floorplan``           the grid stage
+``make compact-respin-macro-rows-grid``     the macro row check on the grid stage
+``make compact-respin-macro-rows``          the same on the final layout
+``make compact-respin-eco``                 the layout to GDS with its ECO stage
+``make compact-respin-bands``               demand per band at global route
+``make compact-respin-band-bars``           the bands against release 3.0's bars
+``make compact-respin-macro-congestion``     demand over each macro and channel
+``make compact-respin-checks``              release 3.0's project checks on release
+                                            3.2
+``make compact-respin-views``               views in build/compact_respin/views
+``make compact-respin-clock-targets``       release 2.0's clock targets
+``make compact-respin-spare-spacing``       spare cell spacing and ties
+``make compact-respin-abstract``            the abstract against release 3.0's
+``make compact-respin-hold-buffers``        hold buffers by class
+``make compact-respin-drc-windows``         sign-off's seeded DRC draws
+``make compact-respin-drc-pin-edge``        the flow's deck on the macro, pin-edge
+                                            and undrawn windows
+``make compact-respin-picture``             doc/images/compact_respin.png
+``make compact-respin-grid-picture``        doc/images/compact_respin_grid.png
+==========================================  ===========================================
+
 Hand-off views
 --------------
 

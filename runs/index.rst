@@ -576,3 +576,30 @@ run that did not reach sign-off's timing.
      - 0
      - 7,366 (sign-off's count)
      - 46
+   * - Release 3.2 plan grids and first layout, development build of 3a2a402
+     - sign-off without ``--record`` (record row missing), DRC draws
+     - +142.3
+     - 0
+     - 25.4 / 12.9
+     - 0
+     - 0
+     - 7,344 (sign-off's count)
+     - 47
+   * - Releases 1.0 to 3.1 and 1.3 rebuilt from a clean checkout of 3a2a402
+     - GDS, checksums only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 48
+   * - Release 3.2 from a clean checkout of 2a69309, with its release bars
+     - SIGNOFF PASS and release bars at ``heathfield_compact_respin``
+     - +142.3
+     - 0
+     - 25.4 / 12.9
+     - 0
+     - 0
+     - 7,344 (sign-off's count)
+     - 49
