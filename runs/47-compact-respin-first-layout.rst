@@ -107,6 +107,22 @@ found no marker outside the stock rules and no ACTIVE.LUP.1 marker::
     V6.M7.AUX.2 3784, V7.M8.AUX.2 15040
     drc_undrawn_windows: PASS 67 windows, every marker in a stock rule
 
+After the release commit, ``make compact-respin-checks-selftest`` on this
+build held every new or reused check of release 3.2 to a bad input, and each
+failed as it should::
+
+    compact-respin-check-floorplan-selftest: PASS, the placement failed on utilization above a 40% ceiling and below a
+    70% start, on the core inset, on whole rows, on the payload region and on the grid layers with an M8 strap
+    compact-respin-clock-targets-selftest: PASS, release 3.2 failed on its mean insertion alone, ...
+    compact-respin-spare-spacing-selftest: PASS, the bad input failed on the spacing and on the spare flop's scan input
+    compact-respin-abstract-selftest: PASS, the moved straps failed on the supply pins and the moved pin on the signal pins
+    compact-respin-drc-windows-selftest: PASS, 82 of 231 windows passed a 35% share and failed a 36% share
+    compact-respin-macro-congestion-selftest: PASS, the grid stage failed
+    respin-macro-rows-selftest: PASS, both layouts fail as expected
+    hold-buffers-selftest: PASS
+    compact-respin-band-bars-selftest: PASS, the north band at 92% and a south gcell edge over capacity failed
+    compact-respin-trunk-resistance-selftest: PASS, the scaled trunk net failed
+
 What changed in the plan: nothing. The first layout met every bar, so this
 build is the release, and its final DEF's checksum (5f00a512...) is the
 record's release 3.2 line (commit 2a69309).
