@@ -84,7 +84,8 @@ the bench run or layout run that covers it. Bench runs are named by their
        count bounds the latency at full rate.
      - minor
      - The workload uses L = 8. With 32 entries the rate holds up to L = 26,
-       or L = 14 with 12 entries held by loads.
+       or L = 10 with 12 entries held by loads and ``COLLECTORS`` - 4 by
+       waiting writers.
      - ``workload``, ``results`` (long latency, rate reported)
    * - R9
      - A disabled warp's buffered instructions never issued, so a held hash

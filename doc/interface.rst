@@ -37,8 +37,11 @@ Port                    Dir   Bits   Use
 
 Every input and output is registered next to its pin, except that the
 ``inst_ready``, ``disp_valid`` and ``credit_return`` registers are followed by
-an AND with the reset register, and ``disp_ready`` also reaches the dispatch
-register enable and dispatch select. From release 2.1 on, ``disp_valid`` and
+an AND with the reset register. ``disp_ready`` also reaches the dispatch
+register enable, dispatch select, the release of the collector in D1 and the
+live bits of the input stage, and ``wb_valid`` also enables the
+broadcast tag register and, in all eight lanes, the clock gates of the
+broadcast data register. From release 2.1 on, ``disp_valid`` and
 ``disp_ready`` also pass a gate of the dispatch throttle next to their pins.
 The other input of each gate comes from registers, so ``disp_valid`` still
 depends on no input in the same cycle.
@@ -161,6 +164,11 @@ and its writeback broadcast otherwise. An owed credit is therefore withheld
 while one old instruction of the warp stays live, and only that warp is
 stopped.
 
+An owed credit is on ``credit_return`` two cycles after the cycle that owes
+it (the rename, or the dropped packet's cycle in the input register), or
+later while the tag span withholds it. For a packet accepted in cycle a into
+an idle block, that is cycle a+5, and a+3 for a dropped packet.
+
 Dispatch port
 -------------
 
@@ -188,8 +196,9 @@ named in the packet, as they stand in program order of the warp. An operand
 whose valid bit was clear in the packet is undefined. ``tag`` is undefined when
 ``dst_valid`` is low. Sequence tags of a warp count up by one, modulo 16, in
 the order in which the warp's instruction packets were accepted, starting
-from 0 after reset. Two tags of one warp that are live at once differ by seven
-or less, so their order is their difference modulo 16.
+from 0 after reset. A dropped packet takes no tag. Two tags of one warp that
+are live at once differ by seven or less, so their order is their difference
+modulo 16.
 
 Dispatch order
 ~~~~~~~~~~~~~~
@@ -256,7 +265,8 @@ after a handshake. The dispatch outputs already carry that instruction in the
 hidden cycle, and the next cycle shows it again, unchanged, with
 ``disp_valid`` high. An instruction that the register holds in a hidden cycle
 is therefore on the port one cycle later than with the bit at 0, and the cycle
-counts of Writeback port can grow by that cycle.
+counts of Writeback port can grow by that cycle. In a hidden cycle with the
+register empty, the dispatch outputs other than ``disp_valid`` are undefined.
 
 Nothing else changes. Dispatch order, the operands, the credits, the memory
 rule and the in-order debug mode are as with the bit at 0. While the
@@ -305,8 +315,10 @@ k+1        out of reset: ``inst_ready`` is high, so a packet offered in this
 =========  ====================================================================
 
 A reset discards every instruction in the block, so decode and the lanes must
-be reset by the same signal. Operand data, payload and the macros are not
-reset.
+be reset by the same signal. Operand data and payload are not reset, and the
+register banks keep their contents through a reset. A result that reaches the
+writeback port in cycles 0 to k is not written. After a reset from a hash
+function other than 0, treat every register as after a hash change.
 
 Where requests meet
 -------------------
@@ -449,8 +461,10 @@ leaves the input register at the end of cycle t+1 and ``inst_ready`` is high
 again in cycle t+2. Otherwise the packet leaves, and the hash function
 changes, at the end of the first cycle from t+1 on in which no instruction is
 left in the issue buffer, in rename, in a collector, in the dispatch register
-or in a result entry. Software must treat every register as undefined after a
-hash change.
+or in a result entry. An instruction is in its result entry up to and
+including its broadcast cycle, so after the last result at the port in cycle n
+the packet leaves at the end of n+2. Software must treat every register as
+undefined after a hash change.
 
 In release 1.1 the ``in_order`` register takes bit 10 of the packet at the end
 of cycle t+1, as the warp enables do, and the packet leaves the input register

@@ -36,7 +36,8 @@ instruction is steered to the dispatch register. For a two-source instruction
 whose operands are in different banks that is four cycles, so four collectors
 sustain one dispatch per cycle. At most ``COLLECTORS`` - 4 collectors may hold
 an instruction with a source that waits on a broadcast, so an instruction that
-waits for a long load never slows the stream, and ``COLLECTORS`` is at least 5.
+waits for a long load takes no collector from the stream, and ``COLLECTORS``
+is at least 5.
 The value is chosen from the first synthesis of the whole design: the cell
 count at ``COLLECTORS`` = 6 is taken, and ``COLLECTORS`` is set to the value
 in the range whose count is nearest 50,000. The first synthesis gave 28,649
@@ -50,10 +51,11 @@ result. With a lane latency of L cycles from the dispatch transfer to the
 result at the port, the instruction is on the dispatch port in cycle 4, its
 result arrives in cycle 4+L and is broadcast in cycle 5+L, so one entry is
 held for L+6 cycles. The sustained workload uses L = 8 and needs 14 entries.
-Memory instructions may hold at most 12 result entries, so 20 are left for
-the stream while loads are outstanding, which sustains the rate for any L up
-to 14. Without loads, 32 entries sustain it up to L = 26. The result tag is
-therefore 5 bits wide on ``wb_tag`` and in ``disp_ctrl``.
+Memory instructions hold at most 12 result entries and waiting instructions
+at most ``COLLECTORS`` - 4, so at least 16 are left for the stream, which
+sustains the rate for any L up to 10. Without loads or waiting writers, 32
+entries sustain it up to L = 26. The result tag is therefore 5 bits wide on
+``wb_tag`` and in ``disp_ctrl``.
 
 Each warp carries a 4-bit sequence tag. A warp's tag span is kept at eight or
 less (see Credits below), so two live tags of one warp are ordered by their
@@ -96,6 +98,10 @@ W2 broadcast  the tag is compared with every waiting slot, matching slots
 
 In each cycle the block performs at most one issue, one read per bank, one
 bank write, one broadcast and one dispatch.
+
+An instruction with no register source can be granted in C1, so it reaches
+the port one cycle earlier than one that reads a bank (cycle a+6 for a packet
+accepted in cycle a).
 
 A result that reaches the writeback port in cycle 0 is broadcast in cycle 1.
 A dependent already waiting in a collector is granted in cycle 1, steered in
@@ -815,9 +821,10 @@ return them out of order. Its runs are:
 ================  ============================================================
 Run               Checks
 ================  ============================================================
-workload          all eight warps, two sources in different banks, results
-                  after 8 cycles, ``disp_ready`` high; prints the dispatch
-                  count of a 1,000-cycle steady window, which must be 1000
+workload          all eight warps, independent two-source instructions,
+                  sources in different banks, results after 8 cycles,
+                  ``disp_ready`` high; prints the dispatch count of a
+                  1,000-cycle steady window, which must be 1000
 chains            dependence chains within and across warps, an accumulate
                   chain whose writebacks land in the next writer's rename
                   cycle, and a dependent written in its producer's rename
@@ -1722,7 +1729,7 @@ The derivative passes every project check of release 1.0 at 1176 ps, with
 its own floorplan rule in place of release 1.0's 46% and outline:
 
 * Outline 2:1, the core 2.16 um inside the die, whole rows of 0.27 um.
-* Utilization at least 4 points under the starting 53%, and at most 56%
+* Utilization at most 4 points under the starting 53%, and at most 56%
   placed and 58% in the final database.
 * The payload macro in the north-east region, pins facing west.
 * Stage margins of 59, 47 and 35 ps, scan shift through every chain,
