@@ -32,6 +32,8 @@ include tools/tools.mk
 -include flow/compact_respin.mk
 -include scripts/compact_respin_checks.mk
 -include scripts/respin_plan/compact_plan.mk
+-include eco/fairness/fairness.mk
+-include eco/fairness/bench.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth

@@ -1,0 +1,235 @@
+diff -ru a/rtl/collector_control.sv b/rtl/collector_control.sv
+--- a/rtl/collector_control.sv
++++ b/rtl/collector_control.sv
+@@ -30,6 +30,10 @@
+   input  logic                              load_available,
+   input  logic [PAYLOAD_BITS-1:0]           payload_data,
+ 
++  // Parked entries
++  input  logic                              rename_parked,
++  input  logic                              parked_any,
++
+   // Rename outcome
+   output logic                   rename_go,
+   output logic                   rename_park,
+@@ -116,6 +120,7 @@
+   logic                       two_free;
+   logic [COUNT_BITS-1:0]      waiting_count;
+   logic                       needs_broadcast;
++  logic                       park_needed;
+   logic                       waiting_full;
+   logic                       load;
+ 
+@@ -174,8 +179,11 @@
+   assign load = rename_memory & rename_dst_valid;
+ 
+   // Cancel when a resource is missing, and park on the waiting limit
+-  assign rename_go = rename_valid & one_free & (~rename_dst_valid | result_available) & (~load | load_available) & ~(needs_broadcast & waiting_full);
+-  assign rename_park = rename_valid & needs_broadcast & waiting_full;
++  // An instruction that is not parked yet also parks while another entry is parked, so that it cannot take the
++  // waiting collector that a parked entry has been selected for.
++  assign park_needed = needs_broadcast & (waiting_full | (~rename_parked & parked_any));
++  assign rename_go = rename_valid & one_free & (~rename_dst_valid | result_available) & (~load | load_available) & ~park_needed;
++  assign rename_park = rename_valid & park_needed;
+   assign allocate = lowest_free & {COLLECTORS{rename_go}};
+ 
+   // Wakeup compare against the broadcast tag
+diff -ru a/rtl/heathfield.sv b/rtl/heathfield.sv
+--- a/rtl/heathfield.sv
++++ b/rtl/heathfield.sv
+@@ -78,8 +78,10 @@
+   logic [SOURCES-1:0][REG_BITS-1:0] rename_source;
+   logic [SOURCES-1:0]               rename_source_bank;
+   logic [SOURCES-1:0][ROW_BITS-1:0] rename_source_row;
++  logic                             rename_parked;
+   logic                             rename_go;
+   logic                             rename_park;
++  logic                             parked_any;
+ 
+   // Alias table
+   logic [SOURCES-1:0]               source_pending;
+@@ -209,6 +211,9 @@
+     .entry_blocked(entry_blocked)
+   );
+ 
++  // Any parked entry, for the park rule in rename
++  assign parked_any = |entry_parked;
++
+   // Issue select and rename register
+   issue_select u_select (
+     .clock(clock),
+@@ -232,6 +237,7 @@
+     .warp_in_collector(warp_in_collector),
+     .warp_bank_wait(warp_bank_wait),
+     .in_order(in_order),
++    .rename_go(rename_go),
+     .payload_read(payload_read),
+     .payload_entry(payload_entry),
+     .rename_valid(rename_valid),
+@@ -242,6 +248,7 @@
+     .rename_dst(rename_dst),
+     .rename_dst_bank(rename_dst_bank),
+     .rename_memory(rename_memory),
++    .rename_parked(rename_parked),
+     .rename_source_valid(rename_source_valid),
+     .rename_source(rename_source),
+     .rename_source_bank(rename_source_bank),
+@@ -302,6 +309,8 @@
+     .result_available(result_available),
+     .load_available(load_available),
+     .payload_data(payload_data),
++    .rename_parked(rename_parked),
++    .parked_any(parked_any),
+     .rename_go(rename_go),
+     .rename_park(rename_park),
+     .collector_room(collector_room),
+diff -ru a/rtl/issue_select.sv b/rtl/issue_select.sv
+--- a/rtl/issue_select.sv
++++ b/rtl/issue_select.sv
+@@ -31,6 +31,9 @@
+   // In-order debug mode (release 1.1)
+   input  logic                   in_order,
+ 
++  // Rename outcome
++  input  logic                   rename_go,
++
+   // Payload read
+   output logic                   payload_read,
+   output logic [ENTRY_BITS-1:0]  payload_entry,
+@@ -44,13 +47,18 @@
+   output logic [REG_BITS-1:0]                 rename_dst,
+   output logic                                rename_dst_bank,
+   output logic                                rename_memory,
++  output logic                                rename_parked,
+   output logic [SOURCES-1:0]                  rename_source_valid,
+   output logic [SOURCES-1:0][REG_BITS-1:0]    rename_source,
+   output logic [SOURCES-1:0]                  rename_source_bank,
+   output logic [SOURCES-1:0][ROW_BITS-1:0]    rename_source_row
+ );
+ 
+-  logic [WARPS-1:0]      after_last;
++  localparam int PAIRS = WARPS * (WARPS - 1) / 2;
++
++  logic [PAIRS-1:0]            served_first;
++  logic [WARPS-1:0][WARPS-1:0] served_before;
++  logic [WARPS-1:0][WARPS-1:0] select_before;
+   logic [WARPS-1:0]      warp_in_rename;
+   logic [ENTRIES-1:0]    eligible;
+   logic [ENTRIES-1:0]    oldest;
+@@ -66,6 +74,7 @@
+   logic                             select_dst_bank;
+   logic [SOURCES-1:0]               select_source_bank;
+   logic                             select_memory;
++  logic                             select_parked;
+   logic [SOURCES-1:0]               select_source_valid;
+   logic [SOURCES-1:0][REG_BITS-1:0] select_source;
+ 
+@@ -108,13 +117,33 @@
+     end
+   end
+ 
+-  // Round robin over warps, first from those after the last one, then from all
++  // Order the warps by their last rename, with the warp in rename behind every other
+   always_comb begin
+-    logic [WARPS-1:0] after;
+-    logic [WARPS-1:0] pool;
+-    after = warp_eligible & after_last;
+-    pool = after != '0 ? after : warp_eligible;
+-    warp_grant = pool & (~pool + 1'b1);
++    for (int w = 0; w < WARPS; w++) begin
++      for (int v = 0; v < WARPS; v++) begin
++        if (w == v) begin
++          select_before[w][v] = 1'b0;
++        end else if (warp_in_rename[v]) begin
++          select_before[w][v] = 1'b1;
++        end else if (warp_in_rename[w]) begin
++          select_before[w][v] = 1'b0;
++        end else begin
++          select_before[w][v] = served_before[w][v];
++        end
++      end
++    end
++  end
++
++  // Grant the eligible warp that no other eligible warp comes before
++  always_comb begin
++    for (int w = 0; w < WARPS; w++) begin
++      logic passed;
++      passed = 1'b0;
++      for (int v = 0; v < WARPS; v++) begin
++        passed = passed | (warp_eligible[v] & select_before[v][w]);
++      end
++      warp_grant[w] = warp_eligible[w] & ~passed;
++    end
+   end
+ 
+   always_comb begin
+@@ -134,6 +163,7 @@
+     select_dst_bank = 1'b0;
+     select_source_bank = '0;
+     select_memory = 1'b0;
++    select_parked = 1'b0;
+     select_source_valid = '0;
+     select_source = '0;
+     payload_entry = '0;
+@@ -146,6 +176,7 @@
+         select_dst_bank = select_dst_bank | entry_dst_bank[e];
+         select_source_bank = select_source_bank | entry_source_bank[e];
+         select_memory = select_memory | entry_memory[e];
++        select_parked = select_parked | entry_parked[e];
+         select_source_valid = select_source_valid | entry_source_valid[e];
+         select_source = select_source | entry_source[e];
+         payload_entry = payload_entry | ENTRY_BITS'(e);
+@@ -155,12 +186,39 @@
+ 
+   assign payload_read = select_any;
+ 
+-  // Round-robin mask of the warps after the one that issued last
++  // Index of the pair of warps w < v in the order bits
++  function automatic int pair_index(int w, int v);
++    return w * WARPS - w * (w + 1) / 2 + v - w - 1;
++  endfunction
++
++  // Move a warp behind every other when rename takes its instruction
++  // A select that rename cancels leaves the order as it was, so the cancelled warp keeps its place.
+   always_ff @(posedge clock) begin
+-    if (reset) begin
+-      after_last <= '1;
+-    end else if (select_any) begin
+-      after_last <= ~((warp_grant << 1) - 1'b1);
++    for (int w = 0; w < WARPS; w++) begin
++      for (int v = w + 1; v < WARPS; v++) begin
++        if (reset) begin
++          served_first[pair_index(w, v)] <= 1'b1;
++        end else if (rename_valid && rename_go && rename_warp == WARP_BITS'(w)) begin
++          served_first[pair_index(w, v)] <= 1'b0;
++        end else if (rename_valid && rename_go && rename_warp == WARP_BITS'(v)) begin
++          served_first[pair_index(w, v)] <= 1'b1;
++        end
++      end
++    end
++  end
++
++  // Expand the order bits, the lower pair the complement of the upper
++  always_comb begin
++    for (int w = 0; w < WARPS; w++) begin
++      for (int v = 0; v < WARPS; v++) begin
++        if (w < v) begin
++          served_before[w][v] = served_first[pair_index(w, v)];
++        end else if (w > v) begin
++          served_before[w][v] = ~served_first[pair_index(v, w)];
++        end else begin
++          served_before[w][v] = 1'b0;
++        end
++      end
+     end
+   end
+ 
+@@ -182,6 +240,7 @@
+       rename_dst <= select_dst;
+       rename_dst_bank <= select_dst_bank;
+       rename_memory <= select_memory;
++      rename_parked <= select_parked;
+       rename_source_valid <= select_source_valid;
+       rename_source <= select_source;
+       rename_source_bank <= select_source_bank;
