@@ -26,6 +26,9 @@ set_routing_layers -clock M2-M7
 set_routing_layers -signal M2-M7
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
+if {[info exists ::env(ROUTE_ADJUSTMENT)] && $::env(ROUTE_ADJUSTMENT) ne ""} {
+  source $::env(ROUTE_ADJUSTMENT)
+}
 
 # Split the core at the bank macros' keep-outs
 set core [$block getCoreArea]

@@ -52,8 +52,8 @@ RESET_XCHECK_SIMULATE = $(POPPY) sim --threads $(THREADS) --top reset_xcheck_tb 
 # Bench runs outside sign-off: the script appends the file list and the plusargs
 BENCH_SIMULATE = $(POPPY) sim --threads $(THREADS) --top heathfield_tb -nospecify --timescale 1ns/1ps -f
 
-# Bench top parameter, after the file list: name, value
-bench_parameter = -G $(1)=$(2)
+# Second bench top after the file list, for a module of defparams: module
+bench_top = --top $(1)
 
 # Netlist of a layout database without its tap cells: database, netlist, work folder
 write_layout_netlist = echo 'write_verilog -remove_cells {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L} $(2)' > $(3)/write_netlist.tcl && \
