@@ -51,7 +51,8 @@ fairness-select-order-proof: fairness-sources
 	@echo "fairness-select-order-proof: PASS, a warp that waits is renamed before other warps are renamed from eight" \
 	  "of the selects made while it waited, and seven are reached"
 
-# The bounded run must fail on the order moved by a cancelled select, and on the warp in rename kept in its place
+# The bounded run must fail on the order moved by a cancelled select, and on the warp in rename kept in its place or
+# put first
 fairness_select_order_bad = \
 	$(call select_order_stage,$(1)); \
 	sed -i -f $(2) $(1)/issue_select.sv; \
@@ -68,7 +69,8 @@ fairness_select_order_bad = \
 fairness-select-order-proof-selftest: fairness-sources
 	$(call fairness_select_order_bad,$(FAIRNESS_FORMAL_DIR)/select_order_bad_cancel,tests/cases/select_order_moved_on_cancel.sed,passed_before_renamed)
 	$(call fairness_select_order_bad,$(FAIRNESS_FORMAL_DIR)/select_order_bad_rename,tests/cases/select_order_rename_warp_kept.sed,passer_was_ahead)
-	@echo "fairness-select-order-proof-selftest: PASS, both bad inputs failed"
+	$(call fairness_select_order_bad,$(FAIRNESS_FORMAL_DIR)/select_order_bad_first,tests/fairness/rename_warp_first.sed,passer_was_ahead)
+	@echo "fairness-select-order-proof-selftest: PASS, all three bad inputs failed"
 
 # The memory limit proof on the fairness select, with the in-order register free in every cycle
 FAIRNESS_MEMORY_LIMIT_RTL := $(addprefix $(FAIRNESS_DIR)/rtl/,heathfield_pkg.sv issue_select.sv register_alias_table.sv)

@@ -11,29 +11,7 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
    timeunit 1ns;
    timeprecision 1ps;
  
-@@ -28,7 +30,9 @@
-   logic [4:0] wb_tag = '0;
-   logic [255:0] wb_data = '0;
- 
--  heathfield dut (
-+  heathfield #(
-+    .COLLECTORS(COLLECTORS)
-+  ) dut (
-     .clk(clk),
-     .scan_clk(scan_clk),
-     .rst_n(rst_n),
-@@ -76,6 +80,10 @@
-   // in cycle n+6 after that result arrived in cycle n.
-   localparam int LIMIT_RELEASE_CYCLES = 6;
- 
-+  // Most cycles from a waiting instruction's operands being ready to its
-+  // cycle on the dispatch port, under any traffic
-+  localparam int DISPATCH_WAIT_BOUND = 2000;
-+
-   // run settings
-   string test_name = "workload";
-   int seed = 1;
-@@ -2948,6 +2956,295 @@
+@@ -2948,11 +2950,507 @@
      send_throttle(0);
    endtask
  
@@ -64,6 +42,7 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +  int background_index[WARPS] = '{default: 0};
 +  longint background_from[WARPS] = '{default: 0};
 +  int background_latency = 8;
++  int wait_bound = 0;
 +  starve_watch watched[$];
 +  heathfield_instruction last_writer[WARPS][REGISTERS];
 +  bit try_starved = 0;
@@ -139,9 +118,9 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +          worst_background_wait = waited;
 +        end
 +        watched.delete(i);
-+      end else if (ready >= 0 && cycle - ready > DISPATCH_WAIT_BOUND) begin
++      end else if (ready >= 0 && cycle - ready > wait_bound) begin
 +        fail($sformatf("%s: %s%s not on the dispatch port within %0d cycles of its operands being ready", what,
-+                       watched[i].victim ? "victim " : "", watched[i].item.describe(), DISPATCH_WAIT_BOUND));
++                       watched[i].victim ? "victim " : "", watched[i].item.describe(), wait_bound));
 +        waited = int'(cycle - ready);
 +        if (watched[i].victim && waited > worst_victim_wait) worst_victim_wait = waited;
 +        if (!watched[i].victim && waited > worst_background_wait) worst_background_wait = waited;
@@ -294,20 +273,30 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +
 +  task automatic starve_run(int kind, string name, int latencies[4]);
 +    int lead;
++    int largest_bound;
 +    string what;
 +    define_registers(8'hff, 0, REGISTERS - 1);
 +    wait_drained("registers");
 +    worst_victim_wait = 0;
 +    worst_background_wait = 0;
++    largest_bound = 0;
 +    foreach (latencies[i]) begin
 +      lead = 300 + random.range(0, 63);
 +      what = $sformatf("%s: try %0d", name, i + 1);
-+      note($sformatf("%s: COLLECTORS %0d, lane latency %0d, victim after %0d cycles", what, COLLECTORS,
-+                     latencies[i], lead));
++
++      // A result entry or waiting collector whose taker is selected in cycle s is free again for the select of
++      // cycle s+L+COLLECTORS+5 at the latest (rename, four cycles to the port, COLLECTORS - 1 other dispatches, lane
++      // latency L, broadcast). An instruction is renamed after at most eight such frees and is then on the port
++      // within rename, four cycles and COLLECTORS - 1 other dispatches.
++      wait_bound = 8 * (latencies[i] + COLLECTORS + 5) + COLLECTORS + 5;
++      if (wait_bound > largest_bound) largest_bound = wait_bound;
++      note($sformatf("%s: COLLECTORS %0d, lane latency %0d, wait bound %0d cycles, victim after %0d cycles", what,
++                     COLLECTORS, latencies[i], wait_bound, lead));
 +      starve_try(kind, latencies[i], lead, what);
 +    end
 +    $display("FIGURE %s_worst_wait_cycles %0d", name, worst_victim_wait);
 +    $display("FIGURE %s_worst_background_wait_cycles %0d", name, worst_background_wait);
++    $display("FIGURE %s_wait_bound_cycles %0d", name, largest_bound);
 +  endtask
 +
 +  task automatic test_starve_memory();
@@ -326,10 +315,211 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +    starve_run(BACKGROUND_PAIRS, "starve_waiting", '{latency, latency, latency, latency});
 +  endtask
 +
++  // The victim's producer returns in cycle n+6 after the freeing result in
++  // cycle n, so that the victim, renamed in n+3, still needs the freed
++  // waiting collector. A victim whose operands were ready would read the
++  // banks and need no waiting collector, and the runs could not fail.
++  localparam int PARK_PRODUCER_DELAY = 6;
++
++  // The victim must be on the port by cycle n+9, since its producer's result
++  // in n+6 wakes it in its collector and no other collector is ready then.
++  localparam int PARK_BOUND = PARK_PRODUCER_DELAY + 3;
++
++  heathfield_instruction holder_writers[$];
++
++  // Sends a writer of register r without sources, holds its result and waits
++  // until it is dispatched.
++  task automatic send_held_writer(int warp, int r, string what, output heathfield_instruction writer);
++    writer = add(warp, r, -1, -1, -1, 0, 1);
++    hold_result(writer);
++    wait_for(UNTIL_DISPATCHED, writer, 0, 100, $sformatf("%s: writer of warp %0d", what, warp));
++  endtask
++
++  // Fills every waiting collector with a reader of warps 1 to COLLECTORS - 4
++  // (the holders), each waiting on a held result of its warp.
++  task automatic fill_waiting(string what);
++    heathfield_instruction item;
++    holder_writers.delete();
++    for (int w = 1; w <= COLLECTORS - 4; w++) begin
++      item = add(w, 20, -1, -1, -1, 0, 1);
++      hold_result(item);
++      holder_writers.push_back(item);
++      item = add(w, -1, 20, -1, -1);
++    end
++    wait_for(UNTIL_SENT, null, 0, 100, $sformatf("%s: holders sent", what));
++    foreach (holder_writers[i]) begin
++      wait_for(UNTIL_DISPATCHED, holder_writers[i], 0, 100, $sformatf("%s: holder writer", what));
++    end
++    wait_cycles(12);
++  endtask
++
++  // Returns a held result in cycle n, given in the cycle before.
++  task automatic return_at(heathfield_instruction item, longint n);
++    while (!finished && cycle < n - 1) tick();
++    release_result(item);
++  endtask
++
++  // Waits until cycle n+PARK_BOUND for the victim to reach the port, and
++  // keeps the worst count of cycles after n.
++  task automatic wait_victim(heathfield_instruction victim, longint n, string what, inout int worst);
++    int waited;
++    while (!finished && victim.appear_cycle < 0 && cycle < n + PARK_BOUND) tick();
++    if (victim.appear_cycle < 0) begin
++      fail($sformatf("%s: victim %s not on the dispatch port by cycle n+%0d after the freeing result in cycle n",
++                     what, victim.describe(), PARK_BOUND));
++      waited = PARK_BOUND + 1;
++    end else begin
++      waited = int'(victim.appear_cycle - n);
++      note($sformatf("%s: victim on the port in cycle n+%0d", what, waited));
++    end
++    if (waited > worst) worst = waited;
++  endtask
++
++  // One try of the park run. A reader of warp 0 (the victim) parks on the
++  // result of a warp 0 writer. A reader of warp 7 (the rival) whose source
++  // waits on a result is accepted in cycle a, so it is selected in a+2. One
++  // holder's result arrives in cycle n = a+1+offset and its collector no
++  // longer waits from n+2, when the victim is selected. At offset 0 the rival
++  // is selected in n+1 and must park. Warp 7 is renamed after warp 0, so the
++  // victim wins wherever the two are selected together.
++  task automatic park_try(int offset, int freed_index, string what, inout int worst);
++    heathfield_instruction producer;
++    heathfield_instruction victim;
++    heathfield_instruction rival_producer;
++    heathfield_instruction rival;
++    longint accept_at;
++    longint free_at;
++
++    // park the victim
++    fill_waiting(what);
++    send_held_writer(0, 21, what, producer);
++    victim = add(0, -1, 21, -1, -1);
++    wait_for(UNTIL_ACCEPTED, victim, 0, 100, $sformatf("%s: victim", what));
++    wait_cycles(12);
++    send_held_writer(7, 22, what, rival_producer);
++    wait_cycles(8);
++
++    // offer the rival and free one waiting collector around its select
++    rival = instruction(7, -1, 22, -1, -1);
++    accept_at = cycle + 3;
++    free_at = accept_at + 1 + offset;
++    note($sformatf("%s: rival accepted in cycle %0d, holder result in cycle %0d", what, accept_at, free_at));
++    while (!finished && cycle < accept_at - 1) begin
++      if (cycle == free_at - 1) release_result(holder_writers[freed_index]);
++      tick();
++    end
++    push(rival);
++    return_at(holder_writers[freed_index], free_at);
++    return_at(producer, free_at + PARK_PRODUCER_DELAY);
++    wait_victim(victim, free_at, what, worst);
++
++    // check the cycles that the try was built on
++    if (rival.accept_cycle != accept_at || holder_writers[freed_index].writeback_cycle != free_at ||
++        producer.writeback_cycle != free_at + PARK_PRODUCER_DELAY) begin
++      fail($sformatf("testbench: %s: rival accepted in cycle %0d, results in cycles %0d and %0d", what,
++                     rival.accept_cycle, holder_writers[freed_index].writeback_cycle, producer.writeback_cycle));
++    end
++
++    // return the held results and drain
++    foreach (holder_writers[i]) release_result(holder_writers[i]);
++    release_result(rival_producer);
++    wait_drained(what);
++  endtask
++
++  // One try of the cancel run. The rival (warp 7), the victim (warp 0) and a
++  // third reader (warp 6) park, and their warps stand in that order. A
++  // holder's result frees a collector, which the rival takes, and the victim
++  // is selected in the next cycle and cancelled. It must keep its place ahead
++  // of warp 6, so it takes the collector that the rival's own result in cycle
++  // n frees.
++  task automatic cancel_try(int freed_index, string what, inout int worst);
++    heathfield_instruction producer;
++    heathfield_instruction victim;
++    heathfield_instruction rival_producer;
++    heathfield_instruction third_producer;
++    longint free_at;
++
++    // park the three readers
++    fill_waiting(what);
++    send_held_writer(7, 22, what, rival_producer);
++    send_held_writer(0, 21, what, producer);
++    send_held_writer(6, 23, what, third_producer);
++    void'(add(7, -1, 22, -1, -1));
++    victim = add(0, -1, 21, -1, -1);
++    void'(add(6, -1, 23, -1, -1));
++    wait_for(UNTIL_SENT, null, 0, 100, $sformatf("%s: readers sent", what));
++    wait_cycles(12);
++
++    // free a collector for the rival, then the rival's for the victim
++    free_at = cycle + 2;
++    return_at(holder_writers[freed_index], free_at);
++    wait_cycles(20);
++    free_at = cycle + 2;
++    note($sformatf("%s: holder result in cycle %0d, rival producer in cycle %0d", what,
++                   holder_writers[freed_index].writeback_cycle, free_at));
++    return_at(rival_producer, free_at);
++    return_at(producer, free_at + PARK_PRODUCER_DELAY);
++    wait_victim(victim, free_at, what, worst);
++    if (rival_producer.writeback_cycle != free_at || producer.writeback_cycle != free_at + PARK_PRODUCER_DELAY) begin
++      fail($sformatf("testbench: %s: results in cycles %0d and %0d", what, rival_producer.writeback_cycle,
++                     producer.writeback_cycle));
++    end
++
++    // return the held results and drain
++    foreach (holder_writers[i]) release_result(holder_writers[i]);
++    release_result(third_producer);
++    wait_drained(what);
++  endtask
++
++  // Runs each offset from -2 to 2 twice, freeing the oldest holder and then
++  // the youngest.
++  task automatic test_starve_park();
++    int worst;
++    int tries;
++    define_registers(8'hff, 0, REGISTERS - 1);
++    wait_drained("registers");
++    worst = 0;
++    tries = 0;
++    note($sformatf("starve_park: COLLECTORS %0d, bound n+%0d after the result that frees a waiting collector",
++                   COLLECTORS, PARK_BOUND));
++    for (int offset = -2; offset <= 2; offset++) begin
++      for (int k = 0; k < 2; k++) begin
++        tries++;
++        park_try(offset, k == 0 ? 0 : COLLECTORS - 5, $sformatf("starve_park: try %0d: offset %0d", tries, offset),
++                 worst);
++      end
++    end
++    $display("FIGURE starve_park_worst_victim_cycles %0d", worst);
++    $display("FIGURE starve_park_bound_cycles %0d", PARK_BOUND);
++  endtask
++
++  // Runs four tries, freeing each holder in turn.
++  task automatic test_starve_cancel();
++    int worst;
++    define_registers(8'hff, 0, REGISTERS - 1);
++    wait_drained("registers");
++    worst = 0;
++    note($sformatf("starve_cancel: COLLECTORS %0d, bound n+%0d after the result that frees a waiting collector",
++                   COLLECTORS, PARK_BOUND));
++    for (int i = 0; i < 4; i++) begin
++      cancel_try(i % (COLLECTORS - 4), $sformatf("starve_cancel: try %0d", i + 1), worst);
++    end
++    $display("FIGURE starve_cancel_worst_victim_cycles %0d", worst);
++    $display("FIGURE starve_cancel_bound_cycles %0d", PARK_BOUND);
++  endtask
++
    // run
  
    initial begin
-@@ -3075,6 +3372,18 @@
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
++    if (dut.COLLECTORS != COLLECTORS) begin
++      fail($sformatf("the block has %0d collectors and the testbench expects %0d", dut.COLLECTORS, COLLECTORS));
++    end
+     void'($value$plusargs("trace=%d", trace_warp));
+     random = new(seed);
+     model = new();
+@@ -3075,6 +3573,26 @@
          cycle_limit = 10000;
          test_throttle_ready();
        end
@@ -344,6 +534,14 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +      "starve_waiting": begin
 +        cycle_limit = 60000;
 +        test_starve_waiting();
++      end
++      "starve_park": begin
++        cycle_limit = 20000;
++        test_starve_park();
++      end
++      "starve_cancel": begin
++        cycle_limit = 20000;
++        test_starve_cancel();
 +      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
