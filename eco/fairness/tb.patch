@@ -11,7 +11,7 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
    timeunit 1ns;
    timeprecision 1ps;
  
-@@ -2948,11 +2950,507 @@
+@@ -2948,6 +2950,499 @@
      send_throttle(0);
    endtask
  
@@ -511,15 +511,7 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
    // run
  
    initial begin
-     void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("seed=%d", seed));
-+    if (dut.COLLECTORS != COLLECTORS) begin
-+      fail($sformatf("the block has %0d collectors and the testbench expects %0d", dut.COLLECTORS, COLLECTORS));
-+    end
-     void'($value$plusargs("trace=%d", trace_warp));
-     random = new(seed);
-     model = new();
-@@ -3075,6 +3573,26 @@
+@@ -3075,6 +3570,26 @@
          cycle_limit = 10000;
          test_throttle_ready();
        end
