@@ -29,11 +29,11 @@ include tools/tools.mk
 -include scripts/in_order_respin_checks.mk
 -include scripts/macro_rows.mk
 -include scripts/hold_buffers.mk
+-include eco/fairness/fairness.mk
+-include eco/fairness/bench.mk
 -include flow/compact_respin.mk
 -include scripts/compact_respin_checks.mk
 -include scripts/respin_plan/compact_plan.mk
--include eco/fairness/fairness.mk
--include eco/fairness/bench.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL = synth
@@ -49,16 +49,17 @@ SYNTH_DIR = $(BUILD)/synth
 EQ_DIR = $(realpath $(BUILD))/eq
 STA_DIR = $(BUILD)/sta
 TECH_SDC ?= constraints/func.sdc
+TECH_DENSITY ?=
 
 .PHONY: tech synth eq sta-synth
 
 # Technology set-up from the kit
 tech:
 	rm -f $(TECH_DIR)/*.txt $(TECH_DIR)/*.tcl
-	tclsh tech/setup.tcl $(TECH_DIR) $(TECH_SDC)
+	tclsh tech/setup.tcl $(TECH_DIR) $(TECH_SDC) $(TECH_DENSITY)
 
-$(TECH_DIR)/dont_use.txt: tech/setup.tcl $(TECH_SDC)
-	tclsh tech/setup.tcl $(TECH_DIR) $(TECH_SDC)
+$(TECH_DIR)/dont_use.txt: tech/setup.tcl $(TECH_SDC) $(TECH_DENSITY)
+	tclsh tech/setup.tcl $(TECH_DIR) $(TECH_SDC) $(TECH_DENSITY)
 
 # Synthesis at SS in the functional mode
 synth: $(TECH_DIR)/dont_use.txt

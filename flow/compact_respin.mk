@@ -1,25 +1,28 @@
-# Release 3.2: the release 2.1 sources re-implemented in release 3.0's footprint with a complete macro grid
+# Release 3.2: the release 2.1 sources with the fairness patches, laid out in release 3.0's footprint with a complete
+# macro grid
 
 CRESPIN_DIR := build/compact_respin
 CRESPIN_TECH_DIR := $(CRESPIN_DIR)/tech
 CRESPIN_SYNTH_DIR := $(CRESPIN_DIR)/synth
-CRESPIN_SDC := constraints/func.sdc
-CRESPIN_SHIFT_SDC := constraints/shift.sdc
-CRESPIN_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('design_compact.json'))['files']))")
+CRESPIN_SDC := constraints/compact_respin/func.sdc
+CRESPIN_SHIFT_SDC := constraints/compact_respin/shift.sdc
+CRESPIN_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('design_compact_respin.json'))['files']))")
 
 .PHONY: compact-respin-tech compact-respin-synth compact-respin-eq
 
-# Technology set-up of release 3.2, held apart from the other releases', from release 1.0's constraints
+# Technology set-up of release 3.2, held apart from the other releases', from its own constraints and the routing
+# density of release 3.0's final layout
+CRESPIN_DENSITY_TABLE := tech/compact_respin/routing_density.txt
 compact-respin-tech:
-	$(MAKE) --no-print-directory tech TECH_DIR=$(CRESPIN_TECH_DIR) TECH_SDC=$(CRESPIN_SDC)
+	$(MAKE) --no-print-directory tech TECH_DIR=$(CRESPIN_TECH_DIR) TECH_SDC=$(CRESPIN_SDC) TECH_DENSITY=$(CRESPIN_DENSITY_TABLE)
 
-# Synthesis of the release 2.1 sources at 1176 ps with release 1.0's settings
-compact-respin-synth: $(THROTTLE_DIR)/sources.stamp
+# Synthesis of the fairness sources at 1176 ps with release 1.0's settings
+compact-respin-synth: $(FAIRNESS_DIR)/sources.stamp
 	test -f $(CRESPIN_TECH_DIR)/dont_use.txt || $(MAKE) --no-print-directory compact-respin-tech
 	$(MAKE) --no-print-directory synth SOURCES="$(CRESPIN_SOURCES)" SYNTH_DIR=$(CRESPIN_SYNTH_DIR) TECH_DIR=$(CRESPIN_TECH_DIR) \
-	  TECH_SDC=$(CRESPIN_SDC)
+	  TECH_SDC=$(CRESPIN_SDC) TECH_DENSITY=$(CRESPIN_DENSITY_TABLE)
 
-# Equivalence of the synthesized netlist with the release 2.1 sources
+# Equivalence of the synthesized netlist with the fairness sources
 compact-respin-eq:
 	$(MAKE) --no-print-directory eq SOURCES="$(CRESPIN_SOURCES)" SYNTH_DIR=$(CRESPIN_SYNTH_DIR) EQ_DIR=$(realpath build)/compact_respin/eq
 
@@ -86,7 +89,8 @@ $(CRESPIN_RESULTS)/4_cts.odb: $(CRESPIN_RESULTS)/3_place.odb $(addprefix $(CURDI
 compact-respin-cts: $(CRESPIN_RESULTS)/4_cts.odb
 
 # Global routing with repair on the routes
-$(CRESPIN_RESULTS)/5_1_grt.odb: $(CRESPIN_RESULTS)/4_cts.odb $(addprefix $(CURDIR)/flow/,global_route_prepare.tcl global_route_finish.tcl)
+$(CRESPIN_RESULTS)/5_1_grt.odb: $(CRESPIN_RESULTS)/4_cts.odb $(addprefix $(CURDIR)/flow/,global_route_prepare.tcl global_route_finish.tcl \
+    compact_respin/route_adjustment.tcl)
 	rm -f $(CRESPIN_RESULTS)/5_* $(CRESPIN_RESULTS)/6_* $(CRESPIN_REPORTS)/congestion*.rpt
 	$(CRESPIN_MAKE) do-5_1_grt
 
@@ -96,6 +100,7 @@ compact-respin-grt: $(CRESPIN_RESULTS)/5_1_grt.odb
 compact-respin-bands: $(CRESPIN_RESULTS)/5_1_grt.odb $(CURDIR)/tools/band_congestion.tcl
 	mkdir -p $(CRESPIN_REPORTS)
 	LAYOUT=$(CRESPIN_RESULTS)/5_1_grt.odb REPORT=$(CRESPIN_REPORTS)/bands_global_route.txt THREADS=$(FLOW_THREADS) \
+	  ROUTE_ADJUSTMENT=$(CURDIR)/flow/compact_respin/route_adjustment.tcl \
 	  PADDING_SITES=$$(awk -F' = ' '/^export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT/ {print $$2}' flow/compact/config.mk) \
 	  $(TIMER) tools/band_congestion.tcl
 
@@ -123,7 +128,8 @@ compact-respin-finish: $(CRESPIN_RESULTS)/6_final.gds $(CRESPIN_REPORTS)/stage_r
 # layout's SPEF is kept beside it
 CRESPIN_ECO_RESULTS := $(CRESPIN_RESULTS)/eco
 CRESPIN_ECO_MAKE = $(CRESPIN_MAKE) FLOW_VARIANT=compact_respin/eco HEATHFIELD_ECO_INPUT=$(CRESPIN_RESULTS)
-$(CRESPIN_ECO_RESULTS)/6_final.gds: $(CRESPIN_RESULTS)/6_final.gds $(addprefix $(CURDIR)/flow/,eco.tcl global_route_prepare.tcl stage_report.tcl) \
+$(CRESPIN_ECO_RESULTS)/6_final.gds: $(CRESPIN_RESULTS)/6_final.gds $(addprefix $(CURDIR)/flow/,eco.tcl global_route_prepare.tcl stage_report.tcl \
+    compact_respin/route_adjustment.tcl) \
     $(CURDIR)/$(CRESPIN_SDC) $(CURDIR)/$(CRESPIN_SHIFT_SDC)
 	rm -rf $(CRESPIN_ECO_RESULTS)
 	$(CRESPIN_ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
@@ -167,6 +173,7 @@ CRESPIN_SIGNOFF_OUT ?= build/signoff/compact_respin
 respin-3.2:
 	$(MAKE) in-order-sources
 	$(MAKE) throttle-sources
+	$(MAKE) fairness-sources
 	test -f $(COMPACT_ECO_RESULTS)/6_final.gds || \
 	  { $(MAKE) compact-tech && $(MAKE) compact-synth && $(MAKE) compact-eco; }
 	scripts/layout_checksums.sh 3.0

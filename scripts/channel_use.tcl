@@ -10,7 +10,7 @@ foreach name {LAYOUT ROUTE_SETUP REPORTS THREADS} {
     fail "$name is not set"
   }
 }
-foreach path [list $::env(LAYOUT) $::env(ROUTE_SETUP)] {
+foreach path [list $::env(LAYOUT) {*}$::env(ROUTE_SETUP)] {
   if {![file isfile $path]} {
     fail "missing $path"
   }
@@ -29,10 +29,13 @@ proc um {value} {
   expr {$value / double($::dbu)}
 }
 
-# Read the router's capacity adjustments, which reserve part of each layer's tracks
-set channel [open $::env(ROUTE_SETUP)]
-set text [read $channel]
-close $channel
+# Read the router's capacity adjustments, which reserve part of each layer's tracks, from each file in turn
+set text ""
+foreach file $::env(ROUTE_SETUP) {
+  set channel [open $file]
+  append text [read $channel] \n
+  close $channel
+}
 set adjustment [dict create]
 foreach {-> first last value} [regexp -all -inline -line {^\s*set_global_routing_layer_adjustment\s+M(\d)(?:-M(\d))?\s+(\S+)\s*$} $text] {
   if {$last eq ""} {

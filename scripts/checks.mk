@@ -12,6 +12,7 @@ CHECK_FINAL_DB ?= $(CHECK_FINAL_RESULTS)/6_final.odb
 CHECK_ROUTED_DB ?= $(CHECK_RESULTS)/5_route.odb
 CHECK_LAYER_RC ?= build/tech/layer_rc.tcl
 CHECK_SDC ?= constraints/func.sdc
+CHECK_ROUTE_ADJUSTMENT ?=
 CHECK_OWN_SPEF = $(CHECKS_DIR)/slack_correlation/extracted.spef
 CHECK_SPEF ?= $(CHECK_OWN_SPEF)
 CHECK_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -143,7 +144,8 @@ slack-correlation-selftest: $(if $(filter $(CHECK_OWN_SPEF),$(CHECK_SPEF)),slack
 # Global-route capacity and use of the routing channels between the macros, and the cells placed in them
 channel-use:
 	mkdir -p $(CHECKS_DIR)/channel_use
-	LAYOUT=$(CHECK_FINAL_DB) ROUTE_SETUP=flow/global_route_prepare.tcl REPORTS=$(CHECKS_DIR)/channel_use THREADS=$(CHECK_THREADS) \
+	LAYOUT=$(CHECK_FINAL_DB) ROUTE_SETUP="flow/global_route_prepare.tcl $(CHECK_ROUTE_ADJUSTMENT)" REPORTS=$(CHECKS_DIR)/channel_use \
+	  THREADS=$(CHECK_THREADS) \
 	$(TIMER) scripts/channel_use.tcl 2>&1 | tee $(CHECKS_DIR)/channel_use/check.log; test $${PIPESTATUS[0]} -eq 0
 
 # The table must fail on the placed layout, which holds no global routes

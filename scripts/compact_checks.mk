@@ -194,19 +194,31 @@ compact-routing-density: routing-density
 $(COMPACT_LAYER_RC): $(COMPACT_CHECK_DEF) tech/setup.tcl
 	$(MAKE) --no-print-directory compact-routing-density
 
-# Layer RC from the derivative's own routed density against extraction of its routed nets
-compact-rc-correlation: CHECK_ROUTED_DEF = $(COMPACT_CHECK_DEF)
-compact-rc-correlation: CHECK_LAYER_RC = $(COMPACT_LAYER_RC)
-compact-rc-correlation: $(COMPACT_LAYER_RC) rc-correlation
+# Layer RC of the flow's technology set-up, which the logs of placement, clock tree and global route must name
+COMPACT_FLOW_LAYER_RC = $(COMPACT_TECH_DIR)/layer_rc.tcl
+.PHONY: compact-flow-layer-rc
+compact-flow-layer-rc:
+	python3 scripts/flow_layer_rc.py check --logs $(COMPACT_LOGS) --layer-rc $(COMPACT_FLOW_LAYER_RC)
+
+# The flow's layer RC against extraction of the derivative's routed nets, with the layer RC that this layout's own
+# density gives printed beside it for comparison and not judged
+compact-rc-correlation: compact-flow-layer-rc $(COMPACT_LAYER_RC)
+	@status=0; \
+	$(MAKE) --no-print-directory rc-correlation CHECK_ROUTED_DEF=$(COMPACT_CHECK_DEF) CHECK_LAYER_RC=$(COMPACT_FLOW_LAYER_RC) \
+	  CHECKS_DIR=$(CHECKS_DIR) || status=1; \
+	python3 scripts/flow_layer_rc.py compare --check-log $(CHECKS_DIR)/rc_correlation/check.log \
+	  --judged $(COMPACT_FLOW_LAYER_RC) --rederived $(COMPACT_LAYER_RC) || status=1; \
+	exit $$status
 
 # Estimated against extracted slack, whose bar is 5% of the 1176 ps period of release 1.0's constraints
-# The estimate is timed on the layer RC that the flow estimated with, unless COMPACT_SLACK_LAYER_RC names another.
+# The estimate is timed on the layer RC that the flow estimated with, which its stage logs must name, unless
+# COMPACT_SLACK_LAYER_RC names another.
 COMPACT_SLACK_LAYER_RC ?= $(COMPACT_TECH_DIR)/layer_rc.tcl
 compact-slack-correlation: CHECK_ROUTED_DB = $(COMPACT_CHECK_ROUTED_DB)
 compact-slack-correlation: CHECK_ROUTED_DEF = $(COMPACT_CHECK_DEF)
 compact-slack-correlation: CHECK_LAYER_RC = $(COMPACT_SLACK_LAYER_RC)
 compact-slack-correlation: CHECK_SDC = $(COMPACT_SDC)
-compact-slack-correlation: slack-correlation
+compact-slack-correlation: compact-flow-layer-rc slack-correlation
 
 # Channels between the macros on the final database
 compact-channel-use: CHECK_FINAL_DB = $(COMPACT_CHECK_DB)

@@ -50,7 +50,8 @@ compact-respin-checks:
 
 compact-respin-checks-selftest: compact-respin-check-floorplan-selftest compact-respin-clock-targets-selftest compact-respin-spare-spacing-selftest \
   compact-respin-abstract-selftest compact-respin-drc-windows-selftest compact-respin-macro-congestion-selftest respin-macro-rows-selftest \
-  hold-buffers-selftest compact-respin-band-bars-selftest compact-respin-trunk-resistance-selftest
+  hold-buffers-selftest compact-respin-band-bars-selftest compact-respin-trunk-resistance-selftest \
+  compact-respin-flow-layer-rc-selftest compact-respin-macro-checks-selftest
 
 # Floorplan and scan targets of a database into a folder, with the derivative's utilization rule from its flow
 # settings: database, folder, other settings
@@ -153,9 +154,9 @@ CRESPIN_SHARED_CHECKS := compact-respin-reset-xcheck compact-respin-reset-xcheck
   compact-respin-rc-correlation compact-respin-slack-correlation compact-respin-channel-use
 $(CRESPIN_SHARED_CHECKS): CHECKS_DIR = $(CRESPIN_CHECKS_DIR)
 
-# Control outputs known from the first cycle in reset, on the release 2.1 sources, the synthesis and the final netlist
+# Control outputs known from the first cycle in reset, on the fairness sources, the synthesis and the final netlist
 compact-respin-reset-xcheck: CHECK_SOURCES = $(CRESPIN_SOURCES)
-compact-respin-reset-xcheck: $(THROTTLE_DIR)/sources.stamp reset-xcheck
+compact-respin-reset-xcheck: $(FAIRNESS_DIR)/sources.stamp reset-xcheck
 
 compact-respin-reset-xcheck-netlist: CHECK_NETLIST = $(CRESPIN_CHECK_SYNTH)
 compact-respin-reset-xcheck-netlist: reset-xcheck-netlist
@@ -173,10 +174,22 @@ compact-respin-vt-share-place: vt-share-place
 compact-respin-vt-share-final: CHECK_ROUTED_DEF = $(CRESPIN_CHECK_DEF)
 compact-respin-vt-share-final: vt-share-final
 
+# Measure release 3.0's final layout into the density table that release 3.2's technology set-up reads
+# The compact outline routes denser than release 1.0, whose table the other releases read (M7 carries 7.4% of its
+# tracks against 5.6%), and extraction of release 3.2's first layout came out 10.3% above the M7 capacitance of that
+# table. Release 3.0 has release 3.2's outline, bands and netlist, and its layout is held to its checksum.
+.PHONY: compact-respin-density-table
+compact-respin-density-table:
+	@$(call crespin_check_inputs,$(COMPACT_CHECK_DEF))
+	scripts/layout_checksums.sh 3.0
+	$(MAKE) --no-print-directory routing-density CHECK_ROUTED_DEF=$(COMPACT_CHECK_DEF) \
+	  CHECKS_DIR=$(CRESPIN_CHECKS_DIR)/density_table ROUTING_DENSITY_TABLE=$(CRESPIN_DENSITY_TABLE) \
+	  ROUTING_DENSITY_RUN="release 3.0's final layout (6_final.def sha256 $$(sha256sum $(COMPACT_CHECK_DEF) | cut -c1-16))"
+
 # Routing density of release 3.2's routed nets, and the layer RC that the technology set-up derives from it
-# The set-up reads the density table beside its own script, so a copy of the script runs beside release 3.2's
-# table. The flow itself was built on release 1.0's density (build/compact_respin/tech/layer_rc.tcl), and the capacitance
-# of both is listed side by side.
+# The set-up reads the density table beside its own script, so a copy of the script runs beside the table of this
+# layout. The flow itself reads the set-up built on release 3.0's density (build/compact_respin/tech/layer_rc.tcl), and
+# the capacitance of both is listed side by side.
 CRESPIN_LAYER_RC_DIR = $(CRESPIN_CHECKS_DIR)/layer_rc
 CRESPIN_LAYER_RC = $(CRESPIN_LAYER_RC_DIR)/layer_rc.tcl
 crespin_layer_capacitance = awk '$$1 == "set_layer_rc" {print $$3, $$7}' $(1)
@@ -191,48 +204,188 @@ compact-respin-routing-density: routing-density
 	tclsh $(CRESPIN_LAYER_RC_DIR)/setup.tcl $(CRESPIN_LAYER_RC_DIR) $(CRESPIN_SDC) 2>&1 | tee $(CRESPIN_LAYER_RC_DIR)/setup.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	@join <($(call crespin_layer_capacitance,$(CRESPIN_LAYER_RC))) <($(call crespin_layer_capacitance,$(CRESPIN_TECH_DIR)/layer_rc.tcl)) | \
-	  awk '{printf "compact-respin-routing-density: %s C %.4f fF/um from this layout, %.4f fF/um from release 1.0 (%+.1f%%)\n", \
+	  awk '{printf "compact-respin-routing-density: %s C %.4f fF/um from this layout, %.4f fF/um in the flow (%+.1f%%)\n", \
 	    $$1, $$2, $$3, 100 * ($$2 / $$3 - 1)}'
 	test $$(grep -c "^set_layer_rc" $(CRESPIN_LAYER_RC)) -eq 6
 
 $(CRESPIN_LAYER_RC): $(CRESPIN_CHECK_DEF) tech/setup.tcl
 	$(MAKE) --no-print-directory compact-respin-routing-density
 
-# Layer RC from release 3.2's own routed density against extraction of its routed nets
-compact-respin-rc-correlation: CHECK_ROUTED_DEF = $(CRESPIN_CHECK_DEF)
-compact-respin-rc-correlation: CHECK_LAYER_RC = $(CRESPIN_LAYER_RC)
-compact-respin-rc-correlation: $(CRESPIN_LAYER_RC) rc-correlation
+# Layer RC of the flow's technology set-up, which the logs of placement, clock tree and global route must name, and
+# which must come from release 3.2's density table
+CRESPIN_FLOW_LAYER_RC = $(CRESPIN_TECH_DIR)/layer_rc.tcl
+.PHONY: compact-respin-flow-layer-rc
+compact-respin-flow-layer-rc:
+	python3 scripts/flow_layer_rc.py check --logs $(CRESPIN_LOGS) --layer-rc $(CRESPIN_FLOW_LAYER_RC) \
+	  --density $(CRESPIN_DENSITY_TABLE)
+
+# The check must fail on the layer RC re-derived from this layout, which the flow did not read, on the flow's logs
+# with global route reading the platform's own layer RC, and on release 3.0's layout and layer RC, which come from
+# release 1.0's density table
+CRESPIN_FLOW_LAYER_RC_SELFTEST = $(CRESPIN_CHECKS_DIR)/flow_layer_rc_selftest
+.PHONY: compact-respin-flow-layer-rc-selftest
+compact-respin-flow-layer-rc-selftest: $(CRESPIN_LAYER_RC)
+	@$(call crespin_check_inputs,$(CRESPIN_FLOW_LAYER_RC) $(COMPACT_TECH_DIR)/layer_rc.tcl)
+	rm -rf $(CRESPIN_FLOW_LAYER_RC_SELFTEST)
+	mkdir -p $(CRESPIN_FLOW_LAYER_RC_SELFTEST)/logs
+	if python3 scripts/flow_layer_rc.py check --logs $(CRESPIN_LOGS) --layer-rc $(CRESPIN_LAYER_RC) \
+	    > $(CRESPIN_FLOW_LAYER_RC_SELFTEST)/rederived.log 2>&1; then \
+	  echo "compact-respin-flow-layer-rc-selftest: FAIL, the re-derived layer RC passed"; exit 1; \
+	fi
+	grep "^flow_layer_rc: FAIL the flow read .*, which is not $(CRESPIN_LAYER_RC)$$" $(CRESPIN_FLOW_LAYER_RC_SELFTEST)/rederived.log
+	cp $(CRESPIN_LOGS)/*.log $(CRESPIN_FLOW_LAYER_RC_SELFTEST)/logs/
+	sed -i 's|^source \S*/layer_rc\.tcl$$|source $(FLOW_HOME)/platforms/asap7/setRC.tcl|' $(CRESPIN_FLOW_LAYER_RC_SELFTEST)/logs/5_1_grt.log
+	if python3 scripts/flow_layer_rc.py check --logs $(CRESPIN_FLOW_LAYER_RC_SELFTEST)/logs --layer-rc $(CRESPIN_FLOW_LAYER_RC) \
+	    > $(CRESPIN_FLOW_LAYER_RC_SELFTEST)/platform.log 2>&1; then \
+	  echo "compact-respin-flow-layer-rc-selftest: FAIL, global route on the platform's layer RC passed"; exit 1; \
+	fi
+	grep "^flow_layer_rc: FAIL the flow read .*/setRC.tcl, which is not" $(CRESPIN_FLOW_LAYER_RC_SELFTEST)/platform.log
+	if python3 scripts/flow_layer_rc.py check --logs $(COMPACT_LOGS) --layer-rc $(COMPACT_TECH_DIR)/layer_rc.tcl \
+	    --density $(CRESPIN_DENSITY_TABLE) > $(CRESPIN_FLOW_LAYER_RC_SELFTEST)/density.log 2>&1; then \
+	  echo "compact-respin-flow-layer-rc-selftest: FAIL, release 3.0's layer RC passed on release 3.2's density table"; exit 1; \
+	fi
+	grep "^flow_layer_rc: FAIL .* was not derived from $(CRESPIN_DENSITY_TABLE)" $(CRESPIN_FLOW_LAYER_RC_SELFTEST)/density.log
+	@echo "compact-respin-flow-layer-rc-selftest: PASS, the re-derived layer RC, the platform's at global route and" \
+	  "release 1.0's density table failed"
+
+# The flow's layer RC against extraction of release 3.2's routed nets, with the layer RC that this layout's own
+# density gives printed beside it for comparison and not judged
+compact-respin-rc-correlation: compact-respin-flow-layer-rc $(CRESPIN_LAYER_RC)
+	@status=0; \
+	$(MAKE) --no-print-directory rc-correlation CHECK_ROUTED_DEF=$(CRESPIN_CHECK_DEF) CHECK_LAYER_RC=$(CRESPIN_FLOW_LAYER_RC) \
+	  CHECKS_DIR=$(CHECKS_DIR) || status=1; \
+	python3 scripts/flow_layer_rc.py compare --check-log $(CHECKS_DIR)/rc_correlation/check.log \
+	  --judged $(CRESPIN_FLOW_LAYER_RC) --rederived $(CRESPIN_LAYER_RC) || status=1; \
+	exit $$status
 
 # Estimated against extracted slack, whose bar is 5% of the 1176 ps period of release 1.0's constraints
-# The estimate is timed on the layer RC that the flow estimated with, unless CRESPIN_SLACK_LAYER_RC names another.
+# The estimate is timed on the layer RC that the flow estimated with, which its stage logs must name, unless
+# CRESPIN_SLACK_LAYER_RC names another.
 CRESPIN_SLACK_LAYER_RC ?= $(CRESPIN_TECH_DIR)/layer_rc.tcl
 compact-respin-slack-correlation: CHECK_ROUTED_DB = $(CRESPIN_CHECK_ROUTED_DB)
 compact-respin-slack-correlation: CHECK_ROUTED_DEF = $(CRESPIN_CHECK_DEF)
 compact-respin-slack-correlation: CHECK_LAYER_RC = $(CRESPIN_SLACK_LAYER_RC)
 compact-respin-slack-correlation: CHECK_SDC = $(CRESPIN_SDC)
-compact-respin-slack-correlation: slack-correlation
+compact-respin-slack-correlation: compact-respin-flow-layer-rc slack-correlation
 
 # Channels between the macros on the final database
 compact-respin-channel-use: CHECK_FINAL_DB = $(CRESPIN_CHECK_DB)
+compact-respin-channel-use: CHECK_ROUTE_ADJUSTMENT = flow/compact_respin/route_adjustment.tcl
 compact-respin-channel-use: channel-use
 
-# Placed netlist against the release 2.1 sources
+# Placed netlist against the fairness sources
 compact-respin-eq-placed: EQ_PLACED_DATABASE = $(CRESPIN_CHECK_PLACED_DB)
 compact-respin-eq-placed: EQ_PLACED_SYNTH_DIR = $(CRESPIN_SYNTH_DIR)
 compact-respin-eq-placed: EQ_PLACED_SOURCES = $(CRESPIN_SOURCES)
 compact-respin-eq-placed: EQ_PLACED_DIR = $(realpath build)/compact_respin/checks/eq_placed
-compact-respin-eq-placed: $(THROTTLE_DIR)/sources.stamp eq-placed
+compact-respin-eq-placed: $(FAIRNESS_DIR)/sources.stamp eq-placed
 
 # Hand-off views of the final database in both modes at SS, TT and FF, and their Liberty check
 # The targets hand their values to the release 1.0 targets, so each must run in a make of its own.
 compact-respin-views: VIEWS_DATABASE = $(CRESPIN_CHECK_DB)
 compact-respin-views: VIEWS_GDS = $(CRESPIN_CHECK_GDS)
 compact-respin-views: VIEWS_DIR = $(CRESPIN_VIEWS_DIR)
+compact-respin-views: VIEWS_SDC_DIR = $(patsubst %/,%,$(dir $(CRESPIN_SDC)))
 compact-respin-views: views
 
 compact-respin-liberty-check: LIBERTY_CHECK_VIEWS = $(CRESPIN_VIEWS_DIR)
 compact-respin-liberty-check: LIBERTY_CHECK_DIR = $(CRESPIN_CHECKS_DIR)/liberty
 compact-respin-liberty-check: liberty-check
+
+# Setup and hold check values at a bank macro's and the payload macro's write data, in both modes at SS and FF, in
+# the router's timer and in sign-off's, each held to the macro view's value raised by 10%
+# The values do not depend on the wires, so the synthesized netlist serves, with ideal clocks. A final DEF can
+# be named instead, with its SPEF.
+CRESPIN_MACRO_CHECK_PINS = u_bank0.u_sram0.g_128x64.u_macro/wdata_in[0] u_issue_buffer.u_payload.g_32x46.u_macro/wdata_in[0]
+CRESPIN_MACRO_CHECK_DESIGN ?= $(CRESPIN_CHECK_SYNTH)
+CRESPIN_MACRO_CHECK_SPEF ?=
+CRESPIN_MACRO_CHECK_DIR = $(CRESPIN_CHECKS_DIR)/macro_checks
+CRESPIN_MACRO_CHECK_TIMER_router = $(TIMER)
+CRESPIN_MACRO_CHECK_TIMER_signoff = openroad -exit -no_splash -no_init
+CRESPIN_MACRO_CHECK_JUDGE = python3 scripts/macro_checks.py --factor 1.10 \
+  --liberty $(KIT_LIB)/fakeregfile_128x64.lib --liberty $(KIT_LIB)/fakeregfile_32x46.lib \
+  --pins $(foreach pin,$(CRESPIN_MACRO_CHECK_PINS),'$(pin)') --modes func shift --corners SS FF
+
+# Time one mode at one corner in one timer: timer, mode, corner, constraints folder, output folder
+crespin_macro_check_session = DESIGN=$(CRESPIN_MACRO_CHECK_DESIGN) SPEF=$(CRESPIN_MACRO_CHECK_SPEF) \
+  LIBERTY="$(call view_mode_libraries,$(2),$(3),$(5))" SDC=$(4)/$(2).sdc MODE=$(2) CORNER=$(shell echo $(3) | tr a-z A-Z) \
+  PINS="$(CRESPIN_MACRO_CHECK_PINS)" REPORT=$(5)/$(1)_$(2)_$(3).rpt THREADS=$(CHECK_THREADS) \
+  $(CRESPIN_MACRO_CHECK_TIMER_$(1)) scripts/macro_checks.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1 || \
+  { tail -n 3 $(5)/$(1)_$(2)_$(3).log; status=1; };
+
+# Write the shift mode's copies of the sequential libraries into a folder's work/liberty, as the views do
+# The clock gates' when condition is taken out, since sign-off's timer otherwise passes no clock through a gate whose
+# SE is held at 1.
+define crespin_shift_libraries
+	mkdir -p $(1)/work/liberty
+	$(foreach library,$(VIEWS_SHIFT_SEQUENTIAL),\
+	  zcat -f $(library) | sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' \
+	    > $(1)/work/liberty/$(patsubst %.gz,%,$(notdir $(library))) && \
+	  ! cmp -s <(zcat -f $(library)) $(1)/work/liberty/$(patsubst %.gz,%,$(notdir $(library)))$(newline))
+endef
+
+# Time every session and judge each timer's values: constraints folder, output folder
+define crespin_macro_checks
+	@$(call crespin_check_inputs,$(CRESPIN_MACRO_CHECK_DESIGN) $(1)/func.sdc $(1)/shift.sdc)
+	rm -rf $(2)
+	$(call crespin_shift_libraries,$(2))
+	@status=0; \
+	$(foreach timer,router signoff,$(foreach mode,func shift,$(foreach corner,ss ff,\
+	  echo "compact-respin-macro-checks: $(timer)'s timer, $(mode) mode at $(corner), $(1)/$(mode).sdc"; \
+	  $(call crespin_macro_check_session,$(timer),$(mode),$(corner),$(1),$(2))))) \
+	for timer in router signoff; do \
+	  echo "compact-respin-macro-checks: values in the $$timer's timer"; \
+	  $(CRESPIN_MACRO_CHECK_JUDGE) --logs $(2)/$${timer}_*.log 2>&1 | tee $(2)/$${timer}_judged.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: compact-respin-macro-checks compact-respin-macro-checks-selftest
+compact-respin-macro-checks:
+	$(call crespin_macro_checks,$(patsubst %/,%,$(dir $(CRESPIN_SDC))),$(CRESPIN_MACRO_CHECK_DIR))
+
+# The check must fail on the shared constraints, which derate the macros' delays and leave their checks at the view's
+# 50 ps, on every value in both timers
+CRESPIN_MACRO_CHECK_SELFTEST = $(CRESPIN_CHECKS_DIR)/macro_checks_selftest
+compact-respin-macro-checks-selftest:
+	mkdir -p $(CRESPIN_CHECKS_DIR)
+	if $(MAKE) --no-print-directory compact-respin-macro-checks CRESPIN_SDC=constraints/func.sdc \
+	    CRESPIN_MACRO_CHECK_DIR=$(CRESPIN_MACRO_CHECK_SELFTEST) > $(CRESPIN_CHECKS_DIR)/macro_checks_selftest.log 2>&1; then \
+	  echo "compact-respin-macro-checks-selftest: FAIL, the shared constraints passed"; exit 1; \
+	fi
+	for timer in router signoff; do \
+	  grep "^macro_checks: FAIL 32 check values" $(CRESPIN_MACRO_CHECK_SELFTEST)/$${timer}_judged.txt || \
+	    { echo "compact-respin-macro-checks-selftest: FAIL, the $$timer's timer did not miss all 32 values"; exit 1; }; \
+	  test $$(grep -c "^macro_checks: .* 50.00 ps, view 50.00 ps times 1.10 is 55.00 ps: MISS$$" \
+	    $(CRESPIN_MACRO_CHECK_SELFTEST)/$${timer}_judged.txt) -eq 32 || \
+	    { echo "compact-respin-macro-checks-selftest: FAIL, the $$timer's timer did not read 50 ps on all 32"; exit 1; }; \
+	done
+	@echo "compact-respin-macro-checks-selftest: PASS, the shared constraints read 50 ps against 55 ps on all 32 values" \
+	  "in both timers"
+
+# Setup and hold of the final layout in both modes at SS and FF with the flow's SPEF, each mode and corner in a
+# session of its own as sign-off times them, with the figures at the macro inputs and every endpoint that misses hold
+# It is a report and judges no limit. Give CRESPIN_MODE_TIMING_SDC_DIR=constraints to time the shared constraints.
+CRESPIN_MODE_TIMING_SDC_DIR ?= $(patsubst %/,%,$(dir $(CRESPIN_SDC)))
+CRESPIN_MODE_TIMING_DB ?= $(CRESPIN_CHECK_DB)
+CRESPIN_MODE_TIMING_SPEF ?= $(dir $(CRESPIN_MODE_TIMING_DB))6_final.spef
+CRESPIN_MODE_TIMING_DIR ?= $(CRESPIN_CHECKS_DIR)/mode_timing
+.PHONY: compact-respin-mode-timing
+compact-respin-mode-timing:
+	@$(call crespin_check_inputs,$(CRESPIN_MODE_TIMING_DB) $(CRESPIN_MODE_TIMING_SPEF) \
+	  $(CRESPIN_MODE_TIMING_SDC_DIR)/func.sdc $(CRESPIN_MODE_TIMING_SDC_DIR)/shift.sdc)
+	rm -rf $(CRESPIN_MODE_TIMING_DIR)
+	$(call crespin_shift_libraries,$(CRESPIN_MODE_TIMING_DIR))
+	@status=0; \
+	$(foreach mode,func shift,$(foreach corner,ss ff,\
+	  DATABASE=$(CRESPIN_MODE_TIMING_DB) SPEF=$(CRESPIN_MODE_TIMING_SPEF) \
+	  LIBERTY="$(call view_mode_libraries,$(mode),$(corner),$(CRESPIN_MODE_TIMING_DIR))" \
+	  SDC=$(CRESPIN_MODE_TIMING_SDC_DIR)/$(mode).sdc MODE=$(mode) CORNER=$(shell echo $(corner) | tr a-z A-Z) \
+	  REPORT=$(CRESPIN_MODE_TIMING_DIR)/$(mode)_$(corner) THREADS=$(CHECK_THREADS) $(TIMER) scripts/mode_timing.tcl \
+	  > $(CRESPIN_MODE_TIMING_DIR)/$(mode)_$(corner).log 2>&1 || status=1; \
+	  grep "^mode_timing: " $(CRESPIN_MODE_TIMING_DIR)/$(mode)_$(corner).log;)) \
+	exit $$status
 
 # Clock tree targets at SS on the final layout, release 2.0's, with the latency below the last common point reported
 # beside releases 3.0 and 1.3

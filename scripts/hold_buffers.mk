@@ -78,7 +78,9 @@ hold-buffers-selftest:
 	exit $$status
 	@echo "hold-buffers-selftest: PASS"
 
-# Hold buffers on the worst FF hold path into each macro's write pins of a final database, with the flow's SPEF
+# Hold buffers on the worst FF hold path into each macro's write pins of a final database, with the flow's SPEF and
+# the release's constraints
+HOLD_PATHS_SDC ?= constraints/func.sdc
 HOLD_PATHS_LIBERTY = $(foreach flavor,LVT RVT,$(foreach family,$(CELL_FAMILIES),\
   $(wildcard $(KIT_LIB)/asap7sc7p5t_$(family)_$(flavor)_FF_nldm_2[12]*.lib*))) \
   $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeregfile_32x46.lib
@@ -87,6 +89,6 @@ hold-buffer-paths:
 	@test -n "$(HOLD_PATHS_RESULTS)" -a -n "$(HOLD_PATHS_LABEL)" -a -n "$(HOLD_PATHS_OUT)" || \
 	  { echo "hold_buffer_paths: FAIL set HOLD_PATHS_RESULTS, HOLD_PATHS_LABEL and HOLD_PATHS_OUT"; exit 1; }
 	mkdir -p $(dir $(HOLD_PATHS_OUT))
-	DATABASE=$(HOLD_PATHS_RESULTS)/6_final.odb SPEF=$(HOLD_PATHS_RESULTS)/6_final.spef SDC=constraints/func.sdc \
+	DATABASE=$(HOLD_PATHS_RESULTS)/6_final.odb SPEF=$(HOLD_PATHS_RESULTS)/6_final.spef SDC=$(HOLD_PATHS_SDC) \
 	  LIBERTY="$(HOLD_PATHS_LIBERTY)" THREADS=$(THREADS) LABEL="$(HOLD_PATHS_LABEL)" \
 	  $(TIMER) scripts/hold_buffer_paths.tcl 2>&1 | tee $(HOLD_PATHS_OUT); test $${PIPESTATUS[0]} -eq 0

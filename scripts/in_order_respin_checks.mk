@@ -188,19 +188,31 @@ respin-routing-density: routing-density
 $(RESPIN_LAYER_RC): $(RESPIN_CHECK_DEF) tech/setup.tcl
 	$(MAKE) --no-print-directory respin-routing-density
 
-# Layer RC from release 1.3's own routed density against extraction of its routed nets
-respin-rc-correlation: CHECK_ROUTED_DEF = $(RESPIN_CHECK_DEF)
-respin-rc-correlation: CHECK_LAYER_RC = $(RESPIN_LAYER_RC)
-respin-rc-correlation: $(RESPIN_LAYER_RC) rc-correlation
+# Layer RC of the flow's technology set-up, which the logs of placement, clock tree and global route must name
+RESPIN_FLOW_LAYER_RC = $(RESPIN_TECH_DIR)/layer_rc.tcl
+.PHONY: respin-flow-layer-rc
+respin-flow-layer-rc:
+	python3 scripts/flow_layer_rc.py check --logs $(RESPIN_LOGS) --layer-rc $(RESPIN_FLOW_LAYER_RC)
+
+# The flow's layer RC against extraction of release 1.3's routed nets, with the layer RC that this layout's own
+# density gives printed beside it for comparison and not judged
+respin-rc-correlation: respin-flow-layer-rc $(RESPIN_LAYER_RC)
+	@status=0; \
+	$(MAKE) --no-print-directory rc-correlation CHECK_ROUTED_DEF=$(RESPIN_CHECK_DEF) CHECK_LAYER_RC=$(RESPIN_FLOW_LAYER_RC) \
+	  CHECKS_DIR=$(CHECKS_DIR) || status=1; \
+	python3 scripts/flow_layer_rc.py compare --check-log $(CHECKS_DIR)/rc_correlation/check.log \
+	  --judged $(RESPIN_FLOW_LAYER_RC) --rederived $(RESPIN_LAYER_RC) || status=1; \
+	exit $$status
 
 # Estimated against extracted slack, whose bar is 5% of the 1176 ps period of release 1.0's constraints
-# The estimate is timed on the layer RC that the flow estimated with, unless RESPIN_SLACK_LAYER_RC names another.
+# The estimate is timed on the layer RC that the flow estimated with, which its stage logs must name, unless
+# RESPIN_SLACK_LAYER_RC names another.
 RESPIN_SLACK_LAYER_RC ?= $(RESPIN_TECH_DIR)/layer_rc.tcl
 respin-slack-correlation: CHECK_ROUTED_DB = $(RESPIN_CHECK_ROUTED_DB)
 respin-slack-correlation: CHECK_ROUTED_DEF = $(RESPIN_CHECK_DEF)
 respin-slack-correlation: CHECK_LAYER_RC = $(RESPIN_SLACK_LAYER_RC)
 respin-slack-correlation: CHECK_SDC = $(RESPIN_SDC)
-respin-slack-correlation: slack-correlation
+respin-slack-correlation: respin-flow-layer-rc slack-correlation
 
 # Channels between the macros on the final database
 respin-channel-use: CHECK_FINAL_DB = $(RESPIN_CHECK_DB)

@@ -76,12 +76,13 @@ release_1_0_layout() {
 }
 
 # Release 3.0: synthesis of the release 2.1 sources at 1176 ps and its equivalence, the flow through global
-# placement, the pin-edge rule's self-test and its grid-stage check, the derivative's floorplan check and its early
-# sign-off
+# placement, the placed netlist's equivalence, the pin-edge rule's self-test and its grid-stage check, the
+# derivative's floorplan check and its early sign-off
 release_3_0() {
     step compact-synthesis make compact-synth
     step compact-equivalence make compact-eq
     step compact-placement make compact-place
+    step compact-placed-equivalence make compact-eq-placed
     step pin-edge-stacks-selftest make pin-edge-stacks-selftest
     step drcfix-grid make drcfix-grid
     step compact-floorplan make compact-check-floorplan-placed
@@ -90,33 +91,51 @@ release_3_0() {
 }
 
 # Release 1.3: synthesis of the release 1.1 sources and its equivalence, the flow through global placement, the
-# macro row check on its grid stage, its floorplan check and its early sign-off
+# placed netlist's equivalence, the macro row check on its grid stage, its floorplan check and its early sign-off
 release_1_3() {
     step respin-synthesis make respin-synth
     step respin-equivalence make respin-eq
     step respin-placement make respin-place
+    step respin-placed-equivalence make respin-eq-placed
     step respin-macro-rows-grid make respin-macro-rows-grid
     step respin-floorplan make respin-check-floorplan-placed
     step respin-early signoff run signoff/heathfield_in_order_respin.toml --early "$respin_placed_def" \
         --out build/signoff/test-respin-early
 }
 
-# Release 3.2: synthesis of the release 2.1 sources and its equivalence, the flow through global placement, the
-# macro row check on its grid stage, its floorplan check (grid layers M9) and its early sign-off
+# Release 3.2: synthesis of its sources and its equivalence, the flow through global placement, the placed netlist's
+# equivalence, the macro row check on its grid stage, its floorplan check (grid layers M9) and its early sign-off
 release_3_2() {
     step compact-respin-synthesis make compact-respin-synth
     step compact-respin-equivalence make compact-respin-eq
     step compact-respin-placement make compact-respin-place
+    step compact-respin-placed-equivalence make compact-respin-eq-placed
     step compact-respin-macro-rows-grid make compact-respin-macro-rows-grid
     step compact-respin-floorplan make compact-respin-check-floorplan-placed
     step compact-respin-early signoff run signoff/heathfield_compact_respin.toml --early "$compact_respin_placed_def" \
         --out build/signoff/test-compact-respin-early
 }
 
+# Release 3.2's function: sign-off of the fairness sources with the in-order, throttle and starvation runs, the
+# select order and memory limit proofs on the fairness select with their self-tests, and the starvation runs at both
+# collector counts with their self-test on the release 2.1 select
+release_3_2_function() {
+    step fairness-function signoff run signoff/heathfield_compact_respin.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff/test-fairness-function
+    step fairness-select-order-proof make fairness-select-order-proof
+    step fairness-select-order-proof-selftest make fairness-select-order-proof-selftest
+    step fairness-memory-limit-proof make fairness-memory-limit-proof
+    step fairness-memory-limit-proof-selftest make fairness-memory-limit-proof-selftest
+    step fairness-bench make fairness-bench
+    step fairness-bench-before make fairness-bench-before
+    step fairness-bench-selftest make fairness-bench-selftest
+}
+
 # Patch the sources first, since several groups read them, then run the groups side by side
 start=$SECONDS
 step in-order-sources make in-order-sources
 step throttle-sources make throttle-sources
+step fairness-sources make fairness-sources
 release_1_0_function &
 release_1_1 &
 release_2_1 &
@@ -125,6 +144,7 @@ release_1_0_layout &
 release_3_0 &
 release_1_3 &
 release_3_2 &
+release_3_2_function &
 wait
 
 # The macro row check's self-test reads the grid stages of releases 1.0 and 3.0

@@ -1,5 +1,5 @@
 include = "signoff/heathfield_compact_respin.limits.toml"
-design = "design_compact.json"
+design = "design_compact_respin.json"
 
 [files]
 synth = "build/compact_respin/synth/heathfield.v"
@@ -17,11 +17,11 @@ model = ["macros/fakeregfile_32x46.v"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/compact_respin/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/compact_respin/shift.sdc"]
 
 # Scan chains are stitched after placement
 [[inserted]]
@@ -37,14 +37,14 @@ power_workload = "test=workload"
 [power]
 workload = "$power_workload"
 
-# Runs of the in-order debug mode and of the dispatch throttle, beside the twelve runs of release 1.0
+# Runs of the in-order debug mode, the dispatch throttle and the bounded wait, beside the twelve runs of release 1.0
 [[extra_bench]]
 top = "heathfield_tb"
 files = [
   "macros/fakeregfile_128x64.v",
   "macros/fakeregfile_32x46.v",
-  "build/throttle/model/heathfield_model.sv",
-  "build/throttle/tb/heathfield_tb.sv",
+  "build/fairness/model/heathfield_model.sv",
+  "build/fairness/tb/heathfield_tb.sv",
 ]
 timescale = "1ns/1ps"
 plusargs = [
@@ -60,6 +60,11 @@ plusargs = [
   "+test=throttle_reset",
   "+test=throttle_in_order",
   "+test=throttle_ready",
+  "+test=starve_memory",
+  "+test=starve_results",
+  "+test=starve_waiting",
+  "+test=starve_park",
+  "+test=starve_cancel",
 ]
 
 # Outline of release 3.0, fixed before its first layout run (commit 63f9725): 357 rows, the largest 2:1 die under the ceiling

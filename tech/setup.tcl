@@ -183,8 +183,12 @@ proc side_capacitance {rows spacing} {
     }
 }
 
-# Read the routing density, measured on the routed layout of commit 15f9336 (the figures of run 13)
-set density_file [file join [file dirname [file normalize [info script]]] routing_density.txt]
+# Read the routing density, measured on the routed layout of commit 15f9336 (the figures of run 13), or the table that
+# the third argument names
+set density_file [lindex $argv 2]
+if {$density_file eq ""} {
+    set density_file [file join [file dirname [file normalize [info script]]] routing_density.txt]
+}
 set density_text [read_text $density_file]
 set density_source [lindex [split $density_text \n] 0]
 set clock_lengths {}
