@@ -741,3 +741,108 @@ derivative with the complete macro grid", holds every fix.
      - the project check ``compact-respin-band-bars`` on the band report of
        release 3.2's global route, and its self-test (north at 92% and one
        south gcell edge over capacity fail)
+
+Release 3.2 again (the bounded wait, the macro check values, placed equivalence and the flow's layer RC)
+--------------------------------------------------------------------------------------------------------
+
+After release 3.2 was signed off, its function was read against the Dispatch
+order guarantee of the Heathfield-OC interface (J1 to J3), its constraints
+against the macros' typical-only view (J4), its test command against the
+requirements on placed netlists (J5) and its layer RC check against the values
+that its flow estimated with (J6). J7 and J8 came up in the first layouts of
+the fairness netlist. The Heathfield-OC specification, sections "Issue
+select", "Rename cancel" and "Release 3.2: the compact derivative with the
+complete macro grid", holds every fix, and release 3.2 is laid out again with
+all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - J1
+     - Warps 4 to 7 keep 12 loads outstanding and warps 1 to 3 stream, so
+       every memory result entry that frees is wanted at once. A load of
+       warp 0 is eligible only in the cycles in which one is free, and there
+       plain round robin gives the entry to the warp just after the pointer,
+       which moves on at every select. The load is never dispatched.
+     - serious
+     - Issue select serves the warps least recently renamed first, with the
+       warp in rename behind every other, and a select that rename cancels
+       leaves the order as it was. Releases 1.0 to 3.1 keep the fault.
+     - ``starve_memory`` at ``COLLECTORS`` 8 and 5 (fails on the release
+       2.1 select), ``make fairness-select-order-proof`` and its self-test
+   * - J2
+     - Warps 3 to 7 keep all 32 result entries in use with writers whose
+       results return after 108 to 132 cycles. A writer of warp 0 waits
+       without bound for a result entry in the same way.
+     - serious
+     - As J1.
+     - ``starve_results`` at ``COLLECTORS`` 8 and 5
+   * - J3
+     - One warp more than there are waiting collectors alternates a writer
+       and its reader, so a reader is always ready for each waiting collector
+       that frees. A parked reader of warp 0, with its operand back, is never
+       eligible in a cycle in which it would win. An instruction selected in
+       the cycle before a waiting collector frees also takes it ahead of the
+       parked entry selected in the next cycle.
+     - serious
+     - As J1, and rename parks an instruction that is not parked and must
+       wait on a broadcast while any entry is parked.
+     - ``starve_waiting`` at ``COLLECTORS`` 8 and 5, and ``starve_park``,
+       which fails with the park rule taken out
+   * - J4
+     - The macros' delays carry the 10% derate of their typical-only view,
+       but their setup and hold check values (50 ps) do not, at SS and FF
+       in both modes.
+     - minor
+     - Release 3.2's constraints also derate the check values by 10%, late
+       and early, so both read 55 ps. The shared constraints of the other
+       releases are unchanged.
+     - ``make compact-respin-macro-checks`` in both timers, and its
+       self-test on the shared constraints (every value 50 ps fails)
+   * - J5
+     - The test command proves only the synthesized netlists of releases
+       3.2, 3.0 and 1.3 and then places them, although placement edits the
+       netlist.
+     - minor
+     - Each of the three groups proves its placed netlist too.
+     - ``compact-respin-eq-placed``, ``compact-eq-placed`` and
+       ``respin-eq-placed`` in ``make test``
+   * - J6
+     - The layer RC check judges values derived again from the final DEF,
+       not the values that placement, clock tree and global route repair
+       used. On release 3.2's first layout the flow's M7 capacitance was
+       10.3% under extraction.
+     - serious
+     - Each release's check judges its flow's own layer RC and checks that
+       the stage logs read it. Release 3.2's set-up takes the routing density
+       of release 3.0's final layout, which has its outline, bands and
+       netlist. Releases 3.0 and 1.3 pass on their own values.
+     - ``compact-respin-rc-correlation``, ``compact-rc-correlation``,
+       ``respin-rc-correlation``, ``compact-respin-flow-layer-rc`` and its
+       self-test
+   * - J7
+     - Global routing of the fairness netlist left 1 to 8 gcell edges over
+       capacity in five layouts, every one on M6 over a bank macro within
+       a few um of its edge and with free tracks. The macro's obstruction
+       covers M1 to M4, so M6 carries every horizontal wire over the macros,
+       and release 3.2's stacks block 5 to 8% more M6 there than release
+       3.0's.
+     - serious
+     - Release 3.2 keeps 10% of M6 for detailed routing at global route,
+       against 15% on M5 and M7.
+     - the flow's congestion check at global route, the band bars, and the
+       routed layout's DRC
+   * - J8
+     - The first layout that routed put the north band's tightest gcell at
+       93%, over release 3.0's 90% bar, on the issue buffer's age bits and
+       the select's warp order.
+     - minor
+     - Release 3.2 pads the north band's cells by 3 sites on each side
+       instead of 2.
+     - ``compact-respin-band-bars``

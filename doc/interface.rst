@@ -212,8 +212,21 @@ Instructions are dispatched out of program order, with these guarantees:
   waits for a result is dispatched before that memory instruction.
 * Every operand is the value that program order gives.
 * Under any traffic, a waiting instruction is dispatched within a bounded
-  number of cycles once its operands are ready, because dispatch select grants
-  the oldest ready collector.
+  number of cycles once its operands are ready. Issue select serves the warps
+  least recently renamed first, so an instruction that can issue is renamed
+  in one of the first eight cycles in which it can, not counting a cycle whose
+  select rename cancels. An instruction that waits for a free result entry, a
+  memory result entry or a waiting collector can issue in every cycle in which
+  one is free. Dispatch select grants the oldest ready collector, so with its
+  operands in its collector the instruction is dispatched after at most
+  ``COLLECTORS`` - 1 others.
+
+Releases 1.0 to 3.1 serve the warps round robin instead, and there the
+bounded wait does not hold. An instruction that waits for one of these units
+can be passed without bound while every unit that frees is taken by a warp
+just after the round-robin pointer. Three such cases are in the testbench
+(``starve_memory``, ``starve_results`` and ``starve_waiting``). Release 3.2
+is the first release that meets this guarantee.
 
 In-order debug mode (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,7 +249,7 @@ register is 0 the block behaves exactly as release 1.0.
 
 No target is set on the dispatch rate in this mode. The in_order run measured
 1000 dispatches in a 1,000-cycle window with all eight warps sending (run 25).
-Eight warps served round robin hide the one-at-a-time limit within a warp, so
+Eight warps served in turn hide the one-at-a-time limit within a warp, so
 a stream of fewer warps, or of dependent instructions, dispatches less often.
 
 Dispatch throttle (release 2.1)

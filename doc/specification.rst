@@ -122,7 +122,11 @@ cancels. Nothing is written, the entry stays valid and keeps its dependence
 bits, and it can be selected again. An entry cancelled for the waiting limit
 is parked, and a parked entry is eligible only while fewer than
 ``COLLECTORS`` - 4 collectors wait on a broadcast. Younger independent entries
-of its warp pass it meanwhile.
+of its warp pass it meanwhile. From release 3.2 on, rename also parks an
+instruction that is not parked and has a source that must wait on a
+broadcast while any entry is parked. An instruction selected in the cycle
+before a waiting collector frees would otherwise take it ahead of the parked
+entry that is selected in the next cycle.
 
 Units
 -----
@@ -192,8 +196,30 @@ An entry is eligible when all of these hold:
 * it is not parked, or fewer than ``COLLECTORS`` - 4 collectors wait on a
   broadcast
 
-Warps are served round robin, starting after the warp that issued last, and
-within a warp the oldest eligible entry is chosen by its age bits.
+Within a warp the oldest eligible entry is chosen by its age bits. The warps
+are served least recently renamed first. Their order is kept as one bit for
+each pair of warps, reset to warp 0 first. For the select of a cycle, the
+warp in rename stands behind every other, and when rename takes its
+instruction that warp moves behind every other. A select that rename cancels
+leaves the order as it was, so the cancelled warp keeps its place.
+
+An eligible warp is passed only by warps ahead of it, and each of those moves
+behind it once its instruction is renamed. A warp with an eligible entry is
+therefore renamed in one of the first eight cycles in which it has an
+eligible entry and no instruction in rename, not counting a cycle whose select
+rename cancels. ``make fairness-select-order-proof`` proves this by
+k-induction on issue select alone, with every input free in every cycle and
+one oldest eligible entry assumed in each warp, together with the order
+staying a strict total order and a grant in every cycle with an eligible
+entry. A cover trace reaches a warp passed seven times.
+
+The result and memory counts are exact, and the park rule of Rename cancel
+keeps a freed waiting collector for the parked entries, so an entry that waits
+for one of these units is eligible in every cycle in which one is free. It
+then takes one within eight such cycles. In releases 1.0 to 3.1 the warps are
+served round robin, starting after the warp that issued last, and the pointer
+moves on at every select, including one that rename cancels. There such an
+entry competes only in the cycles in which a unit is free, and it can starve.
 
 The result count and the memory count both take the entry that rename may
 take in the same cycle as held, and an entry that the broadcast of the same
@@ -875,7 +901,31 @@ in_order_hash     one packet that sets the bit and changes the hash function,
 (release 1.1)     with the drain that the hash change needs
 in_order_memory   loads at the memory limit of 12 in the in-order debug mode,
 (release 1.1)     where only memory instructions count and only loads are held
+starve_memory     warps 4 to 7 keeping 12 loads outstanding beside three
+(release 3.2)     streaming warps, and loads of warp 0 sent again and again,
+                  each of which must reach the port within the run's bound
+starve_results    warps 3 to 7 keeping all 32 result entries in use, and
+(release 3.2)     writers of warp 0 held to the same bound
+starve_waiting    one warp more than there are waiting collectors alternating
+(release 3.2)     a writer and its reader, and a parked reader of warp 0 held
+                  to the same bound
+starve_park       a reader of another warp selected in the cycle before a
+(release 3.2)     waiting collector frees, beside a parked reader of warp 0,
+                  which must take that collector and reach the port by n+9
+                  after the result that frees it
+starve_cancel     three parked readers, of which the second is selected in
+(release 3.2)     the cycle after the first and cancelled, and must take the
+                  next collector that frees, by n+9
 ================  ============================================================
+
+The first three starvation runs check every instruction, not only warp 0's,
+against a bound of eight frees of the run's unit at its lane latency L, 8 (L
++ ``COLLECTORS`` + 5) + ``COLLECTORS`` + 5 cycles. Every starvation run runs
+at ``COLLECTORS`` 8 and 5 in ``make fairness-bench``, and each fails on the
+release 2.1 select (``make fairness-bench-before``). ``make
+fairness-bench-selftest`` runs them on bad edits of the fairness select and
+park rule, listed in tests/fairness/bad_edits.txt with the two edits that no
+run catches and the proof that does.
 
 The first twelve runs are those of release 1.0, whose testbench fills bits
 73:10 of a configuration packet at random. The patched testbench of release
@@ -2207,20 +2257,64 @@ but add resistance at every stack, so the grid keeps 0.20 um straps.
 Release 3.2: the compact derivative with the complete macro grid
 ----------------------------------------------------------------
 
-Release 3.2 places and routes the release 2.1 netlist again (the locked RTL
-with the in-order and throttle patches, ``COLLECTORS`` = 8) at 1176 ps with
-release 1.0's constraints, in release 3.0's footprint: the die (192.78 by
-96.39 um), core, rows, signal pin shapes, pin order, macro places and M9
-straps (offsets from the payload macro's place) are release 3.0's, so the
-chip keeps its floorplan, its routing over the block and its supply vias.
-Release 3.0's band plan, padding, placement density, clock plan, spares and
-utilization rule are kept. The synthesized netlist is byte-identical to
-release 3.0's. What is new is the macro grid: release 1.3's rules on release
-3.0's strap phase, with no M8 strap over either macro. You build it with
+Release 3.2 places and routes release 2.1's function with the bounded wait of
+issue select (the locked RTL with the in-order, throttle and fairness
+patches, ``COLLECTORS`` = 8) at 1176 ps, in release 3.0's footprint: the die
+(192.78 by 96.39 um), core, rows, signal pin shapes, pin order, macro places
+and M9 straps (offsets from the payload macro's place) are release 3.0's, so
+the chip keeps its floorplan, its routing over the block and its supply vias.
+Release 3.0's band plan, placement density, clock plan, spares and
+utilization rule are kept. What is new is the fairness patch set (see Issue
+select and Rename cancel), the macro grid (release 1.3's rules on release
+3.0's strap phase, with no M8 strap over either macro), constraints that also
+derate the macros' check values, a layer RC from release 3.0's routed
+density, and two routing settings for the new netlist. You build it with
 ``make respin-3.2`` (flow variant ``compact_respin``, sign-off level
 ``heathfield_compact_respin``); the target also builds release 3.0's layout
 where missing, since its final DEF starts the footprint table. Every other
 release leaves the grid settings unset and rebuilds to its checksum.
+
+Fairness patches, constraints and set-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fairness patches (``eco/fairness``) apply after the throttle patches, to
+a copy under build/fairness (``make fairness-sources``). Their RTL patch
+changes issue select and the park rule of rename, as Issue select and Rename
+cancel describe, and its testbench patch adds the starvation runs. The
+reference model is unchanged, since it checks order, operands and credits
+and not the choice among warps. Synthesis takes release 1.0's constraints.
+
+Release 3.2's constraints (``constraints/compact_respin``) are release
+1.0's with the macros' setup and hold check values raised by 10% too
+(``set_timing_derate -early 1.10 -cell_check`` and ``-late 1.10
+-cell_check``), so both read 55 ps against the view's 50 ps at SS and FF, in
+both modes. The early factor is above 1 because the hold check takes the
+early derate. ``make compact-respin-macro-checks`` reads these values from a
+timing report at a bank macro's and the payload macro's write data in both
+timers.
+
+The technology set-up reads the routing density of release 3.0's final
+layout (tech/compact_respin/routing_density.txt, written by ``make
+compact-respin-density-table``), which has release 3.2's outline, bands and
+netlist size. Release 1.0's density, which the other releases read, put the
+M7 capacitance 10.3% under extraction of release 3.2's first layout, because
+the compact outline routes denser (M7 track use 7.4% against 5.6%, and 16% of
+its wire beside a neighbour on the next track against 10%). The layer RC
+check judges the values that the flow read, and checks that the logs of
+placement, clock tree and global route name that file.
+
+The first layouts of the fairness netlist needed two routing settings:
+
+- Global routing left 1 to 8 gcell edges over capacity in five layouts, every
+  one on M6 over a bank macro within a few um of its edge, with free tracks.
+  The macro's obstruction covers M1 to M4, so M6 is the only horizontal layer
+  over the macros, and the stacks of release 3.2 block 5 to 8% more of it
+  than release 3.0's. Global routing keeps 10% of M6 for detailed routing
+  (flow/compact_respin/route_adjustment.tcl), against 15% on M5 and M7.
+- The first layout that routed put the north band's tightest gcell at 93% of
+  capacity, over release 3.0's 90% bar, on the issue buffer's age bits and
+  the select's warp order, in which each warp's grant reads every other
+  warp. The north band's cells are padded by 3 sites on each side, not 2.
 
 Stacks on release 3.0's strap phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
