@@ -108,7 +108,8 @@ fairness-memory-limit-proof: fairness-sources throttle-sources
 	  "memory result entries held, the limit is reached, and a load reaches rename one entry below it with the" \
 	  "register held at 1"
 
-# The bounded run must fail on the fairness select without the memory limit
+# The bounded run must fail on the fairness select without the memory limit, and on the alias table's count compare
+# held true
 fairness-memory-limit-proof-selftest: fairness-sources
 	$(call fairness_memory_limit_stage,$(FAIRNESS_FORMAL_DIR)/memory_limit_bad)
 	sed -i -f tests/cases/memory_limit_select_without_limit.sed $(FAIRNESS_FORMAL_DIR)/memory_limit_bad/issue_select.sv
@@ -119,4 +120,12 @@ fairness-memory-limit-proof-selftest: fairness-sources
 	fi
 	grep "DONE (FAIL, rc=2)" $(FAIRNESS_FORMAL_DIR)/memory_limit_bad/bad.log
 	grep "summary: *failed assertion .*\.load_below_limit at .* step [0-9]*$$" $(FAIRNESS_FORMAL_DIR)/memory_limit_bad/bad.log
-	@echo "fairness-memory-limit-proof-selftest: PASS, the bad input failed on a load in rename at the limit"
+	$(call fairness_memory_limit_stage,$(FAIRNESS_FORMAL_DIR)/memory_limit_bad_count)
+	sed -i -f tests/cases/memory_limit_count_held_true.sed $(FAIRNESS_FORMAL_DIR)/memory_limit_bad_count/register_alias_table.sv
+	! cmp -s $(FAIRNESS_DIR)/rtl/register_alias_table.sv $(FAIRNESS_FORMAL_DIR)/memory_limit_bad_count/register_alias_table.sv || \
+	  { echo "fairness-memory-limit-proof-selftest: FAIL, the count edit no longer changes the alias table"; exit 1; }
+	if cd $(FAIRNESS_FORMAL_DIR)/memory_limit_bad_count && $(PROVER) memory_limit.sby bad > bad.log 2>&1; then \
+	  echo "fairness-memory-limit-proof-selftest: FAIL, the count edit passed"; exit 1; \
+	fi
+	grep "summary: *failed assertion .*\.load_below_limit at .* step [0-9]*$$" $(FAIRNESS_FORMAL_DIR)/memory_limit_bad_count/bad.log
+	@echo "fairness-memory-limit-proof-selftest: PASS, both bad inputs failed on a load in rename at the limit"
