@@ -165,8 +165,8 @@ compact-respin-drop:
 
 # Release 3.2: the release 2.1 sources, release 3.0's layout where missing and held to its checksum, release 3.2 from
 # synthesis to GDS with the ECO stage, the macro row check on the grid stage and on the final layout, the band and
-# macro congestion reports, views, checks, sign-off, the seeded DRC draws with the flow's deck on every macro,
-# pin-edge and undrawn window, and the grid picture. Every step after the layout runs even when one before it fails,
+# macro congestion reports, views, checks, the macros' check values in both timers, sign-off, the seeded DRC draws
+# with the flow's deck on every macro, pin-edge and undrawn window, and the grid picture. Every step after the layout runs even when one before it fails,
 # and the target fails at the end if any did.
 CRESPIN_SIGNOFF_OUT ?= build/signoff/compact_respin
 .PHONY: respin-3.2
@@ -190,6 +190,7 @@ respin-3.2:
 	$(MAKE) compact-respin-views || status=1; \
 	$(MAKE) compact-respin-liberty-check || status=1; \
 	$(MAKE) compact-respin-checks || status=1; \
+	$(MAKE) compact-respin-macro-checks || status=1; \
 	$(MAKE) compact-respin-clock-compare || status=1; \
 	$(MAKE) compact-respin-clock-targets || status=1; \
 	$(MAKE) compact-respin-spare-spacing || status=1; \
