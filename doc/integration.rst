@@ -1206,22 +1206,28 @@ Release 3.2 (the compact derivative with the complete macro grid)
 -----------------------------------------------------------------
 
 Release 3.2 replaces release 3.0 (and release 3.1) with a new layout of the
-same function. The Heathfield-OC specification, section "Release 3.2: the
-compact derivative with the complete macro grid", gives the macro grid, and
-run 49 gives every figure below.
+same function, whose issue select also meets the bounded wait of the
+Heathfield-OC interface (Dispatch order). The Heathfield-OC specification,
+section "Release 3.2: the compact derivative with the complete macro grid",
+gives the macro grid and the other changes, and run 52 gives every figure
+below.
 
 What stays as release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The function, the bench and the rules for decode are release 2.1's: drive
-bits 10 and 11 of every configuration packet to 0 unless you want the
-in-order debug mode or the dispatch throttle. The die (192.78 um by 96.39
+The ports, packets and rules for decode are release 2.1's: drive bits 10 and
+11 of every configuration packet to 0 unless you want the in-order debug mode
+or the dispatch throttle. Only the order in which waiting instructions of
+different warps are dispatched changes, within the guarantees of Dispatch
+order. The die (192.78 um by 96.39
 um), the core, every signal pin shape, the pin order and the M9 supply
 straps (VSS at x 1.648 um plus multiples of 3.0 um from the core's west
 edge, VDD 1.5 um from them) are release 3.0's, so a floorplan, routing over
 the block and supply vias made for release 3.0 in all 16 places stay as they
 are. The abstract equals release 3.0's, its M9 supply pins included (``make
-compact-respin-abstract``). The constraints are release 1.0's.
+compact-respin-abstract``). The port budgets and clocks of the constraints
+are release 1.0's; constraints/compact_respin also raises the macros' setup
+and hold check values by 10%, which changes no port budget.
 
 What changes
 ~~~~~~~~~~~~
@@ -1235,32 +1241,32 @@ macros the grid has no M8 strap; M8 there holds only the pads of the via
 stacks. The abstract still obstructs M1 to M8 over the whole block, so
 nothing changes for routing above it.
 
-The clock tree is built as release 3.0's, and its insertion delay is about 11
-ps longer:
+The clock tree is built as release 3.0's, and its insertion delay is about 7
+ps shorter:
 
 ==============================================  ===================  ===================
 Figure (ps)                                     SS                   FF
 ==============================================  ===================  ===================
-Register insertion delay, least, mean, most     280.7, 285.7, 293.2  162.7, 168.9, 176.6
-Macro clock pins, least to most                 300.8 to 311.7       174.5 to 181.9
-Spread over all registers                       12.5                 13.8
-Port registers (1,406), largest offset from     6.9                  7.0
+Register insertion delay, least, mean, most     263.3, 268.1, 274.8  154.2, 159.9, 166.9
+Macro clock pins, least to most                 289.8 to 297.5       169.4 to 176.2
+Spread over all registers                       11.5                 12.7
+Port registers (1,410), largest offset from     6.4                  6.2
 the mean
-Sign-off's mean clock arrival at the registers  285.1                169.0
+Sign-off's mean clock arrival at the registers  268.1                160.4
 Sign-off's skew of the port registers           6.6 (limit 58.8)     not reported
 ==============================================  ===================  ===================
 
 Let your tree builder treat the ``clk`` pin of each copy as a sink with a
-mean insertion delay of 285.7 ps at SS and 168.9 ps at FF, against release
+mean insertion delay of 268.1 ps at SS and 159.9 ps at FF, against release
 3.0's 274.8 ps and 162.8 ps.
 
 ===================================  ===============  ===============  =====
 Figure                               Release 3.2      Release 3.0,     Limit
                                                       run 39
 ===================================  ===============  ===============  =====
-Setup slack at SS, ``func``          +142.3 ps        +145.9 ps
-Hold slack at FF                     +12.9 ps         +10.7 ps
-Power of the workload at TT          100.3 mW         100.4 mW
+Setup slack at SS, ``func``          +144.6 ps        +145.9 ps
+Hold slack at FF                     +12.7 ps         +10.7 ps
+Power of the workload at TT          100.7 mW         100.4 mW
 Leakage at TT                        1.17 mW          1.17 mW
 Static drop                          0.976%, 6.83 mV  0.98%, 6.8 mV    2%
 ===================================  ===============  ===============  =====

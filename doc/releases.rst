@@ -1282,26 +1282,37 @@ Target                                  Result
 Release 3.2 (the compact derivative with the complete macro grid)
 -----------------------------------------------------------------
 
-Release 3.2 is release 3.0's function, release 2.1's sources (the locked RTL
-with the in-order and throttle patches), placed and routed again from
-synthesis at 850 MHz (1176 ps) with release 1.0's constraints, in release
-3.0's footprint. The die (192.78 by 96.39 um), core, rows, signal pin shapes,
-pin order, macro places and M9 straps are release 3.0's, and so are the band
-plan, the padding, the placement density, the clock plan, the spares and the
-utilization rule. The synthesized netlist is byte-identical to release 3.0's.
-What is new is the macro grid: every supply row of every macro meets at least
-two via stacks of its own net, no M8 strap lies over either macro, and the
-pin-edge rule leaves out the V4 cut and M4 pad of the 88 stacks beside lane
-pair 3's pin edges. The Heathfield-OC specification, section "Release 3.2:
-the compact derivative with the complete macro grid", gives the grid, the two
-M8 designs that were built on the grid stage and the reason for the choice.
-Release 3.2 is commit 2a69309. A clean checkout of it ran ``make respin-3.2
-SIGNOFF_FLAGS="--record -j 8"`` with 8 threads (run 49). That run rebuilt
-release 3.0 to its recorded checksum, and release 3.2's final DEF came out
-byte-identical to the development build's (run 47), whose checksum
-runs/layout_checksums.txt records. The sign-off command ended SIGNOFF PASS at
+Release 3.2 is release 3.0's function with the bounded wait of issue select:
+the locked RTL with the in-order, throttle and fairness patches, placed and
+routed again from synthesis at 850 MHz (1176 ps) in release 3.0's footprint.
+The die (192.78 by 96.39 um), core, rows, signal pin shapes, pin order, macro
+places and M9 straps are release 3.0's, and so are the band plan, the
+placement density, the clock plan, the spares and the utilization rule. Issue
+select serves the warps least recently renamed first and rename parks a
+broadcast wait while another entry is parked, so an instruction that waits
+for a result entry, a memory result entry or a waiting collector takes one
+within a bound (the Heathfield-OC interface, Dispatch order). Every supply
+row of every macro meets at least two via stacks of its own net, no M8 strap
+lies over either macro, and the pin-edge rule leaves out the V4 cut and M4
+pad of the 88 stacks beside lane pair 3's pin edges. The constraints derate
+the macros' setup and hold check values too, the technology set-up takes
+release 3.0's routed density, global routing keeps 10% of M6 for detailed
+routing, and the north band's cells are padded by 3 sites. The
+Heathfield-OC specification, section "Release 3.2: the compact derivative
+with the complete macro grid", gives each of these with its reason.
+
+Release 3.2 is commit 6a50fea. A clean checkout of it ran ``make respin-3.2
+SIGNOFF_FLAGS="--record -j 8"`` with 8 threads and an empty home (run 52).
+That run rebuilt release 3.0 to its recorded checksum, and release 3.2's
+final DEF came out byte-identical to the record, which the development build
+at 8 threads and a clean build at 4 threads gave alike (run 50). The sign-off command ended SIGNOFF PASS at
 ``heathfield_compact_respin``, and so did its release bars, with no row of
 this level in ``signoff/pending``.
+
+Release 3.2's first layout, without the fairness patches and with release
+1.0's constraints and set-up, is commit 2a69309 (run 49), which ``make
+respin-3.2`` rebuilds from a clean checkout of that commit. It keeps the
+round-robin fault of issue select and is replaced by this layout.
 
 .. image:: images/compact_respin.png
    :width: 600
@@ -1324,66 +1335,88 @@ the scattered red squares are the signal wiring's V4 cuts.
 Targets of release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure is run 49's unless another run is named. Release 3.2 is held to
+Every figure is run 52's unless another run is named. Release 3.2 is held to
 release 3.0's limits and utilization rule, and to release 2.0's clock and
 spare targets.
 
 ==============================  ====================  =============================
-Target                          Limit                 Release 3.2 (run 49)
+Target                          Limit                 Release 3.2 (run 52)
 ==============================  ====================  =============================
-Setup slack at SS, func         0                     +142.3 ps
-Hold slack at FF, func / shift  0                     +12.9 / +13.5 ps
-Shift mode setup at SS          0 at 10 ns            +6497.8 ps
-Mean insertion, port spread     300 ps, 30 ps         285.7 ps, 10.9 ps
-Latency below common point      reported              178.0 ps (3.0: 169.1 ps,
+Setup slack at SS, func         0                     +144.6 ps
+Hold slack at FF, func / shift  0                     +12.7 / +12.7 ps
+Shift mode setup at SS          0 at 10 ns            +6479.3 ps
+Macro check values              10% derate            55 ps setup and hold at SS
+                                                      and FF, both modes (make
+                                                      compact-respin-macro-checks)
+Mean insertion, port spread     300 ps, 30 ps         268.1 ps, 10.2 ps
+Latency below common point      reported              156.1 ps (3.0: 169.1 ps,
                                                       1.3: 166.0 ps)
 Spare cells                     about 1%, 25 um       448 in 32 groups (1.09%),
-                                                      worst cell 22.16 um away
+                                                      worst cell 19.04 um away
 Die area                        18,650 um2            18,582 um2 (3.0's outline)
-Cells                           67,000                41,081 placed
-Utilization                     53% start, 56%        55.0% placed, 56.4% final
+Cells                           67,000                41,235 placed, 33,686
+                                                      synthesized
+Utilization                     53% start, 56%        55.0% placed, 56.5% final
                                 placed, 58% final     without fill
 SLVT share                      at most 25%           0%
 Static IR drop per rail         at most 2%            0.976% (6.83 mV)
 Macro supply rows               2 stacks of own net   726 of 726 rows
-Band congestion at global       north 90%, middle     north 82%, middle 84%, south
-route                           and south 95%, no     78%, no edge over capacity
+Band congestion at global       north 90%, middle     north 81%, middle 90%, south
+route                           and south 95%, no     83%, no edge over capacity
                                 edge over capacity
-Layer RC, M2 to M7              10% of median         R 1.3%, C 6.6% at most
-Estimated vs extracted slack    5% of period          25.0 ps (2.1%)
-Stage margins                   59, 47, 35 ps         149.1, 157.4, 139.1 ps
-DRC draws                       93.5% of 200 windows  189 of 200, 0 judged markers
-DRC, macro, pin-edge and        no marker beyond the  67 windows, none; no
-undrawn windows                 stock rules           ACTIVE.LUP.1 marker
-Timing views, Liberty check     0 misses              0 misses, 4,836 arcs a
-                                                      functional view
-Workload power at TT            none                  100.3 mW, 1.17 mW leakage
+Layer RC, M2 to M7              10% of median         R 1.2%, C 6.7% at most (M2),
+                                                      the flow's own values
+Estimated vs extracted slack    5% of period          42.2 ps (3.6%)
+Stage margins                   59, 47, 35 ps         98.0, 142.3, 131.2 ps
+Starvation runs and proofs      bounded wait          pass (run 50, 52)
+DRC draws                       93.5% of 200 windows  187 of 200 (93.5%), no
+                                                      judged violation
+DRC, macro, pin-edge and        no marker beyond the  none in 70 windows; 4
+                                                      ACTIVE.LUP.1 markers at the
+                                                      cut edge of windows 196 and
+                                                      197 gone with a 31 um halo
+undrawn windows                 stock rules
+Timing views, Liberty check     0 misses              0 misses, 9,672 arcs a view
+Coverage, lines and branches    90%                   100%, 100%
+Mutants, all and control        85%, 70%              29 of 30, 8 of 10
+Workload power at TT            none                  100.7 mW, 1.17 mW leakage
 ==============================  ====================  =============================
 
 Closed, open and not checked in release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* An instruction that waits for a result entry, a memory result entry or a
+  waiting collector is renamed within eight of the cycles in which it can
+  issue (``make fairness-select-order-proof``), and the five starvation runs
+  pass at ``COLLECTORS`` 8 and 5. Every other release keeps round robin and
+  starves in the same runs.
+* The macros' setup and hold check values carry the 10% derate of their
+  typical-only view, at SS and FF in both modes.
+* The layer RC check judges the values that placement, clock tree and global
+  route used, and the stage logs must name them.
 * The six VDD rows of each bank macro that had no stack in releases 3.0 and
-  3.1 now meet two or three stacks, and the bank macros' worst VDD drop in
-  the router's estimate halves (0.854% to 0.426% at 5 mW).
-* The 54 M4.S.2 and 164 M4.W.3 markers of release 3.0 at lane pair 3's pin
-  edges are gone: the flow's deck finds no M4 marker outside the stock rules
-  on the 67 windows that hold part of a macro.
-* There is no M8 strap over the macros, so the M8.S.6 markers of release
-  1.3's straps do not arise, and neither do release 3.0's M8.S.8 markers
-  over the macros. The M9 straps over the macros are tied only through the
-  rails and the macros' own supply rows; the drop estimate and sign-off
-  both feed each net along its M9 straps, so the effect of the missing M8
-  ties is not measured.
+  3.1 meet two or three stacks, and the 54 M4.S.2 and 164 M4.W.3 markers of
+  release 3.0 at lane pair 3's pin edges are gone.
+* There is no M8 strap over the macros, so the effect of the missing M8 ties
+  is not measured; the drop estimate and sign-off feed each net along its M9
+  straps.
+* Mutant 13 survives, equivalent under an invariant of the alias table. Two
+  control mutants survive the twelve runs of the design's bench, which bind
+  the mutant count. Mutant 97 holds the parked bit of the rename register at
+  0; ``starve_park`` and ``starve_cancel`` catch the same edit (``make
+  fairness-bench-selftest``), but sign-off does not count them for mutants.
+  Mutant 100 holds the alias table's memory count compare true when rename
+  holds no load, so a load at the limit is selected and rename cancels it;
+  ``make fairness-memory-limit-proof-selftest`` fails on the same edit.
 * The payload macro's rows meet exactly two stacks each and have no spare
   crossing. It remains the block's worst drop point (0.946% in the router's
   estimate).
 * The macros have only a typical timing view, so every timing, power and
   drop figure that includes them is an estimate.
-* The drop figures of the plan are the router's estimate on release 3.0's
-  database with each grid rebuilt, 1% to 3% under sign-off's figure.
-* Hold-buffer causes are measured per class and per macro, not traced path
-  by path (run 47).
+* Hold-buffer causes are counted per class (scan 379, macro 193, port
+  registers 816, other 367), not traced path by path.
+* The testbench ran in Verilator at ``COLLECTORS`` 8 only, as sign-off runs
+  it; ``COLLECTORS`` 5 ran in the simulator only.
 
 Make targets of release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1394,6 +1427,17 @@ Target                                      Result
 ``make respin-3.2``                         release 3.0 where missing, release 3.2
                                             from synthesis to GDS, its checks,
                                             sign-off and DRC draws
+``make fairness-sources``                   the fairness sources in build/fairness
+``make fairness-bench``                     the starvation runs at ``COLLECTORS`` 8
+                                            and 5
+``make fairness-bench-before``              the same runs failing on the release 2.1
+                                            select
+``make fairness-bench-selftest``            the runs on bad edits of the fairness RTL
+``make fairness-select-order-proof``        the warp order and the bound by k-induction
+``make fairness-memory-limit-proof``        the memory limit on the fairness select
+``make compact-respin-macro-checks``        the macros' check values in both timers
+``make compact-respin-density-table``       release 3.0's routing density for the
+                                            set-up
 ``make compact-respin-plan``                the plan's grid rebuilds on release 3.0's
                                             database: rows, tracks, drop, deck
 ``make compact-respin-plan-stage``          both M8 designs on the grid stage
@@ -1403,7 +1447,7 @@ Target                                      Result
 ``make compact-respin-eco``                 the layout to GDS with its ECO stage
 ``make compact-respin-bands``               demand per band at global route
 ``make compact-respin-band-bars``           the bands against release 3.0's bars
-``make compact-respin-macro-congestion``     demand over each macro and channel
+``make compact-respin-macro-congestion``    demand over each macro and channel
 ``make compact-respin-checks``              release 3.0's project checks on release
                                             3.2
 ``make compact-respin-views``               views in build/compact_respin/views

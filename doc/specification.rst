@@ -2576,8 +2576,10 @@ ps), with the latency below the last common point reported beside releases
 3.0 and 1.3. Every project check that release 3.0 passed runs on release 3.2
 with release 3.0's utilization rule (start 53% within 4 points, placed
 ceiling 56%, routed 58%), and beside them the macro row check on the grid
-stage and the final DEF, the band bars, and the abstract against release
-3.0's, M9 supply pins included. The seeded DRC draws cover at least 93.5% of
+stage and the final DEF, the band bars, the abstract against release
+3.0's, M9 supply pins included, the macros' check values
+(``compact-respin-macro-checks``) and the stage logs' layer RC
+(``compact-respin-flow-layer-rc``). The seeded DRC draws cover at least 93.5% of
 the 200 windows, and the flow's deck runs with the 20 by 10 grid on every
 window that holds part of a macro (67, the pin-edge windows among them) and
 every window never drawn.

@@ -603,3 +603,30 @@ run that did not reach sign-off's timing.
      - 0
      - 7,344 (sign-off's count)
      - 49
+   * - Fairness patch set, macro check values, layer RC and seven layouts of the fairness netlist, development builds of 0f7d4ad to 2ae3a81
+     - GDS, project checks, sign-off timing; releases 1.0 to 3.1 and 1.3 byte-identical
+     - route 131.8
+     - 0
+     - 40.9 / 13.5 (route)
+     - 0
+     - -
+     - 9,810 (route)
+     - 50
+   * - Release 3.2's new layout from a clean checkout of 6c9b449, cut off by a machine stop during its DRC recheck and release bars
+     - SIGNOFF PASS; DRC recheck and release bars not finished, logs lost
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 51
+   * - Release 3.2's new layout from a clean checkout of 6a50fea, with its release bars
+     - SIGNOFF PASS and release bars at ``heathfield_compact_respin``
+     - +144.6
+     - 0
+     - 40.7 / 12.7
+     - 0
+     - 0
+     - 7,373 (sign-off's count)
+     - 52
