@@ -916,16 +916,24 @@ starve_park       a reader of another warp selected in the cycle before a
 starve_cancel     three parked readers, of which the second is selected in
 (release 3.2)     the cycle after the first and cancelled, and must take the
                   next collector that frees, by n+9
+park_blocked      a load of warp 5 parked and then held by the memory limit,
+(release 3.2)     beside a reader of warp 0 accepted from six cycles before to
+                  two cycles after its source's result in cycle n, which must
+                  reach the port by n+3 when renamed by n and seven cycles
+                  after its acceptance otherwise, and the load by n+6 after
+                  the first memory result returns
 ================  ============================================================
 
 The first three starvation runs check every instruction, not only warp 0's,
 against a bound of eight frees of the run's unit at its lane latency L, 8 (L
 + ``COLLECTORS`` + 5) + ``COLLECTORS`` + 5 cycles. Every starvation run runs
 at ``COLLECTORS`` 8 and 5 in ``make fairness-bench``, and each fails on the
-release 2.1 select (``make fairness-bench-before``). ``make
-fairness-bench-selftest`` runs them on bad edits of the fairness select and
-park rule, listed in tests/fairness/bad_edits.txt with the two edits that no
-run catches and the proof that does.
+release 2.1 select (``make fairness-bench-before``). ``park_blocked`` runs at
+both counts there too. It passes on the release 2.1 select, which has no park
+rule, so it has no row in tests/fairness/bad_inputs.txt. ``make
+fairness-bench-selftest`` runs the starvation runs on bad edits of the
+fairness select and park rule, listed in tests/fairness/bad_edits.txt with
+the two edits that no run catches and the proof that does.
 
 The first twelve runs are those of release 1.0, whose testbench fills bits
 73:10 of a configuration packet at random. The patched testbench of release

@@ -11,7 +11,7 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
    timeunit 1ns;
    timeprecision 1ps;
  
-@@ -2948,6 +2950,499 @@
+@@ -2948,6 +2950,665 @@
      send_throttle(0);
    endtask
  
@@ -508,10 +508,176 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +    $display("FIGURE starve_cancel_bound_cycles %0d", PARK_BOUND);
 +  endtask
 +
++  // A waiting dependent is on the port three cycles after its source's
++  // result, and a dependent renamed later is on the port seven cycles after
++  // its acceptance, when it reads the bank.
++  localparam int RESULT_TO_PORT_CYCLES = 3;
++  localparam int ACCEPT_TO_PORT_CYCLES = 7;
++
++  heathfield_instruction memory_holders[$];
++
++  // Holds twelve loads without sources, of warps 6 and 7 and of the warps up
++  // to 4 that hold no waiting collector, so that every memory result entry is
++  // in use.
++  task automatic hold_memory_results(string what);
++    int warps[$];
++    heathfield_instruction item;
++    memory_holders.delete();
++    for (int w = COLLECTORS - 3; w <= 4; w++) warps.push_back(w);
++    warps.push_back(6);
++    warps.push_back(7);
++    for (int i = 0; i < MEMORY_RESULT_LIMIT; i++) begin
++      item = add(warps[i % warps.size()], 8 + i / warps.size(), -1, -1, -1, 1, 1);
++      hold_result(item);
++      memory_holders.push_back(item);
++    end
++    wait_for(UNTIL_LOADS, null, MEMORY_RESULT_LIMIT, 300, $sformatf("%s: twelve loads outstanding", what));
++  endtask
++
++  // One try of the blocked park run. A load of warp 5 parks behind the full
++  // waiting collectors, and the memory limit still holds it once they are
++  // free. A reader of warp 0 is accepted in cycle a = n+offset, and its
++  // source's result arrives in cycle n. Nothing contends with the reader,
++  // so it must be on the port by n+3 when renamed by n, and by a+7 when
++  // renamed later.
++  task automatic park_blocked_try(int offset, string what, inout int worst_reader, inout int worst_late);
++    heathfield_instruction load_producer;
++    heathfield_instruction load;
++    heathfield_instruction writer;
++    heathfield_instruction reader;
++    longint start;
++    longint accept_at;
++    longint result_at;
++    longint bound;
++    longint first_return;
++    int loads_at_result;
++    int credits_at_result;
++    bit load_waiting_at_result;
++    int waited;
++
++    // park the load
++    fill_waiting(what);
++    send_held_writer(5, 3, what, load_producer);
++    load = add(5, 9, 3, -1, -1, 1, 1);
++    wait_for(UNTIL_ACCEPTED, load, 0, 100, $sformatf("%s: load", what));
++    wait_cycles(12);
++
++    // hold the memory results and free the waiting collectors
++    hold_memory_results(what);
++    foreach (holder_writers[i]) release_result(holder_writers[i]);
++    start = cycle;
++    while (!finished && undispatched_count > 1 && cycle < start + 100) tick();
++    wait_cycles(8);
++    if (undispatched_count != 1 || load.dispatched) begin
++      fail($sformatf("testbench: %s: %0d instructions undispatched after the holders' results, load dispatched %0d",
++                     what, undispatched_count, load.dispatched));
++    end
++
++    // send the reader's producer and hold its result
++    writer = add(0, 4, 1, -1, -1, 0, 1);
++    hold_result(writer);
++    wait_for(UNTIL_DISPATCHED, writer, 0, 100, $sformatf("%s: writer of warp 0", what));
++    wait_cycles(8);
++
++    // offer the reader in cycle a and return its source in cycle n
++    reader = instruction(0, -1, 4, -1, -1);
++    result_at = cycle + 10;
++    accept_at = result_at + offset;
++    if (accept_at + 3 <= result_at) bound = result_at + RESULT_TO_PORT_CYCLES;
++    else bound = accept_at + ACCEPT_TO_PORT_CYCLES;
++    note($sformatf("%s: reader accepted in cycle %0d, source result in cycle %0d, bound n+%0d", what, accept_at,
++                   result_at, bound - result_at));
++    loads_at_result = -1;
++    credits_at_result = -1;
++    load_waiting_at_result = 0;
++    while (!finished && (cycle < accept_at || cycle < result_at)) begin
++      if (cycle == accept_at - 1) push(reader);
++      if (cycle == result_at - 1) release_result(writer);
++      tick();
++      if (cycle == result_at) begin
++        loads_at_result = outstanding_loads;
++        credits_at_result = credits[5];
++        load_waiting_at_result = !load.dispatched;
++      end
++    end
++
++    // wait for the reader
++    while (!finished && reader.appear_cycle < 0 && cycle < bound) tick();
++    if (reader.appear_cycle < 0) begin
++      fail($sformatf("%s: reader %s not on the dispatch port by cycle n+%0d after its source's result in cycle n",
++                     what, reader.describe(), bound - result_at));
++      while (!finished && reader.appear_cycle < 0 && cycle < result_at + 100) tick();
++    end
++    if (reader.appear_cycle >= 0) begin
++      waited = int'(reader.appear_cycle - result_at);
++      note($sformatf("%s: reader on the port in cycle n+%0d (a+%0d)", what, waited,
++                     reader.appear_cycle - accept_at));
++      // Keep the worst wait of the readers renamed by n+1, which the five
++      // cycles of the requirements cover.
++      if (accept_at + 3 <= result_at + 1 && waited > worst_reader) worst_reader = waited;
++      if (reader.appear_cycle - bound > worst_late) worst_late = int'(reader.appear_cycle - bound);
++    end
++
++    // Check the cycles that the try was built on. Decode holds one credit
++    // of warp 5 less while the load keeps its issue buffer entry.
++    if (reader.accept_cycle != accept_at || writer.writeback_cycle != result_at || !load_waiting_at_result ||
++        credits_at_result != ENTRIES_PER_WARP - 1 || loads_at_result != MEMORY_RESULT_LIMIT) begin
++      fail($sformatf("testbench: %s: reader accepted in cycle %0d, result in cycle %0d, then load undispatched %0d, %0d credits of warp 5 with decode and %0d loads outstanding",
++                     what, reader.accept_cycle, writer.writeback_cycle, load_waiting_at_result, credits_at_result,
++                     loads_at_result));
++    end
++
++    // return the load's source, then the memory results
++    release_result(load_producer);
++    wait_for(UNTIL_RETURNED, load_producer, 0, 100, $sformatf("%s: load source", what));
++    wait_cycles(8);
++    foreach (memory_holders[i]) release_result(memory_holders[i]);
++    tick();
++    first_return = -1;
++    foreach (memory_holders[i]) begin
++      if (memory_holders[i].writeback_cycle == cycle) first_return = cycle;
++    end
++    if (first_return < 0) fail($sformatf("testbench: %s: no memory result in cycle %0d", what, cycle));
++
++    // The load is selected in the broadcast cycle of the first memory result.
++    while (!finished && load.appear_cycle < 0 && cycle < first_return + LIMIT_RELEASE_CYCLES) tick();
++    if (load.appear_cycle < 0) begin
++      fail($sformatf("%s: parked load %s not on the dispatch port by cycle n+%0d after the first memory result in cycle n",
++                     what, load.describe(), LIMIT_RELEASE_CYCLES));
++    end else begin
++      note($sformatf("%s: parked load on the port in cycle n+%0d after the first memory result", what,
++                     load.appear_cycle - first_return));
++    end
++    wait_drained(what);
++  endtask
++
++  // Runs each offset from -6 to 2, building the parked load afresh in every
++  // try.
++  task automatic test_park_blocked();
++    int worst_reader;
++    int worst_late;
++    int tries;
++    define_registers(8'hff, 0, REGISTERS - 1);
++    wait_drained("registers");
++    worst_reader = 0;
++    worst_late = 0;
++    tries = 0;
++    note($sformatf("park_blocked: COLLECTORS %0d, bound n+%0d after the source's result, or a+%0d for a reader renamed after it",
++                   COLLECTORS, RESULT_TO_PORT_CYCLES, ACCEPT_TO_PORT_CYCLES));
++    for (int offset = -6; offset <= 2; offset++) begin
++      tries++;
++      park_blocked_try(offset, $sformatf("park_blocked: try %0d: offset %0d", tries, offset), worst_reader,
++                       worst_late);
++    end
++    $display("FIGURE park_blocked_worst_reader_cycles %0d", worst_reader);
++    $display("FIGURE park_blocked_bound_cycles 5");
++    $display("FIGURE park_blocked_worst_late_cycles %0d", worst_late);
++  endtask
++
    // run
  
    initial begin
-@@ -3075,6 +3570,26 @@
+@@ -3075,6 +3736,30 @@
          cycle_limit = 10000;
          test_throttle_ready();
        end
@@ -534,6 +700,10 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +      "starve_cancel": begin
 +        cycle_limit = 20000;
 +        test_starve_cancel();
++      end
++      "park_blocked": begin
++        cycle_limit = 20000;
++        test_park_blocked();
 +      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
