@@ -1,18 +1,25 @@
 diff -ru a/rtl/collector_control.sv b/rtl/collector_control.sv
 --- a/rtl/collector_control.sv
 +++ b/rtl/collector_control.sv
-@@ -30,6 +30,10 @@
+@@ -30,12 +30,17 @@
    input  logic                              load_available,
    input  logic [PAYLOAD_BITS-1:0]           payload_data,
  
 +  // Parked entries
 +  input  logic                              rename_parked,
-+  input  logic                              parked_any,
++  input  logic                              parked_ready,
 +
    // Rename outcome
    output logic                   rename_go,
    output logic                   rename_park,
-@@ -116,6 +120,7 @@
+ 
+   // Room and warp state for issue select
+   output logic                   collector_room,
++  output logic                   collector_free,
+   output logic                   waiting_room,
+   output logic [WARPS-1:0]       warp_in_collector,
+   output logic [WARPS-1:0]       warp_bank_wait,
+@@ -116,6 +121,7 @@
    logic                       two_free;
    logic [COUNT_BITS-1:0]      waiting_count;
    logic                       needs_broadcast;
@@ -20,15 +27,25 @@ diff -ru a/rtl/collector_control.sv b/rtl/collector_control.sv
    logic                       waiting_full;
    logic                       load;
  
-@@ -174,8 +179,11 @@
+@@ -143,6 +149,9 @@
+   assign d1_leaving = d1_valid & ~dispatch_hide;
+   assign collector_room = two_free | (one_free & (d1_leaving | ~rename_valid)) | (d1_leaving & ~rename_valid);
+ 
++  // Count the collector leaving in D1, with none taken by rename
++  assign collector_free = one_free | d1_leaving;
++
+   // Warp state for the ordering rules, from one-hot warps to keep the compare out of I1
+   always_comb begin
+     warp_in_collector = '0;
+@@ -174,8 +183,11 @@
    assign load = rename_memory & rename_dst_valid;
  
    // Cancel when a resource is missing, and park on the waiting limit
 -  assign rename_go = rename_valid & one_free & (~rename_dst_valid | result_available) & (~load | load_available) & ~(needs_broadcast & waiting_full);
 -  assign rename_park = rename_valid & needs_broadcast & waiting_full;
-+  // An instruction that is not parked yet also parks while another entry is parked, so that it cannot take the
-+  // waiting collector that a parked entry has been selected for.
-+  assign park_needed = needs_broadcast & (waiting_full | (~rename_parked & parked_any));
++  // An instruction that is not parked yet also parks while a parked entry could be selected but for the waiting
++  // limit, so that it cannot take the waiting collector that the parked entry is selected for.
++  assign park_needed = needs_broadcast & (waiting_full | (~rename_parked & parked_ready));
 +  assign rename_go = rename_valid & one_free & (~rename_dst_valid | result_available) & (~load | load_available) & ~park_needed;
 +  assign rename_park = rename_valid & park_needed;
    assign allocate = lowest_free & {COLLECTORS{rename_go}};
@@ -44,29 +61,55 @@ diff -ru a/rtl/heathfield.sv b/rtl/heathfield.sv
 +  logic                             rename_parked;
    logic                             rename_go;
    logic                             rename_park;
-+  logic                             parked_any;
++  logic                             parked_ready;
  
    // Alias table
    logic [SOURCES-1:0]               source_pending;
-@@ -209,6 +211,9 @@
+@@ -89,6 +91,8 @@
+   logic                             load_available;
+   logic                             result_room;
+   logic                             load_room;
++  logic                             result_free;
++  logic                             load_free;
+   logic                             results_empty;
+   logic                             bank_write;
+   logic                             bank_write_bank;
+@@ -99,6 +103,7 @@
+ 
+   // Collector control
+   logic                                      collector_room;
++  logic                                      collector_free;
+   logic                                      waiting_room;
+   logic [WARPS-1:0]                          warp_in_collector;
+   logic [WARPS-1:0]                          warp_bank_wait;
+@@ -209,6 +214,11 @@
      .entry_blocked(entry_blocked)
    );
  
-+  // Any parked entry, for the park rule in rename
-+  assign parked_any = |entry_parked;
++  // Free result entries for the park rule, with none taken by rename
++  // Rename cancels a writer that finds no entry free, so the entry that the broadcast frees is not needed then.
++  assign result_free = result_room | result_available;
++  assign load_free = load_room | load_available;
 +
    // Issue select and rename register
    issue_select u_select (
      .clock(clock),
-@@ -232,6 +237,7 @@
+@@ -229,9 +239,14 @@
+     .waiting_room(waiting_room),
+     .result_room(result_room),
+     .load_room(load_room),
++    .collector_free(collector_free),
++    .result_free(result_free),
++    .load_free(load_free),
      .warp_in_collector(warp_in_collector),
      .warp_bank_wait(warp_bank_wait),
      .in_order(in_order),
 +    .rename_go(rename_go),
++    .parked_ready(parked_ready),
      .payload_read(payload_read),
      .payload_entry(payload_entry),
      .rename_valid(rename_valid),
-@@ -242,6 +248,7 @@
+@@ -242,6 +257,7 @@
      .rename_dst(rename_dst),
      .rename_dst_bank(rename_dst_bank),
      .rename_memory(rename_memory),
@@ -74,29 +117,43 @@ diff -ru a/rtl/heathfield.sv b/rtl/heathfield.sv
      .rename_source_valid(rename_source_valid),
      .rename_source(rename_source),
      .rename_source_bank(rename_source_bank),
-@@ -302,6 +309,8 @@
+@@ -302,9 +318,12 @@
      .result_available(result_available),
      .load_available(load_available),
      .payload_data(payload_data),
 +    .rename_parked(rename_parked),
-+    .parked_any(parked_any),
++    .parked_ready(parked_ready),
      .rename_go(rename_go),
      .rename_park(rename_park),
      .collector_room(collector_room),
++    .collector_free(collector_free),
+     .waiting_room(waiting_room),
+     .warp_in_collector(warp_in_collector),
+     .warp_bank_wait(warp_bank_wait),
 diff -ru a/rtl/issue_select.sv b/rtl/issue_select.sv
 --- a/rtl/issue_select.sv
 +++ b/rtl/issue_select.sv
-@@ -31,6 +31,9 @@
+@@ -25,12 +25,19 @@
+   input  logic                   waiting_room,
+   input  logic                   result_room,
+   input  logic                   load_room,
++  input  logic                   collector_free,
++  input  logic                   result_free,
++  input  logic                   load_free,
+   input  logic [WARPS-1:0]       warp_in_collector,
+   input  logic [WARPS-1:0]       warp_bank_wait,
+ 
    // In-order debug mode (release 1.1)
    input  logic                   in_order,
  
-+  // Rename outcome
++  // Rename outcome and the park rule
 +  input  logic                   rename_go,
++  output logic                   parked_ready,
 +
    // Payload read
    output logic                   payload_read,
    output logic [ENTRY_BITS-1:0]  payload_entry,
-@@ -44,13 +47,18 @@
+@@ -44,15 +51,21 @@
    output logic [REG_BITS-1:0]                 rename_dst,
    output logic                                rename_dst_bank,
    output logic                                rename_memory,
@@ -115,8 +172,11 @@ diff -ru a/rtl/issue_select.sv b/rtl/issue_select.sv
 +  logic [WARPS-1:0][WARPS-1:0] select_before;
    logic [WARPS-1:0]      warp_in_rename;
    logic [ENTRIES-1:0]    eligible;
++  logic [ENTRIES-1:0]    ready_parked;
    logic [ENTRIES-1:0]    oldest;
-@@ -66,6 +74,7 @@
+   logic [WARPS-1:0]      warp_eligible;
+   logic [WARPS-1:0]      warp_grant;
+@@ -66,6 +79,7 @@
    logic                             select_dst_bank;
    logic [SOURCES-1:0]               select_source_bank;
    logic                             select_memory;
@@ -124,7 +184,26 @@ diff -ru a/rtl/issue_select.sv b/rtl/issue_select.sv
    logic [SOURCES-1:0]               select_source_valid;
    logic [SOURCES-1:0][REG_BITS-1:0] select_source;
  
-@@ -108,13 +117,33 @@
+@@ -85,6 +99,7 @@
+       logic dst_ok;
+       logic result_ok;
+       logic park_ok;
++      logic free_ok;
+       w = WARP_BITS'(e / WARP_ENTRIES);
+       in_rename = rename_valid && rename_entry == ENTRY_BITS'(e);
+       // In the in-order mode every entry meets the memory rule's ordering condition; the limits still see the memory bit.
+@@ -93,6 +108,10 @@
+       result_ok = !entry_dst_valid[e] || (result_room && (!entry_memory[e] || load_room));
+       park_ok = !entry_parked[e] || waiting_room;
+       eligible[e] = entry_valid[e] && !in_rename && !entry_blocked[e] && memory_ok && dst_ok && collector_room && result_ok && park_ok;
++
++      // A parked entry that could be selected but for the waiting limit, counting the units that rename holds as free
++      free_ok = collector_free && (!entry_dst_valid[e] || (result_free && (!entry_memory[e] || load_free)));
++      ready_parked[e] = entry_valid[e] && entry_parked[e] && !in_rename && !entry_blocked[e] && memory_ok && dst_ok && free_ok;
+     end
+   end
+ 
+@@ -108,13 +127,33 @@
      end
    end
  
@@ -164,7 +243,7 @@ diff -ru a/rtl/issue_select.sv b/rtl/issue_select.sv
    end
  
    always_comb begin
-@@ -134,6 +163,7 @@
+@@ -134,6 +173,7 @@
      select_dst_bank = 1'b0;
      select_source_bank = '0;
      select_memory = 1'b0;
@@ -172,7 +251,7 @@ diff -ru a/rtl/issue_select.sv b/rtl/issue_select.sv
      select_source_valid = '0;
      select_source = '0;
      payload_entry = '0;
-@@ -146,6 +176,7 @@
+@@ -146,6 +186,7 @@
          select_dst_bank = select_dst_bank | entry_dst_bank[e];
          select_source_bank = select_source_bank | entry_source_bank[e];
          select_memory = select_memory | entry_memory[e];
@@ -180,16 +259,18 @@ diff -ru a/rtl/issue_select.sv b/rtl/issue_select.sv
          select_source_valid = select_source_valid | entry_source_valid[e];
          select_source = select_source | entry_source[e];
          payload_entry = payload_entry | ENTRY_BITS'(e);
-@@ -155,12 +186,39 @@
+@@ -154,13 +195,41 @@
+   end
  
    assign payload_read = select_any;
- 
--  // Round-robin mask of the warps after the one that issued last
++  assign parked_ready = ready_parked != '0;
++
 +  // Index of the pair of warps w < v in the order bits
 +  function automatic int pair_index(int w, int v);
 +    return w * WARPS - w * (w + 1) / 2 + v - w - 1;
 +  endfunction
-+
+ 
+-  // Round-robin mask of the warps after the one that issued last
 +  // Move a warp behind every other when rename takes its instruction
 +  // A select that rename cancels leaves the order as it was, so the cancelled warp keeps its place.
    always_ff @(posedge clock) begin
@@ -225,7 +306,7 @@ diff -ru a/rtl/issue_select.sv b/rtl/issue_select.sv
      end
    end
  
-@@ -182,6 +240,7 @@
+@@ -182,6 +251,7 @@
        rename_dst <= select_dst;
        rename_dst_bank <= select_dst_bank;
        rename_memory <= select_memory;

@@ -20,6 +20,9 @@ module memory_limit_proof
   input logic [ENTRIES-1:0] entry_blocked,
   input logic collector_room,
   input logic waiting_room,
+  input logic collector_free,
+  input logic result_free,
+  input logic load_free,
   input logic [WARPS-1:0] warp_in_collector,
   input logic [WARPS-1:0] warp_bank_wait,
   input logic go_request,
@@ -27,6 +30,7 @@ module memory_limit_proof
   input logic wb_valid,
   input logic [TAG_BITS-1:0] wb_tag
 );
+  logic parked_ready;
   logic payload_read;
   logic [ENTRY_BITS-1:0] payload_entry;
   logic rename_valid;

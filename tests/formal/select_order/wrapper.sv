@@ -20,6 +20,9 @@ module select_order_proof
   input logic [ENTRIES-1:0] entry_blocked,
   input logic collector_room,
   input logic waiting_room,
+  input logic collector_free,
+  input logic result_free,
+  input logic load_free,
   input logic result_room,
   input logic load_room,
   input logic [WARPS-1:0] warp_in_collector,
@@ -27,6 +30,7 @@ module select_order_proof
   input logic in_order,
   input logic rename_go
 );
+  logic parked_ready;
   logic payload_read;
   logic [ENTRY_BITS-1:0] payload_entry;
   logic rename_valid;
