@@ -11,7 +11,7 @@ CRESPIN_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open
 .PHONY: compact-respin-tech compact-respin-synth compact-respin-eq
 
 # Technology set-up of release 3.2, held apart from the other releases', from its own constraints and the routing
-# density of release 3.0's final layout
+# density of release 3.2's layout of commit 6a50fea (run 52)
 CRESPIN_DENSITY_TABLE := tech/compact_respin/routing_density.txt
 compact-respin-tech:
 	$(MAKE) --no-print-directory tech TECH_DIR=$(CRESPIN_TECH_DIR) TECH_SDC=$(CRESPIN_SDC) TECH_DENSITY=$(CRESPIN_DENSITY_TABLE)

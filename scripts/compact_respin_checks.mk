@@ -174,21 +174,25 @@ compact-respin-vt-share-place: vt-share-place
 compact-respin-vt-share-final: CHECK_ROUTED_DEF = $(CRESPIN_CHECK_DEF)
 compact-respin-vt-share-final: vt-share-final
 
-# Measure release 3.0's final layout into the density table that release 3.2's technology set-up reads
-# The compact outline routes denser than release 1.0, whose table the other releases read (M7 carries 7.4% of its
-# tracks against 5.6%), and extraction of release 3.2's first layout came out 10.3% above the M7 capacitance of that
-# table. Release 3.0 has release 3.2's outline, bands and netlist, and its layout is held to its checksum.
+# Measure release 3.2's layout of commit 6a50fea (run 52) into the density table that release 3.2's technology set-up
+# reads. That layout has release 3.2's outline, bands and netlist but for the park rule, and a set-up on release 3.0's
+# density put the flow's M5 capacitance 9.4% over extraction of a layout of the mended netlist. Build commit 6a50fea
+# with make respin-3.2 and give its final DEF as CRESPIN_DENSITY_DEF; the DEF is held to that commit's record.
+CRESPIN_DENSITY_DEF ?=
+CRESPIN_DENSITY_SHA256 := e64fb71cb4627a429f08d31b2cd9281a1d97038c4993ed8d25bdafa0674531dc
 .PHONY: compact-respin-density-table
 compact-respin-density-table:
-	@$(call crespin_check_inputs,$(COMPACT_CHECK_DEF))
-	scripts/layout_checksums.sh 3.0
-	$(MAKE) --no-print-directory routing-density CHECK_ROUTED_DEF=$(COMPACT_CHECK_DEF) \
+	@test -n "$(CRESPIN_DENSITY_DEF)" && test -f "$(CRESPIN_DENSITY_DEF)" || \
+	  { echo "compact-respin-density-table: FAIL, set CRESPIN_DENSITY_DEF to the final DEF of commit 6a50fea"; exit 1; }
+	@test "$$(sha256sum $(CRESPIN_DENSITY_DEF) | cut -d' ' -f1)" = $(CRESPIN_DENSITY_SHA256) || \
+	  { echo "compact-respin-density-table: FAIL, $(CRESPIN_DENSITY_DEF) is not the final DEF of commit 6a50fea"; exit 1; }
+	$(MAKE) --no-print-directory routing-density CHECK_ROUTED_DEF=$(CRESPIN_DENSITY_DEF) \
 	  CHECKS_DIR=$(CRESPIN_CHECKS_DIR)/density_table ROUTING_DENSITY_TABLE=$(CRESPIN_DENSITY_TABLE) \
-	  ROUTING_DENSITY_RUN="release 3.0's final layout (6_final.def sha256 $$(sha256sum $(COMPACT_CHECK_DEF) | cut -c1-16))"
+	  ROUTING_DENSITY_RUN="release 3.2's final layout of commit 6a50fea, run 52 (6_final.def sha256 $$(sha256sum $(CRESPIN_DENSITY_DEF) | cut -c1-16))"
 
 # Routing density of release 3.2's routed nets, and the layer RC that the technology set-up derives from it
 # The set-up reads the density table beside its own script, so a copy of the script runs beside the table of this
-# layout. The flow itself reads the set-up built on release 3.0's density (build/compact_respin/tech/layer_rc.tcl), and
+# layout. The flow itself reads the set-up built on run 52's density (build/compact_respin/tech/layer_rc.tcl), and
 # the capacitance of both is listed side by side.
 CRESPIN_LAYER_RC_DIR = $(CRESPIN_CHECKS_DIR)/layer_rc
 CRESPIN_LAYER_RC = $(CRESPIN_LAYER_RC_DIR)/layer_rc.tcl
