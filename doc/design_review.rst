@@ -792,7 +792,7 @@ all of them.
        parked entry selected in the next cycle.
      - serious
      - As J1, and rename parks an instruction that is not parked and must
-       wait on a broadcast while any entry is parked.
+       wait on a broadcast while a parked entry could be selected (J9).
      - ``starve_waiting`` at ``COLLECTORS`` 8 and 5, and ``starve_park``,
        which fails with the park rule taken out
    * - J4
@@ -821,8 +821,9 @@ all of them.
      - serious
      - Each release's check judges its flow's own layer RC and checks that
        the stage logs read it. Release 3.2's set-up takes the routing density
-       of release 3.0's final layout, which has its outline, bands and
-       netlist. Releases 3.0 and 1.3 pass on their own values.
+       of its own layout of run 52, which has its outline, bands and netlist
+       but for the park rule (J12). Releases 3.0 and 1.3 pass on their own
+       values.
      - ``compact-respin-rc-correlation``, ``compact-rc-correlation``,
        ``respin-rc-correlation``, ``compact-respin-flow-layer-rc`` and its
        self-test
@@ -846,3 +847,73 @@ all of them.
      - Release 3.2 pads the north band's cells by 3 sites on each side
        instead of 2.
      - ``compact-respin-band-bars``
+
+Release 3.2, the park rule and the select bound
+-----------------------------------------------
+
+After the second layout of release 3.2, its park rule and the bound of
+Dispatch order were read again against the Writeback port figures and the
+warp order of issue select (J9 to J11). J12 came up in the first layout of
+the mended netlist. The Heathfield-OC specification, sections "Rename cancel"
+and "Issue select", holds the fix and the bound, and release 3.2 is laid out
+again with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - J9
+     - A load of warp 5 is parked and then held at the memory limit while
+       no collector waits on a broadcast. A reader of warp 0 accepted in
+       cycle a, whose source's result is at the writeback port in cycle
+       n = a+3, is parked in rename because an entry is parked, renamed
+       two cycles later and on the dispatch port in n+6, although nothing
+       contends with it.
+     - serious
+     - Rename parks a broadcast wait only while a parked entry could be
+       selected but for the waiting limit, counting the collector and
+       result entries that rename would take as free.
+     - ``park_blocked`` at ``COLLECTORS`` 8 and 5, which fails on the rule of
+       release 3.2's second layout (tests/fairness/park_rule_any_parked.sed
+       in ``make fairness-bench-selftest``)
+   * - J10
+     - The documents gave the bound of issue select for one instruction,
+       but each rename of another instruction of its warp moves the warp
+       behind every other. A writer of warp 0 that waits for a result entry
+       while younger instructions of its warp are renamed is passed again
+       after each of those renames, so it can wait for more than eight
+       cycles with a free entry.
+     - minor
+     - The bound is stated for a warp, and an instruction's count starts
+       again at each rename of another instruction of its warp.
+     - ``make fairness-select-order-proof``, which proves the bound for a
+       warp
+   * - J11
+     - A parked instruction with a destination is eligible only in a cycle
+       in which a waiting collector and a result entry (for a load, a
+       memory result entry) are both free. Traffic that frees the two in
+       different cycles, with other warps ready to take each, passes it
+       without end. Found by reading the eligibility rules, not by a run.
+     - serious
+     - None in release 3.2. The interface states the case under Dispatch
+       order.
+     - no run
+   * - J12
+     - The first layout of the mended netlist, on the set-up of release
+       3.0's routing density, left 3 gcell edges over capacity at global
+       route (1 after repair), on M4 and M6 inside the east edge of bank 1's
+       second macro, where bank read data and buffered select nets cross the
+       macro. A trial with the cells between the macro rows padded by one
+       more site routed, but put the flow's M5 capacitance 9.4% over
+       extraction and the slack correlation at 66.1 ps, over its 58.8 ps bar.
+     - minor
+     - Release 3.2's technology set-up takes the routing density of its
+       layout of run 52, the same outline, bands and netlist but for the
+       park rule.
+     - the flow's congestion check at global route, ``compact-respin-rc-correlation``,
+       ``compact-respin-slack-correlation`` and ``compact-respin-band-bars``

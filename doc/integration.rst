@@ -1217,9 +1217,11 @@ What stays as release 3.0
 
 The ports, packets and rules for decode are release 2.1's: drive bits 10 and
 11 of every configuration packet to 0 unless you want the in-order debug mode
-or the dispatch throttle. Only the order in which waiting instructions of
-different warps are dispatched changes, within the guarantees of Dispatch
-order. The die (192.78 um by 96.39
+or the dispatch throttle. Only the order and cycle of dispatch change for
+instructions that contend for a collector, a waiting collector or a result
+entry, within the guarantees of Dispatch order. An instruction that nothing
+contends with is dispatched in the cycle that release 3.0 gives, such as n+3
+and n+5 after a result (Writeback port). The die (192.78 um by 96.39
 um), the core, every signal pin shape, the pin order and the M9 supply
 straps (VSS at x 1.648 um plus multiples of 3.0 um from the core's west
 edge, VDD 1.5 um from them) are release 3.0's, so a floorplan, routing over

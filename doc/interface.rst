@@ -213,13 +213,20 @@ Instructions are dispatched out of program order, with these guarantees:
 * Every operand is the value that program order gives.
 * Under any traffic, a waiting instruction is dispatched within a bounded
   number of cycles once its operands are ready. Issue select serves the warps
-  least recently renamed first, so an instruction that can issue is renamed
-  in one of the first eight cycles in which it can, not counting a cycle whose
-  select rename cancels. An instruction that waits for a free result entry, a
+  least recently renamed first, so a warp that can issue is renamed in one of
+  the first eight cycles in which it can, not counting a cycle whose select
+  rename cancels. An instruction's count starts again at each rename of
+  another instruction of its warp, which the warp's four issue buffer entries
+  and its tag span limit. An instruction that waits for a free result entry, a
   memory result entry or a waiting collector can issue in every cycle in which
   one is free. Dispatch select grants the oldest ready collector, so with its
   operands in its collector the instruction is dispatched after at most
-  ``COLLECTORS`` - 1 others.
+  ``COLLECTORS`` - 1 others. One case has no bound: an instruction with a
+  destination that was cancelled at the waiting limit stays parked, so it can
+  issue only in a cycle in which a waiting collector and a result entry (for
+  a load, a memory result entry) are both free. Traffic that frees the two in
+  different cycles, with other warps ready to take each, can pass it without
+  end.
 
 Releases 1.0 to 3.1 serve the warps round robin instead, and there the
 bounded wait does not hold. An instruction that waits for one of these units

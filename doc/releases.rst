@@ -1289,14 +1289,15 @@ The die (192.78 by 96.39 um), core, rows, signal pin shapes, pin order, macro
 places and M9 straps are release 3.0's, and so are the band plan, the
 placement density, the clock plan, the spares and the utilization rule. Issue
 select serves the warps least recently renamed first and rename parks a
-broadcast wait while another entry is parked, so an instruction that waits
-for a result entry, a memory result entry or a waiting collector takes one
-within a bound (the Heathfield-OC interface, Dispatch order). Every supply
+broadcast wait while a parked entry could be selected for the waiting
+collector, so an instruction that waits for a result entry, a memory result
+entry or a waiting collector takes one within a bound (the Heathfield-OC
+interface, Dispatch order, which gives the one case without a bound). Every supply
 row of every macro meets at least two via stacks of its own net, no M8 strap
 lies over either macro, and the pin-edge rule leaves out the V4 cut and M4
 pad of the 88 stacks beside lane pair 3's pin edges. The constraints derate
 the macros' setup and hold check values too, the technology set-up takes
-release 3.0's routed density, global routing keeps 10% of M6 for detailed
+the routed density of release 3.2's layout of run 52, global routing keeps 10% of M6 for detailed
 routing, and the north band's cells are padded by 3 sites. The
 Heathfield-OC specification, section "Release 3.2: the compact derivative
 with the complete macro grid", gives each of these with its reason.
@@ -1436,8 +1437,7 @@ Target                                      Result
 ``make fairness-select-order-proof``        the warp order and the bound by k-induction
 ``make fairness-memory-limit-proof``        the memory limit on the fairness select
 ``make compact-respin-macro-checks``        the macros' check values in both timers
-``make compact-respin-density-table``       release 3.0's routing density for the
-                                            set-up
+``make compact-respin-density-table``       run 52's routing density for the set-up
 ``make compact-respin-plan``                the plan's grid rebuilds on release 3.0's
                                             database: rows, tracks, drop, deck
 ``make compact-respin-plan-stage``          both M8 designs on the grid stage

@@ -124,9 +124,17 @@ is parked, and a parked entry is eligible only while fewer than
 ``COLLECTORS`` - 4 collectors wait on a broadcast. Younger independent entries
 of its warp pass it meanwhile. From release 3.2 on, rename also parks an
 instruction that is not parked and has a source that must wait on a
-broadcast while any entry is parked. An instruction selected in the cycle
-before a waiting collector frees would otherwise take it ahead of the parked
-entry that is selected in the next cycle.
+broadcast while a parked entry could be selected but for the waiting limit.
+Such an entry is valid, not in rename and without a dependence bit, it meets
+the memory and destination rules of Issue select, and a collector is free
+and, for a destination, a result entry (for a load, also a memory result
+entry). Here the collector and result entries that the instruction in rename
+would take count as free. An instruction selected in the cycle before a
+waiting collector frees would otherwise take it ahead of the parked entry
+that is selected in the next cycle. A parked entry that cannot issue, for
+example a load held at the memory limit, holds back no other instruction, so
+an instruction that nothing contends with keeps the cycles of the Writeback
+port in the interface document.
 
 Units
 -----
@@ -214,9 +222,16 @@ staying a strict total order and a grant in every cycle with an eligible
 entry. A cover trace reaches a warp passed seven times.
 
 The result and memory counts are exact, and the park rule of Rename cancel
-keeps a freed waiting collector for the parked entries, so an entry that waits
-for one of these units is eligible in every cycle in which one is free. It
-then takes one within eight such cycles. In releases 1.0 to 3.1 the warps are
+keeps a freed waiting collector for a parked entry that could be selected, so
+an entry that waits for one of these units is eligible in every cycle in which
+one is free. Its warp is then renamed within eight such cycles. Within the
+warp the oldest eligible entry is chosen, so each rename of another
+instruction of the warp starts the entry's count again. The warp's four
+entries and its tag span limit how often that happens. A parked entry with a
+destination waits for two units at once and is eligible only in a cycle in
+which both are free. No rule keeps a freed result entry for it, so traffic
+that frees the two units in different cycles can pass it without end, and no
+run of the testbench covers this case. In releases 1.0 to 3.1 the warps are
 served round robin, starting after the warp that issued last, and the pointer
 moves on at every select, including one that rename cancels. There such an
 entry competes only in the cycles in which a unit is free, and it can starve.
@@ -2301,15 +2316,17 @@ early derate. ``make compact-respin-macro-checks`` reads these values from a
 timing report at a bank macro's and the payload macro's write data in both
 timers.
 
-The technology set-up reads the routing density of release 3.0's final
-layout (tech/compact_respin/routing_density.txt, written by ``make
-compact-respin-density-table``), which has release 3.2's outline, bands and
-netlist size. Release 1.0's density, which the other releases read, put the
-M7 capacitance 10.3% under extraction of release 3.2's first layout, because
-the compact outline routes denser (M7 track use 7.4% against 5.6%, and 16% of
-its wire beside a neighbour on the next track against 10%). The layer RC
-check judges the values that the flow read, and checks that the logs of
-placement, clock tree and global route name that file.
+The technology set-up reads the routing density of release 3.2's layout of
+commit 6a50fea, run 52 (tech/compact_respin/routing_density.txt, written by
+``make compact-respin-density-table`` from that commit's final DEF, which the
+target holds to its checksum). That layout has release 3.2's outline, bands
+and netlist but for the park rule, so its density is the nearest to the
+layout's own. Release 1.0's density, which the other releases read, put the M7
+capacitance 10.3% under extraction of release 3.2's first layout, because the
+compact outline routes denser (M7 track use 7.4% against 5.6%, and 16% of its
+wire beside a neighbour on the next track against 10%). The layer RC check
+judges the values that the flow read, and checks that the logs of placement,
+clock tree and global route name that file.
 
 The first layouts of the fairness netlist needed two routing settings:
 
