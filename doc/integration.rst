@@ -1209,7 +1209,7 @@ Release 3.2 replaces release 3.0 (and release 3.1) with a new layout of the
 same function, whose issue select also meets the bounded wait of the
 Heathfield-OC interface (Dispatch order). The Heathfield-OC specification,
 section "Release 3.2: the compact derivative with the complete macro grid",
-gives the macro grid and the other changes, and run 52 gives every figure
+gives the macro grid and the other changes, and run 53 gives every figure
 below.
 
 What stays as release 3.0
@@ -1243,34 +1243,32 @@ macros the grid has no M8 strap; M8 there holds only the pads of the via
 stacks. The abstract still obstructs M1 to M8 over the whole block, so
 nothing changes for routing above it.
 
-The clock tree is built as release 3.0's, and its insertion delay is about 7
-ps shorter:
+The clock tree is built as release 3.0's, and its mean insertion delay is
+about 1 ps longer:
 
 ==============================================  ===================  ===================
 Figure (ps)                                     SS                   FF
 ==============================================  ===================  ===================
-Register insertion delay, least, mean, most     263.3, 268.1, 274.8  154.2, 159.9, 166.9
-Macro clock pins, least to most                 289.8 to 297.5       169.4 to 176.2
-Spread over all registers                       11.5                 12.7
-Port registers (1,410), largest offset from     6.4                  6.2
-the mean
-Sign-off's mean clock arrival at the registers  268.1                160.4
-Sign-off's skew of the port registers           6.6 (limit 58.8)     not reported
+Register insertion delay, least, mean, most     269.0, 275.6, 295.8  157.3, 164.2, 176.7
+Macro clock pins, least to most                 288.5 to 295.9       167.1 to 176.8
+Port registers (1,405), spread                  14.4                 15.0
+Sign-off's mean clock arrival at the registers  275.8                164.7
+Sign-off's skew of the port registers           8.2 (limit 58.8)     not reported
 ==============================================  ===================  ===================
 
 Let your tree builder treat the ``clk`` pin of each copy as a sink with a
-mean insertion delay of 268.1 ps at SS and 159.9 ps at FF, against release
+mean insertion delay of 275.6 ps at SS and 164.2 ps at FF, against release
 3.0's 274.8 ps and 162.8 ps.
 
 ===================================  ===============  ===============  =====
 Figure                               Release 3.2      Release 3.0,     Limit
                                                       run 39
 ===================================  ===============  ===============  =====
-Setup slack at SS, ``func``          +144.6 ps        +145.9 ps
-Hold slack at FF                     +12.7 ps         +10.7 ps
-Power of the workload at TT          100.7 mW         100.4 mW
+Setup slack at SS, ``func``          +142.8 ps        +145.9 ps
+Hold slack at FF                     +14.6 ps         +10.7 ps
+Power of the workload at TT          100.3 mW         100.4 mW
 Leakage at TT                        1.17 mW          1.17 mW
-Static drop                          0.976%, 6.83 mV  0.98%, 6.8 mV    2%
+Static drop                          0.978%, 6.85 mV  0.98%, 6.8 mV    2%
 ===================================  ===============  ===============  =====
 
 The worst drop on both rails still lies at the payload macro. The bank

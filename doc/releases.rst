@@ -1302,18 +1302,21 @@ routing, and the north band's cells are padded by 3 sites. The
 Heathfield-OC specification, section "Release 3.2: the compact derivative
 with the complete macro grid", gives each of these with its reason.
 
-Release 3.2 is commit 6a50fea. A clean checkout of it ran ``make respin-3.2
-SIGNOFF_FLAGS="--record -j 8"`` with 8 threads and an empty home (run 52).
+Release 3.2 is commit 5b35d15. A clean checkout of it ran ``make respin-3.2
+SIGNOFF_FLAGS="--record -j 8"`` with 8 threads and an empty home (run 53).
 That run rebuilt release 3.0 to its recorded checksum, and release 3.2's
 final DEF came out byte-identical to the record, which the development build
-at 8 threads and a clean build at 4 threads gave alike (run 50). The sign-off command ended SIGNOFF PASS at
-``heathfield_compact_respin``, and so did its release bars, with no row of
-this level in ``signoff/pending``.
+at 8 threads and a trial build at 4 threads gave alike. The sign-off command
+ended SIGNOFF PASS at ``heathfield_compact_respin``, and so did its release
+bars, with no row of this level in ``signoff/pending``.
 
-Release 3.2's first layout, without the fairness patches and with release
-1.0's constraints and set-up, is commit 2a69309 (run 49), which ``make
-respin-3.2`` rebuilds from a clean checkout of that commit. It keeps the
-round-robin fault of issue select and is replaced by this layout.
+Release 3.2's earlier layouts are rebuilt by ``make respin-3.2`` from a clean
+checkout of their commits and are replaced by this layout. Commit 2a69309
+(run 49), without the fairness patches and with release 1.0's constraints
+and set-up, keeps the round-robin fault of issue select. Commit 6a50fea (run
+52) parks a broadcast wait while any entry is parked, so a dependent that
+nothing contends with can reach the dispatch port in n+6 after its source's
+result. Its final DEF is the input of ``make compact-respin-density-table``.
 
 .. image:: images/compact_respin.png
    :width: 600
@@ -1336,61 +1339,69 @@ the scattered red squares are the signal wiring's V4 cuts.
 Targets of release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure is run 52's unless another run is named. Release 3.2 is held to
+Every figure is run 53's unless another run is named. Release 3.2 is held to
 release 3.0's limits and utilization rule, and to release 2.0's clock and
 spare targets.
 
 ==============================  ====================  =============================
-Target                          Limit                 Release 3.2 (run 52)
+Target                          Limit                 Release 3.2 (run 53)
 ==============================  ====================  =============================
-Setup slack at SS, func         0                     +144.6 ps
-Hold slack at FF, func / shift  0                     +12.7 / +12.7 ps
-Shift mode setup at SS          0 at 10 ns            +6479.3 ps
+Setup slack at SS, func         0                     +142.8 ps
+Hold slack at FF, func / shift  0                     +14.6 / +14.6 ps
+Shift mode setup at SS          0 at 10 ns            +6511.0 ps
 Macro check values              10% derate            55 ps setup and hold at SS
                                                       and FF, both modes (make
                                                       compact-respin-macro-checks)
-Mean insertion, port spread     300 ps, 30 ps         268.1 ps, 10.2 ps
-Latency below common point      reported              156.1 ps (3.0: 169.1 ps,
-                                                      1.3: 166.0 ps)
-Spare cells                     about 1%, 25 um       448 in 32 groups (1.09%),
-                                                      worst cell 19.04 um away
+Mean insertion, port spread     300 ps, 30 ps         275.6 ps, 14.4 ps
+Latency below common point      reported              163.8 ps (3.0: 169.1 ps)
+Spare cells                     about 1%, 25 um       448 in 32 groups (1.08%),
+                                                      worst cell 19.14 um away
 Die area                        18,650 um2            18,582 um2 (3.0's outline)
-Cells                           67,000                41,235 placed, 33,686
+Cells                           67,000                41,383 placed, 33,953
                                                       synthesized
-Utilization                     53% start, 56%        55.0% placed, 56.5% final
+Utilization                     53% start, 56%        55.1% placed, 56.5% final
                                 placed, 58% final     without fill
 SLVT share                      at most 25%           0%
-Static IR drop per rail         at most 2%            0.976% (6.83 mV)
+Static IR drop per rail         at most 2%            0.978% (6.85 mV)
 Macro supply rows               2 stacks of own net   726 of 726 rows
-Band congestion at global       north 90%, middle     north 81%, middle 90%, south
-route                           and south 95%, no     83%, no edge over capacity
+Band congestion at global       north 90%, middle     north 83%, middle 87%, south
+route                           and south 95%, no     82%, no edge over capacity
                                 edge over capacity
-Layer RC, M2 to M7              10% of median         R 1.2%, C 6.7% at most (M2),
+Layer RC, M2 to M7              10% of median         R 1.3%, C 7.0% at most (M2),
                                                       the flow's own values
-Estimated vs extracted slack    5% of period          42.2 ps (3.6%)
-Stage margins                   59, 47, 35 ps         98.0, 142.3, 131.2 ps
-Starvation runs and proofs      bounded wait          pass (run 50, 52)
-DRC draws                       93.5% of 200 windows  187 of 200 (93.5%), no
+Estimated vs extracted slack    5% of period          45.2 ps (3.8%)
+Stage margins                   59, 47, 35 ps         118.6, 142.1, 132.2 ps
+Starvation, park and cancel     bounded wait, n+3     pass at COLLECTORS 8 and 5
+runs, proofs                    and n+5               (.ci/run on 5b35d15), and in
+                                                      sign-off's bench
+DRC draws                       93.5% of 200 windows  188 of 200 (94.0%), no
                                                       judged violation
-DRC, macro, pin-edge and        no marker beyond the  none in 70 windows; 4
-                                                      ACTIVE.LUP.1 markers at the
-                                                      cut edge of windows 196 and
-                                                      197 gone with a 31 um halo
-undrawn windows                 stock rules
-Timing views, Liberty check     0 misses              0 misses, 9,672 arcs a view
+DRC, macro, pin-edge and        no marker beyond the  none in 68 windows; 2
+undrawn windows                 stock rules           ACTIVE.LUP.1 markers at the
+                                                      cut edge of window 196 gone
+                                                      with a 31 um halo
+Timing views, Liberty check     0 misses              0 misses
 Coverage, lines and branches    90%                   100%, 100%
-Mutants, all and control        85%, 70%              29 of 30, 8 of 10
-Workload power at TT            none                  100.7 mW, 1.17 mW leakage
+Mutants, all and control        85%, 70%              29 of 30, 15 of 20
+Workload power at TT            none                  100.3 mW, 1.17 mW leakage
 ==============================  ====================  =============================
 
 Closed, open and not checked in release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* An instruction that waits for a result entry, a memory result entry or a
-  waiting collector is renamed within eight of the cycles in which it can
-  issue (``make fairness-select-order-proof``), and the five starvation runs
-  pass at ``COLLECTORS`` 8 and 5. Every other release keeps round robin and
-  starves in the same runs.
+* A warp that can issue is renamed within eight of the cycles in which it
+  can (``make fairness-select-order-proof``), and an instruction's count
+  starts again at each rename of another instruction of its warp. The three
+  starvation runs, ``starve_park`` and ``starve_cancel`` pass at
+  ``COLLECTORS`` 8 and 5. Every other release keeps round robin and starves
+  in the same runs.
+* A parked instruction with a destination needs a waiting collector and a
+  result entry in the same cycle, and traffic that frees the two in
+  different cycles can pass it without end. This was found by reading the
+  rules; no run covers it, and no release fixes it.
+* Rename holds back a broadcast wait only while a parked entry could be
+  selected, so a dependent that nothing contends with reaches the dispatch
+  port in n+3 or n+5 (``park_blocked`` at ``COLLECTORS`` 8 and 5).
 * The macros' setup and hold check values carry the 10% derate of their
   typical-only view, at SS and FF in both modes.
 * The layer RC check judges the values that placement, clock tree and global
@@ -1401,21 +1412,25 @@ Closed, open and not checked in release 3.2
 * There is no M8 strap over the macros, so the effect of the missing M8 ties
   is not measured; the drop estimate and sign-off feed each net along its M9
   straps.
-* Mutant 13 survives, equivalent under an invariant of the alias table. Two
-  control mutants survive the twelve runs of the design's bench, which bind
-  the mutant count. Mutant 97 holds the parked bit of the rename register at
-  0; ``starve_park`` and ``starve_cancel`` catch the same edit (``make
-  fairness-bench-selftest``), but sign-off does not count them for mutants.
-  Mutant 100 holds the alias table's memory count compare true when rename
-  holds no load, so a load at the limit is selected and rename cancels it;
-  ``make fairness-memory-limit-proof-selftest`` fails on the same edit.
+* Mutant 13 survives, equivalent under an invariant of the alias table.
+  Three control mutants survive the twelve runs of the design's bench, which
+  bind the mutant count. Mutant 97 holds the parked bit of the rename
+  register at 0; ``starve_park`` and ``starve_cancel`` catch the same edit
+  (``make fairness-bench-selftest``), but sign-off does not count them for
+  mutants. Mutant 98 holds ``rename_valid`` at 1 in the in-rename term of the
+  park rule's ready entries; it is equivalent, because the park rule acts
+  only through ``rename_go`` and ``rename_park``, which both take
+  ``rename_valid``. Mutant 101 holds the alias table's memory count compare
+  true when rename holds no load, so a load at the limit is selected and
+  rename cancels it; ``make fairness-memory-limit-proof-selftest`` fails on
+  the same edit.
 * The payload macro's rows meet exactly two stacks each and have no spare
   crossing. It remains the block's worst drop point (0.946% in the router's
   estimate).
 * The macros have only a typical timing view, so every timing, power and
   drop figure that includes them is an estimate.
-* Hold-buffer causes are counted per class (scan 379, macro 193, port
-  registers 816, other 367), not traced path by path.
+* Hold-buffer causes are counted per class (scan 389, macro 193, port
+  registers 878, other 351), not traced path by path.
 * The testbench ran in Verilator at ``COLLECTORS`` 8 only, as sign-off runs
   it; ``COLLECTORS`` 5 ran in the simulator only.
 

@@ -630,3 +630,48 @@ run that did not reach sign-off's timing.
      - 0
      - 7,373 (sign-off's count)
      - 52
+   * - Release 3.2 with the mended park rule, set-up on release 3.0's routing density
+     - global route (stopped)
+     - -
+     - -
+     - -
+     - 3 (1 after repair)
+     - -
+     - -
+     - 53
+   * - The same with the cells between the macro rows padded by one more site (trial)
+     - route
+     - +163.5 route
+     - 0
+     - - / +13.8 route
+     - 0
+     - 0
+     - -
+     - 53
+   * - The same with no M6 adjustment (trial)
+     - route
+     - +131.0 route
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - 53
+   * - The same on a set-up from run 52's routing density (trial, then the development build)
+     - route
+     - +137.9 route
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - 53
+   * - Release 3.2 with the mended park rule from a clean checkout of 5b35d15, with its release bars
+     - SIGNOFF PASS and release bars at ``heathfield_compact_respin``
+     - +142.8
+     - 0
+     - 40.9 / 14.6
+     - 0
+     - 0
+     - 7,363 (sign-off's count)
+     - 53
