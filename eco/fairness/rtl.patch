@@ -82,7 +82,18 @@ diff -ru a/rtl/heathfield.sv b/rtl/heathfield.sv
    logic                                      waiting_room;
    logic [WARPS-1:0]                          warp_in_collector;
    logic [WARPS-1:0]                          warp_bank_wait;
-@@ -209,6 +214,11 @@
+@@ -187,6 +192,10 @@
+     .rename_free(rename_go),
+     .rename_park(rename_park),
+     .rename_entry(rename_entry),
++    .rename_source_pending(source_pending),
++    .bank_write(bank_write),
++    .bank_write_bank(bank_write_bank),
++    .bank_write_row(bank_write_row),
+     .payload_read(payload_read),
+     .payload_entry(payload_entry),
+     .payload_data(payload_data)
+@@ -209,6 +218,11 @@
      .entry_blocked(entry_blocked)
    );
  
@@ -94,7 +105,7 @@ diff -ru a/rtl/heathfield.sv b/rtl/heathfield.sv
    // Issue select and rename register
    issue_select u_select (
      .clock(clock),
-@@ -229,9 +239,14 @@
+@@ -229,9 +243,14 @@
      .waiting_room(waiting_room),
      .result_room(result_room),
      .load_room(load_room),
@@ -109,7 +120,7 @@ diff -ru a/rtl/heathfield.sv b/rtl/heathfield.sv
      .payload_read(payload_read),
      .payload_entry(payload_entry),
      .rename_valid(rename_valid),
-@@ -242,6 +257,7 @@
+@@ -242,6 +261,7 @@
      .rename_dst(rename_dst),
      .rename_dst_bank(rename_dst_bank),
      .rename_memory(rename_memory),
@@ -117,7 +128,7 @@ diff -ru a/rtl/heathfield.sv b/rtl/heathfield.sv
      .rename_source_valid(rename_source_valid),
      .rename_source(rename_source),
      .rename_source_bank(rename_source_bank),
-@@ -302,9 +318,12 @@
+@@ -302,9 +322,12 @@
      .result_available(result_available),
      .load_available(load_available),
      .payload_data(payload_data),
@@ -130,6 +141,86 @@ diff -ru a/rtl/heathfield.sv b/rtl/heathfield.sv
      .waiting_room(waiting_room),
      .warp_in_collector(warp_in_collector),
      .warp_bank_wait(warp_bank_wait),
+diff -ru a/rtl/issue_buffer.sv b/rtl/issue_buffer.sv
+--- a/rtl/issue_buffer.sv
++++ b/rtl/issue_buffer.sv
+@@ -31,6 +31,12 @@
+   input  logic                   rename_free,
+   input  logic                   rename_park,
+   input  logic [ENTRY_BITS-1:0]  rename_entry,
++  input  logic [SOURCES-1:0]     rename_source_pending,
++
++  // Bank write of a broadcast result
++  input  logic                   bank_write,
++  input  logic                   bank_write_bank,
++  input  logic [ROW_BITS-1:0]    bank_write_row,
+ 
+   // Payload store
+   input  logic                    payload_read,
+@@ -47,6 +53,9 @@
+   logic [ENTRIES-1:0]      free_onehot;
+   logic [ENTRIES-1:0]      park_onehot;
+   logic [ENTRIES-1:0]      remaining;
++  logic [ENTRIES-1:0][SOURCES-1:0] source_waiting;
++  logic [ENTRIES-1:0][SOURCES-1:0] source_written;
++  logic [ENTRIES-1:0][SOURCES-1:0] waiting_next;
+ 
+   assign packet_warp = packet_data[PACKET_WARP +: WARP_BITS];
+ 
+@@ -88,24 +97,49 @@
+   // An entry freed in this cycle gets no age bit from the new entry
+   assign remaining = entry_valid & ~free_onehot;
+ 
++  // Match the bank write against the sources that a parked entry waits for
++  // The bank row holds the warp and register pair and the bank the register within the pair, so the match needs no
++  // tag. The write comes only from the latest writer, which a parked entry's producer stays until the entry is renamed.
++  always_comb begin
++    for (int e = 0; e < ENTRIES; e++) begin
++      for (int s = 0; s < SOURCES; s++) begin
++        source_written[e][s] = bank_write && bank_write_bank == entry_source_bank[e][s] &&
++                               bank_write_row == row_of(WARP_BITS'(e / WARP_ENTRIES), entry_source[e][s][REG_BITS-1:1]);
++      end
++    end
++  end
++
++  // Park with the sources pending at rename, and leave the park when the last of them is written
++  always_comb begin
++    for (int e = 0; e < ENTRIES; e++) begin
++      if (write_onehot[e] || free_onehot[e]) begin
++        waiting_next[e] = '0;
++      end else if (park_onehot[e]) begin
++        waiting_next[e] = rename_source_pending;
++      end else begin
++        waiting_next[e] = source_waiting[e] & ~source_written[e];
++      end
++    end
++  end
++
+   // Valid, parked and age bits
+   always_ff @(posedge clock) begin
+     if (reset) begin
+       entry_valid <= '0;
+       entry_parked <= '0;
++      source_waiting <= '0;
+       entry_older <= '0;
+     end else begin
+       for (int e = 0; e < ENTRIES; e++) begin
++        // Keep the parked bit in a flop of its own, to keep the OR out of issue select
++        entry_parked[e] <= waiting_next[e] != '0;
++        source_waiting[e] <= waiting_next[e];
+         if (write_onehot[e]) begin
+           entry_valid[e] <= 1'b1;
+-          entry_parked[e] <= 1'b0;
+           entry_older[e] <= remaining[(e / WARP_ENTRIES) * WARP_ENTRIES +: WARP_ENTRIES];
+         end else begin
+           if (free_onehot[e]) begin
+             entry_valid[e] <= 1'b0;
+-            entry_parked[e] <= 1'b0;
+-          end else if (park_onehot[e]) begin
+-            entry_parked[e] <= 1'b1;
+           end
+           entry_older[e] <= entry_older[e] & remaining[(e / WARP_ENTRIES) * WARP_ENTRIES +: WARP_ENTRIES];
+         end
 diff -ru a/rtl/issue_select.sv b/rtl/issue_select.sv
 --- a/rtl/issue_select.sv
 +++ b/rtl/issue_select.sv
