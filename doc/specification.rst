@@ -937,6 +937,15 @@ park_blocked      a load of warp 5 parked and then held by the memory limit,
                   reach the port by n+3 when renamed by n and seven cycles
                   after its acceptance otherwise, and the load by n+6 after
                   the first memory result returns
+park_writer       writers of warps 1 to 7 keeping all 32 result entries in
+(release 3.2)     use and readers of their held results in every waiting
+                  collector, with one more parked, while the lanes return
+                  the oldest held result every 16 cycles, beside a writer of
+                  warp 0 parked at the waiting limit on a held result that
+                  returns first or in its turn. The writer must reach the
+                  port within 8 x 16 + ``COLLECTORS`` + 6 cycles of that
+                  result, and within 32 + 8 + ``COLLECTORS`` + 6 cycles of
+                  the other warps stopping if it has not gone by then
 ================  ============================================================
 
 The first three starvation runs check every instruction, not only warp 0's,

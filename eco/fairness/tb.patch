@@ -11,7 +11,7 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
    timeunit 1ns;
    timeprecision 1ps;
  
-@@ -2948,6 +2950,665 @@
+@@ -2948,6 +2950,924 @@
      send_throttle(0);
    endtask
  
@@ -674,10 +674,269 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +    $display("FIGURE park_blocked_worst_late_cycles %0d", worst_late);
 +  endtask
 +
++  // The lanes of the parked writer run return the oldest held result once
++  // every 16 cycles.
++  localparam int HELD_RETURN_CYCLES = 16;
++  localparam int PARK_WRITER_TRIES = 4;
++
++  heathfield_instruction turn_writers[$];
++  heathfield_instruction held_readers[$];
++  heathfield_instruction held_reader_sources[$];
++  int writer_turn[WARPS];
++  int reader_turn = 0;
++
++  // Sends a writer without sources of r16 to r23 in turn and holds its
++  // result.
++  function automatic heathfield_instruction send_turn_writer(int warp);
++    heathfield_instruction writer;
++    writer = add(warp, 16 + writer_turn[warp] % 8, -1, -1, -1, 0, 1);
++    writer_turn[warp]++;
++    hold_result(writer);
++    turn_writers.push_back(writer);
++    return writer;
++  endfunction
++
++  function automatic bit writer_waiting(int warp);
++    foreach (turn_writers[i]) begin
++      if (turn_writers[i].warp == warp && !turn_writers[i].dispatched) return 1;
++    end
++    return 0;
++  endfunction
++
++  function automatic int readers_waiting(int warp = -1);
++    int count;
++    count = 0;
++    foreach (held_readers[i]) begin
++      if (!held_readers[i].dispatched && (warp < 0 || held_readers[i].warp == warp)) count++;
++    end
++    return count;
++  endfunction
++
++  function automatic heathfield_instruction newest_held(int warp);
++    heathfield_instruction newest;
++    newest = null;
++    foreach (turn_writers[i]) begin
++      if (turn_writers[i].warp == warp && turn_writers[i].dispatched && turn_writers[i].latency < 0 &&
++          (newest == null || turn_writers[i].dispatch_cycle > newest.dispatch_cycle)) begin
++        newest = turn_writers[i];
++      end
++    end
++    return newest;
++  endfunction
++
++  function automatic void release_oldest_held();
++    heathfield_instruction oldest;
++    oldest = null;
++    foreach (turn_writers[i]) begin
++      if (turn_writers[i].dispatched && turn_writers[i].latency < 0 &&
++          (oldest == null || turn_writers[i].dispatch_cycle < oldest.dispatch_cycle)) begin
++        oldest = turn_writers[i];
++      end
++    end
++    if (oldest != null) release_result(oldest);
++  endfunction
++
++  // Sends a reader of the newest held result of the next warp from 1 to 7
++  // that has no reader waiting.
++  function automatic heathfield_instruction send_held_reader();
++    heathfield_instruction source;
++    heathfield_instruction reader;
++    int w;
++    for (int i = 0; i < WARPS - 1; i++) begin
++      w = 1 + (reader_turn + i) % (WARPS - 1);
++      source = newest_held(w);
++      if (source != null && readers_waiting(w) == 0) begin
++        reader = add(w, -1, source.dst, -1, -1);
++        held_readers.push_back(reader);
++        held_reader_sources.push_back(source);
++        reader_turn = w;
++        return reader;
++      end
++    end
++    return null;
++  endfunction
++
++  // One cycle of the held traffic. From cycle returns_from a held result
++  // goes back every 16 cycles, the first one first if it is given. With
++  // senders on, each warp from 1 to 7 keeps a writer waiting, and a new
++  // reader follows each reader that leaves.
++  task automatic held_traffic_step(longint returns_from, bit senders, heathfield_instruction first = null);
++    if (cycle >= returns_from && (cycle - returns_from) % HELD_RETURN_CYCLES == 0) begin
++      if (first != null && first.latency < 0) release_result(first);
++      else release_oldest_held();
++    end
++    if (senders) begin
++      for (int w = 1; w < WARPS; w++) begin
++        if (!writer_waiting(w)) void'(send_turn_writer(w));
++      end
++      if (readers_waiting() < COLLECTORS - 3) void'(send_held_reader());
++    end
++    tick();
++  endtask
++
++  // One try of the parked writer run. Writers of warps 1 to 7 fill every
++  // result entry, and readers of their newest held results fill the waiting
++  // collectors and park one more. Three returns free result entries, the
++  // producer (warp 0, r4) takes one, and the victim (warp 0, r20 from r4)
++  // parks at the waiting limit. New writers take the other two, and the
++  // held traffic runs until the victim is on the port or misses the bound.
++  // The producer's result goes back first or in its turn.
++  task automatic park_writer_try(string what, bit producer_first, int drain_bound, inout int most_passes,
++                                 inout int worst_drain);
++    heathfield_instruction producer;
++    heathfield_instruction victim;
++    heathfield_instruction reader;
++    longint returns_from;
++    longint stop;
++    int results_at_return;
++    int passes;
++    bit sources_held;
++    watched.delete();
++    try_starved = 0;
++    foreach (last_writer[w, r]) last_writer[w][r] = null;
++    turn_writers.delete();
++    held_readers.delete();
++    held_reader_sources.delete();
++    foreach (writer_turn[w]) writer_turn[w] = 0;
++    reader_turn = 0;
++
++    // fill every result entry
++    while (!finished && turn_writers.size() < RESULTS) begin
++      for (int w = 1; w < WARPS; w++) begin
++        if (turn_writers.size() < RESULTS && !writer_waiting(w)) void'(send_turn_writer(w));
++      end
++      tick();
++    end
++    foreach (turn_writers[i]) begin
++      wait_for(UNTIL_DISPATCHED, turn_writers[i], 0, 300,
++               $sformatf("%s: writer of warp %0d", what, turn_writers[i].warp));
++    end
++    if (outstanding_count != RESULTS) begin
++      fail($sformatf("testbench: %s: %0d of %0d result entries in use after the writers", what, outstanding_count,
++                     RESULTS));
++    end
++
++    // fill the waiting collectors and park one more reader
++    for (int i = 0; i < COLLECTORS - 3; i++) begin
++      reader = send_held_reader();
++      wait_for(UNTIL_ACCEPTED, reader, 0, 100, $sformatf("%s: reader of warp %0d", what, reader.warp));
++      wait_cycles(12);
++    end
++
++    // free three result entries
++    returns_from = cycle;
++    while (!finished && outstanding_count > RESULTS - 3 && cycle < returns_from + 4 * HELD_RETURN_CYCLES) begin
++      held_traffic_step(returns_from, 0);
++    end
++
++    // park the victim
++    producer = add(0, 4, -1, -1, -1, 0, 1);
++    hold_result(producer);
++    turn_writers.push_back(producer);
++    watch(producer, 0);
++    wait_for(UNTIL_DISPATCHED, producer, 0, 100, $sformatf("%s: producer", what));
++    victim = add(0, 20, 4, -1, -1);
++    watch(victim, 1);
++    wait_for(UNTIL_ACCEPTED, victim, 0, 100, $sformatf("%s: victim", what));
++    wait_cycles(12);
++
++    // A collector and two result entries are free, so the victim has been
++    // selected, and it can only have been cancelled at the waiting limit.
++    sources_held = 1;
++    foreach (held_reader_sources[i]) begin
++      if (held_reader_sources[i].returned) sources_held = 0;
++    end
++    if (victim.dispatched || producer.returned || outstanding_count != RESULTS - 2 ||
++        readers_waiting() != COLLECTORS - 3 || !sources_held) begin
++      fail($sformatf("testbench: %s: victim dispatched %0d, producer returned %0d, %0d results outstanding, %0d readers waiting, their sources held %0d",
++                     what, victim.dispatched, producer.returned, outstanding_count, readers_waiting(), sources_held));
++    end
++    note($sformatf("%s: victim %s parked beside %0d readers waiting on held results, %0d results outstanding",
++                   what, victim.describe(), readers_waiting(), outstanding_count));
++
++    // take the free entries and return held results
++    returns_from = cycle + HELD_RETURN_CYCLES + random.range(0, HELD_RETURN_CYCLES - 1);
++    results_at_return = -1;
++    while (!finished && !try_starved && victim.appear_cycle < 0) begin
++      if (cycle == returns_from) results_at_return = outstanding_count;
++      held_traffic_step(returns_from, 1, producer_first ? producer : null);
++      check_waits(what);
++    end
++
++    // count the writers that passed the victim
++    passes = 0;
++    foreach (turn_writers[i]) begin
++      if (turn_writers[i].warp != 0 && producer.returned && turn_writers[i].appear_cycle > producer.writeback_cycle &&
++          (victim.appear_cycle < 0 || turn_writers[i].appear_cycle < victim.appear_cycle)) begin
++        passes++;
++      end
++    end
++    if (victim.appear_cycle >= 0) begin
++      note($sformatf("%s: victim on the port %0d cycles after the producer's result, passed by %0d writers", what,
++                     victim.appear_cycle - producer.writeback_cycle, passes));
++    end else begin
++      note($sformatf("%s: %0d writers of other warps on the port while the victim waited", what, passes));
++    end
++    if (passes > most_passes) most_passes = passes;
++    if (results_at_return != RESULTS || (try_starved && passes < 8)) begin
++      fail($sformatf("testbench: %s: %0d results outstanding at the first return, %0d writers passed the victim",
++                     what, results_at_return, passes));
++    end
++
++    // stop warps 1 to 7 and return every held result
++    stop = cycle;
++    for (int w = 1; w < WARPS; w++) send_queue[w].delete();
++    foreach (turn_writers[i]) release_result(turn_writers[i]);
++    if (victim.appear_cycle < 0) begin
++      while (!finished && victim.appear_cycle < 0 && cycle < stop + drain_bound) tick();
++      if (victim.appear_cycle < 0) begin
++        fail($sformatf("%s: victim %s not on the dispatch port within %0d cycles of the other warps stopping", what,
++                       victim.describe(), drain_bound));
++      end else begin
++        note($sformatf("%s: victim on the port %0d cycles after the other warps stopped", what,
++                       victim.appear_cycle - stop));
++        if (victim.appear_cycle - stop > worst_drain) worst_drain = int'(victim.appear_cycle - stop);
++      end
++    end
++    wait_drained(what);
++  endtask
++
++  task automatic test_park_writer();
++    int most_passes;
++    int worst_drain;
++    int drain_bound;
++    define_registers(8'hff, 0, REGISTERS - 1);
++    wait_drained("registers");
++    worst_victim_wait = 0;
++    worst_background_wait = 0;
++    most_passes = 0;
++    worst_drain = 0;
++
++    // The victim leaves the park after its producer's result and then waits
++    // for a result entry like any writer. One frees every 16 cycles, and the
++    // warp order lets it take one of the first eight, so it is renamed two
++    // cycles after the eighth return (one more if rename cancels the select
++    // of that cycle) and is on the port four cycles later, behind at most
++    // COLLECTORS - 1 other dispatches. Once the other warps stop, the held
++    // results come back one a cycle and at most seven warps pass the victim.
++    wait_bound = 8 * HELD_RETURN_CYCLES + COLLECTORS + 6;
++    drain_bound = RESULTS + WARPS + COLLECTORS + 6;
++    note($sformatf("park_writer: COLLECTORS %0d, a held result back every %0d cycles, wait bound %0d cycles, drain bound %0d cycles",
++                   COLLECTORS, HELD_RETURN_CYCLES, wait_bound, drain_bound));
++    for (int i = 0; i < PARK_WRITER_TRIES; i++) begin
++      park_writer_try($sformatf("park_writer: try %0d: producer %s", i + 1, i % 2 == 0 ? "first" : "in its turn"),
++                      i % 2 == 0, drain_bound, most_passes, worst_drain);
++    end
++    $display("FIGURE park_writer_worst_wait_cycles %0d", worst_victim_wait);
++    $display("FIGURE park_writer_wait_bound_cycles %0d", wait_bound);
++    $display("FIGURE park_writer_most_writers_passed %0d", most_passes);
++    $display("FIGURE park_writer_worst_drain_cycles %0d", worst_drain);
++  endtask
++
    // run
  
    initial begin
-@@ -3075,6 +3736,30 @@
+@@ -3075,6 +3995,34 @@
          cycle_limit = 10000;
          test_throttle_ready();
        end
@@ -704,6 +963,10 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +      "park_blocked": begin
 +        cycle_limit = 20000;
 +        test_park_blocked();
++      end
++      "park_writer": begin
++        cycle_limit = 30000;
++        test_park_writer();
 +      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
