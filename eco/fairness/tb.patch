@@ -11,7 +11,7 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
    timeunit 1ns;
    timeprecision 1ps;
  
-@@ -2948,6 +2950,924 @@
+@@ -2948,6 +2950,927 @@
      send_throttle(0);
    endtask
  
@@ -905,6 +905,7 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +    int most_passes;
 +    int worst_drain;
 +    int drain_bound;
++    string order;
 +    define_registers(8'hff, 0, REGISTERS - 1);
 +    wait_drained("registers");
 +    worst_victim_wait = 0;
@@ -924,8 +925,10 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +    note($sformatf("park_writer: COLLECTORS %0d, a held result back every %0d cycles, wait bound %0d cycles, drain bound %0d cycles",
 +                   COLLECTORS, HELD_RETURN_CYCLES, wait_bound, drain_bound));
 +    for (int i = 0; i < PARK_WRITER_TRIES; i++) begin
-+      park_writer_try($sformatf("park_writer: try %0d: producer %s", i + 1, i % 2 == 0 ? "first" : "in its turn"),
-+                      i % 2 == 0, drain_bound, most_passes, worst_drain);
++      if (i % 2 == 0) order = "first";
++      else order = "in its turn";
++      park_writer_try($sformatf("park_writer: try %0d: producer %s", i + 1, order), i % 2 == 0, drain_bound,
++                      most_passes, worst_drain);
 +    end
 +    $display("FIGURE park_writer_worst_wait_cycles %0d", worst_victim_wait);
 +    $display("FIGURE park_writer_wait_bound_cycles %0d", wait_bound);
@@ -936,7 +939,7 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
    // run
  
    initial begin
-@@ -3075,6 +3995,34 @@
+@@ -3075,6 +3998,34 @@
          cycle_limit = 10000;
          test_throttle_ready();
        end
