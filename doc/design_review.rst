@@ -898,11 +898,14 @@ again with them.
        in which a waiting collector and a result entry (for a load, a
        memory result entry) are both free. Traffic that frees the two in
        different cycles, with other warps ready to take each, passes it
-       without end. Found by reading the eligibility rules, not by a run.
+       without end. Found by reading the eligibility rules.
      - serious
-     - None in release 3.2. The interface states the case under Dispatch
-       order.
-     - no run
+     - A parked entry keeps the sources that were pending at its rename and
+       leaves the park when the bank write of the last of them matches its
+       row and bank. With its operands back it needs no waiting collector.
+     - ``park_writer`` at ``COLLECTORS`` 8 and 5, which fails on a park kept
+       until rename (tests/fairness/park_kept.sed in ``make
+       fairness-bench-selftest``)
    * - J12
      - The first layout of the mended netlist, on the set-up of release
        3.0's routing density, left 3 gcell edges over capacity at global

@@ -1219,7 +1219,9 @@ The ports, packets and rules for decode are release 2.1's: drive bits 10 and
 11 of every configuration packet to 0 unless you want the in-order debug mode
 or the dispatch throttle. Only the order and cycle of dispatch change for
 instructions that contend for a collector, a waiting collector or a result
-entry, within the guarantees of Dispatch order. An instruction that nothing
+entry, within the guarantees of Dispatch order. An instruction parked at the
+waiting limit no longer waits for a waiting collector once the results that
+it found pending are written back. An instruction that nothing
 contends with is dispatched in the cycle that release 3.0 gives, such as n+3
 and n+5 after a result (Writeback port). The die (192.78 um by 96.39
 um), the core, every signal pin shape, the pin order and the M9 supply

@@ -221,12 +221,10 @@ Instructions are dispatched out of program order, with these guarantees:
   memory result entry or a waiting collector can issue in every cycle in which
   one is free. Dispatch select grants the oldest ready collector, so with its
   operands in its collector the instruction is dispatched after at most
-  ``COLLECTORS`` - 1 others. One case has no bound: an instruction with a
-  destination that was cancelled at the waiting limit stays parked, so it can
-  issue only in a cycle in which a waiting collector and a result entry (for
-  a load, a memory result entry) are both free. Traffic that frees the two in
-  different cycles, with other warps ready to take each, can pass it without
-  end.
+  ``COLLECTORS`` - 1 others. An instruction cancelled at the waiting limit is
+  parked and needs a waiting collector only until the results that it found
+  pending in rename are written back. From the cycle after the last of them
+  is broadcast, it waits for the other units like any other instruction.
 
 Releases 1.0 to 3.1 serve the warps round robin instead, and there the
 bounded wait does not hold. An instruction that waits for one of these units

@@ -122,7 +122,10 @@ cancels. Nothing is written, the entry stays valid and keeps its dependence
 bits, and it can be selected again. An entry cancelled for the waiting limit
 is parked, and a parked entry is eligible only while fewer than
 ``COLLECTORS`` - 4 collectors wait on a broadcast. Younger independent entries
-of its warp pass it meanwhile. From release 3.2 on, rename also parks an
+of its warp pass it meanwhile. From release 3.2 on, a parked entry keeps the
+sources that were pending in rename and leaves the park in the cycle after
+the last of them is broadcast, so with its operands back it needs no waiting
+collector and is selected like any other entry. Rename also parks an
 instruction that is not parked and has a source that must wait on a
 broadcast while a parked entry could be selected but for the waiting limit.
 Such an entry is valid, not in rename and without a dependence bit, it meets
@@ -178,6 +181,14 @@ Issue buffer and dependence checker
 Entry e belongs to warp e/4. It holds in flops its valid bit, sequence tag,
 register fields with valid bits, memory bit, a parked bit, and for each other
 entry of its warp an age bit (the other entry is older) and a dependence bit.
+From release 3.2 on it also holds a waiting bit for each source. Rename sets
+the waiting bits of an entry that it parks from the sources pending there.
+The bank write of a broadcast clears the waiting bit of each source whose
+warp, register pair and bank match its row and bank, and the parked bit is
+set while any waiting bit is. A parked entry's producer stays the latest
+writer of its register until the entry is renamed, because the dependence
+bits hold back every younger writer of that register, so its result always
+writes the bank.
 When a packet is written, its age bits are set against every valid entry of
 its warp, and its dependence bit against such an entry is set if either writes
 a register that the other reads or writes. When an entry is freed in rename,
@@ -228,10 +239,12 @@ one is free. Its warp is then renamed within eight such cycles. Within the
 warp the oldest eligible entry is chosen, so each rename of another
 instruction of the warp starts the entry's count again. The warp's four
 entries and its tag span limit how often that happens. A parked entry with a
-destination waits for two units at once and is eligible only in a cycle in
-which both are free. No rule keeps a freed result entry for it, so traffic
-that frees the two units in different cycles can pass it without end, and no
-run of the testbench covers this case. In releases 1.0 to 3.1 the warps are
+destination and a pending source waits for two units at once, a waiting
+collector and a result entry, but its operands are not ready then. Once the
+last of its pending sources is written it leaves the park and waits for one
+unit at a time like any other entry. ``park_writer`` runs traffic that frees
+the two units in different cycles, which passed a writer that stayed parked
+without end. In releases 1.0 to 3.1 the warps are
 served round robin, starting after the warp that issued last, and the pointer
 moves on at every select, including one that rename cancels. There such an
 entry competes only in the cycles in which a unit is free, and it can starve.
@@ -952,12 +965,13 @@ The first three starvation runs check every instruction, not only warp 0's,
 against a bound of eight frees of the run's unit at its lane latency L, 8 (L
 + ``COLLECTORS`` + 5) + ``COLLECTORS`` + 5 cycles. Every starvation run runs
 at ``COLLECTORS`` 8 and 5 in ``make fairness-bench``, and each fails on the
-release 2.1 select (``make fairness-bench-before``). ``park_blocked`` runs at
-both counts there too. It passes on the release 2.1 select, which has no park
-rule, so it has no row in tests/fairness/bad_inputs.txt. ``make
-fairness-bench-selftest`` runs the starvation runs on bad edits of the
-fairness select and park rule, listed in tests/fairness/bad_edits.txt with
-the two edits that no run catches and the proof that does.
+release 2.1 select (``make fairness-bench-before``), as does ``park_writer``.
+``park_blocked`` runs at both counts there too. It passes on the release 2.1
+select, which has no park rule, so it has no row in
+tests/fairness/bad_inputs.txt. ``make fairness-bench-selftest`` runs the
+starvation runs on bad edits of the fairness select, park rule and park exit,
+listed in tests/fairness/bad_edits.txt with the three edits that no run
+catches, the reason for each, and the proof that catches two of them.
 
 The first twelve runs are those of release 1.0, whose testbench fills bits
 73:10 of a configuration packet at random. The patched testbench of release
@@ -2311,8 +2325,9 @@ Fairness patches, constraints and set-up
 
 The fairness patches (``eco/fairness``) apply after the throttle patches, to
 a copy under build/fairness (``make fairness-sources``). Their RTL patch
-changes issue select and the park rule of rename, as Issue select and Rename
-cancel describe, and its testbench patch adds the starvation runs. The
+changes issue select, the park rule of rename and the park exit of the issue
+buffer, as Issue select, Rename cancel and Issue buffer and dependence
+checker describe, and its testbench patch adds the starvation runs. The
 reference model is unchanged, since it checks order, operands and credits
 and not the choice among warps. Synthesis takes release 1.0's constraints.
 
@@ -2329,8 +2344,8 @@ The technology set-up reads the routing density of release 3.2's layout of
 commit 6a50fea, run 52 (tech/compact_respin/routing_density.txt, written by
 ``make compact-respin-density-table`` from that commit's final DEF, which the
 target holds to its checksum). That layout has release 3.2's outline, bands
-and netlist but for the park rule, so its density is the nearest to the
-layout's own. Release 1.0's density, which the other releases read, put the M7
+and netlist but for the park rule and the park exit, so its density is the
+nearest to the layout's own. Release 1.0's density, which the other releases read, put the M7
 capacitance 10.3% under extraction of release 3.2's first layout, because the
 compact outline routes denser (M7 track use 7.4% against 5.6%, and 16% of its
 wire beside a neighbour on the next track against 10%). The layer RC check
