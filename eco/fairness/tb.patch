@@ -11,7 +11,7 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
    timeunit 1ns;
    timeprecision 1ps;
  
-@@ -2948,6 +2950,927 @@
+@@ -2948,6 +2950,932 @@
      send_throttle(0);
    endtask
  
@@ -761,8 +761,13 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +  // senders on, each warp from 1 to 7 keeps a writer waiting, and a new
 +  // reader follows each reader that leaves.
 +  task automatic held_traffic_step(longint returns_from, bit senders, heathfield_instruction first = null);
++    bit first_held;
 +    if (cycle >= returns_from && (cycle - returns_from) % HELD_RETURN_CYCLES == 0) begin
-+      if (first != null && first.latency < 0) release_result(first);
++      // Test the handle in an if of its own, since a compiled bench may
++      // evaluate both operands of && and read through a null handle.
++      first_held = 0;
++      if (first != null) first_held = first.latency < 0;
++      if (first_held) release_result(first);
 +      else release_oldest_held();
 +    end
 +    if (senders) begin
@@ -939,7 +944,7 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
    // run
  
    initial begin
-@@ -3075,6 +3998,34 @@
+@@ -3075,6 +4003,34 @@
          cycle_limit = 10000;
          test_throttle_ready();
        end
