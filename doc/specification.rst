@@ -959,6 +959,12 @@ park_writer       writers of warps 1 to 7 keeping all 32 result entries in
                   port within 8 x 16 + ``COLLECTORS`` + 6 cycles of that
                   result, and within 32 + 8 + ``COLLECTORS`` + 6 cycles of
                   the other warps stopping if it has not gone by then
+park_exit         readers of other warps in every waiting collector, and
+(release 3.2)     four readers of each warp parked on held results in three
+                  rounds, which park a reader in every issue buffer entry
+                  with its pending source in each source position. Each
+                  reader must reach the port by n+7 after its source's
+                  result in cycle n while the waiting collectors stay held
 ================  ============================================================
 
 The first three starvation runs check every instruction, not only warp 0's,

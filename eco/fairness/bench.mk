@@ -1,12 +1,13 @@
-# Release 3.2 bench: the starvation, park, cancel, blocked park and parked writer runs at both collector counts, the
-# failure of the starvation runs on the release 2.1 select, and the self-test on bad edits of the fairness RTL
+# Release 3.2 bench: the starvation, park, cancel, blocked park, parked writer and park exit runs at both collector
+# counts, the failure of the starvation runs on the release 2.1 select, and the self-test on bad edits of the fairness
+# RTL
 
 FAIRNESS_DIR ?= build/fairness
 THROTTLE_DIR ?= build/throttle
 FAIRNESS_BENCH_DIR := build/fairness_bench
 FAIRNESS_BEFORE_DIR := build/fairness_bench_before
 FAIRNESS_SELFTEST_DIR := build/fairness_bench_selftest
-FAIRNESS_RUNS := starve_memory starve_results starve_waiting starve_park starve_cancel park_blocked park_writer
+FAIRNESS_RUNS := starve_memory starve_results starve_waiting starve_park starve_cancel park_blocked park_writer park_exit
 FAIRNESS_COLLECTORS := 8 5
 FAIRNESS_BAD_INPUTS := tests/fairness/bad_inputs.txt
 FAIRNESS_BAD_EDITS := tests/fairness/bad_edits.txt

@@ -11,7 +11,7 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
    timeunit 1ns;
    timeprecision 1ps;
  
-@@ -2948,6 +2950,932 @@
+@@ -2948,6 +2950,1074 @@
      send_throttle(0);
    endtask
  
@@ -335,12 +335,15 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +    wait_for(UNTIL_DISPATCHED, writer, 0, 100, $sformatf("%s: writer of warp %0d", what, warp));
 +  endtask
 +
-+  // Fills every waiting collector with a reader of warps 1 to COLLECTORS - 4
-+  // (the holders), each waiting on a held result of its warp.
-+  task automatic fill_waiting(string what);
++  // Fills every waiting collector with a reader of the COLLECTORS - 4 warps
++  // from first_warp on (the holders), each waiting on a held result of its
++  // warp.
++  task automatic fill_waiting(string what, int first_warp = 1);
 +    heathfield_instruction item;
++    int w;
 +    holder_writers.delete();
-+    for (int w = 1; w <= COLLECTORS - 4; w++) begin
++    for (int i = 0; i < COLLECTORS - 4; i++) begin
++      w = (first_warp + i) % WARPS;
 +      item = add(w, 20, -1, -1, -1, 0, 1);
 +      hold_result(item);
 +      holder_writers.push_back(item);
@@ -941,10 +944,149 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +    $display("FIGURE park_writer_worst_drain_cycles %0d", worst_drain);
 +  endtask
 +
++  // A parked entry leaves the park in n+2, the cycle after its source's
++  // broadcast, and is selected in that cycle. It is renamed in n+3, two
++  // cycles after the dependent renamed in n+1 that the Writeback port puts on
++  // the port by n+5, so the bound is n+7.
++  localparam int PARK_EXIT_BOUND = 7;
++  localparam int PARK_EXIT_ROUNDS = 3;
++  localparam int PARK_EXIT_SPACING = 16;
++
++  bit park_exit_passed[WARPS * ENTRIES_PER_WARP][3];
++
++  // One round of the park exit run for one warp. Other warps hold every
++  // waiting collector, so four readers of held writers of the warp park. A
++  // packet takes the lowest free entry of its warp, so reader k is in entry
++  // 4w + k. It reads its writer's register in source position (k + round)
++  // mod 3, and a register of the other bank that is not pending in the next
++  // position.
++  task automatic park_exit_round(int warp, int round, inout int worst);
++    heathfield_instruction writers[ENTRIES_PER_WARP];
++    heathfield_instruction readers[ENTRIES_PER_WARP];
++    int position[ENTRIES_PER_WARP];
++    int sources[3];
++    int entry;
++    int waited;
++    int early;
++    int returned;
++    longint result_at;
++    string names[3];
++    string waits;
++    string what;
++    names = '{"A", "B", "C"};
++    what = $sformatf("park_exit: warp %0d round %0d", warp, round + 1);
++
++    // hold the waiting collectors
++    fill_waiting(what, warp + 1);
++
++    // send the writers and free their entries
++    for (int k = 0; k < ENTRIES_PER_WARP; k++) begin
++      writers[k] = add(warp, 4 + 2 * k + (k + round) % 2, -1, -1, -1, 0, 1);
++      hold_result(writers[k]);
++    end
++    foreach (writers[k]) begin
++      wait_for(UNTIL_DISPATCHED, writers[k], 0, 100, $sformatf("%s: writer %0d", what, k));
++    end
++    wait_for(UNTIL_CREDITS, writers[0], ENTRIES_PER_WARP, 100, $sformatf("%s: credits after the writers", what));
++
++    // send the readers
++    for (int k = 0; k < ENTRIES_PER_WARP; k++) begin
++      position[k] = (k + round) % 3;
++      sources = '{-1, -1, -1};
++      sources[position[k]] = writers[k].dst;
++      sources[(position[k] + 1) % 3] = 24 + 2 * k + 1 - writers[k].dst % 2;
++      readers[k] = add(warp, -1, sources[0], sources[1], sources[2]);
++    end
++    foreach (readers[k]) begin
++      wait_for(UNTIL_ACCEPTED, readers[k], 0, 100, $sformatf("%s: reader %0d", what, k));
++    end
++    wait_cycles(12);
++
++    // check that the readers parked
++    early = 0;
++    returned = 0;
++    foreach (readers[k]) if (readers[k].dispatched) early++;
++    foreach (holder_writers[i]) if (holder_writers[i].returned) returned++;
++    foreach (writers[k]) if (writers[k].returned) returned++;
++    if (early != 0 || returned != 0) begin
++      fail($sformatf("testbench: %s: %0d readers dispatched and %0d held results returned before the first return",
++                     what, early, returned));
++    end
++
++    // return the writers' results one at a time
++    waits = "";
++    for (int k = 0; k < ENTRIES_PER_WARP; k++) begin
++      entry = warp * ENTRIES_PER_WARP + k;
++      result_at = cycle + 2;
++      return_at(writers[k], result_at);
++      while (!finished && readers[k].appear_cycle < 0 && cycle < result_at + PARK_EXIT_BOUND) tick();
++      if (writers[k].writeback_cycle != result_at) begin
++        fail($sformatf("testbench: %s: writer %0d result in cycle %0d, expected %0d", what, k,
++                       writers[k].writeback_cycle, result_at));
++      end
++      if (readers[k].appear_cycle < 0) begin
++        fail($sformatf("%s: reader %s entry %0d source %s not on the dispatch port by cycle n+%0d after its source's result in cycle n",
++                       what, readers[k].describe(), entry, names[position[k]], PARK_EXIT_BOUND));
++        if (PARK_EXIT_BOUND + 1 > worst) worst = PARK_EXIT_BOUND + 1;
++      end else begin
++        waited = int'(readers[k].appear_cycle - result_at);
++        waits = {waits, $sformatf(" n+%0d", waited)};
++        if (waited <= RESULT_TO_PORT_CYCLES) begin
++          fail($sformatf("testbench: %s: reader %s on the port in cycle n+%0d, so it waited in a collector", what,
++                         readers[k].describe(), waited));
++        end else begin
++          park_exit_passed[entry][position[k]] = 1;
++        end
++        if (waited > worst) worst = waited;
++      end
++      while (!finished && cycle < result_at + PARK_EXIT_SPACING) tick();
++    end
++    note($sformatf("%s: readers of entries %0d to %0d on the port in cycles%s", what, warp * ENTRIES_PER_WARP,
++                   warp * ENTRIES_PER_WARP + ENTRIES_PER_WARP - 1, waits));
++
++    // release the holders and drain
++    foreach (holder_writers[i]) release_result(holder_writers[i]);
++    wait_drained(what);
++  endtask
++
++  task automatic test_park_exit();
++    int worst;
++    int slots;
++    int entries;
++    int sources_passed;
++    define_registers(8'hff, 0, REGISTERS - 1);
++    wait_drained("registers");
++    for (int e = 0; e < WARPS * ENTRIES_PER_WARP; e++) begin
++      for (int s = 0; s < 3; s++) park_exit_passed[e][s] = 0;
++    end
++    worst = 0;
++    note($sformatf("park_exit: COLLECTORS %0d, bound n+%0d after a parked reader's source result", COLLECTORS,
++                   PARK_EXIT_BOUND));
++    for (int w = 0; w < WARPS; w++) begin
++      for (int round = 0; round < PARK_EXIT_ROUNDS; round++) park_exit_round(w, round, worst);
++    end
++
++    // count the entries and sources that left the park in time
++    slots = 0;
++    entries = 0;
++    for (int e = 0; e < WARPS * ENTRIES_PER_WARP; e++) begin
++      sources_passed = 0;
++      for (int s = 0; s < 3; s++) begin
++        if (park_exit_passed[e][s]) sources_passed++;
++      end
++      slots += sources_passed;
++      if (sources_passed == 3) entries++;
++    end
++    $display("FIGURE park_exit_worst_cycles %0d", worst);
++    $display("FIGURE park_exit_bound_cycles %0d", PARK_EXIT_BOUND);
++    $display("FIGURE park_exit_entries_covered %0d", entries);
++    $display("FIGURE park_exit_sources_covered %0d", slots);
++  endtask
++
    // run
  
    initial begin
-@@ -3075,6 +4003,34 @@
+@@ -3075,6 +4145,38 @@
          cycle_limit = 10000;
          test_throttle_ready();
        end
@@ -975,6 +1117,10 @@ diff -ruN a/tb/heathfield_tb.sv b/tb/heathfield_tb.sv
 +      "park_writer": begin
 +        cycle_limit = 30000;
 +        test_park_writer();
++      end
++      "park_exit": begin
++        cycle_limit = 20000;
++        test_park_exit();
 +      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
