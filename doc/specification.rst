@@ -971,7 +971,8 @@ The first three starvation runs check every instruction, not only warp 0's,
 against a bound of eight frees of the run's unit at its lane latency L, 8 (L
 + ``COLLECTORS`` + 5) + ``COLLECTORS`` + 5 cycles. Every starvation run runs
 at ``COLLECTORS`` 8 and 5 in ``make fairness-bench``, and each fails on the
-release 2.1 select (``make fairness-bench-before``), as does ``park_writer``.
+release 2.1 select (``make fairness-bench-before``), as do ``park_writer``
+and ``park_exit``.
 ``park_blocked`` runs at both counts there too. It passes on the release 2.1
 select, which has no park rule, so it has no row in
 tests/fairness/bad_inputs.txt. ``make fairness-bench-selftest`` runs the

@@ -67,6 +67,7 @@ plusargs = [
   "+test=starve_cancel",
   "+test=park_blocked",
   "+test=park_writer",
+  "+test=park_exit",
 ]
 
 # Outline of release 3.0, fixed before its first layout run (commit 63f9725): 357 rows, the largest 2:1 die under the ceiling
