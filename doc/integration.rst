@@ -1209,7 +1209,7 @@ Release 3.2 replaces release 3.0 (and release 3.1) with a new layout of the
 same function, whose issue select also meets the bounded wait of the
 Heathfield-OC interface (Dispatch order). The Heathfield-OC specification,
 section "Release 3.2: the compact derivative with the complete macro grid",
-gives the macro grid and the other changes, and run 53 gives every figure
+gives the macro grid and the other changes, and run 55 gives every figure
 below.
 
 What stays as release 3.0
@@ -1246,31 +1246,31 @@ stacks. The abstract still obstructs M1 to M8 over the whole block, so
 nothing changes for routing above it.
 
 The clock tree is built as release 3.0's, and its mean insertion delay is
-about 1 ps longer:
+0.2 ps longer:
 
 ==============================================  ===================  ===================
 Figure (ps)                                     SS                   FF
 ==============================================  ===================  ===================
-Register insertion delay, least, mean, most     269.0, 275.6, 295.8  157.3, 164.2, 176.7
-Macro clock pins, least to most                 288.5 to 295.9       167.1 to 176.8
-Port registers (1,405), spread                  14.4                 15.0
-Sign-off's mean clock arrival at the registers  275.8                164.7
-Sign-off's skew of the port registers           8.2 (limit 58.8)     not reported
+Register insertion delay, least, mean, most     268.1, 275.0, 302.7  155.0, 163.7, 177.7
+Macro clock pins, least to most                 296.9 to 302.7       174.2 to 177.7
+Port registers (1,407), spread                  13.4                 15.2
+Sign-off's mean clock arrival at the registers  274.8                164.0
+Sign-off's skew of the port registers           6.7 (limit 58.8)     8.8 (limit 58.8)
 ==============================================  ===================  ===================
 
 Let your tree builder treat the ``clk`` pin of each copy as a sink with a
-mean insertion delay of 275.6 ps at SS and 164.2 ps at FF, against release
+mean insertion delay of 275.0 ps at SS and 163.7 ps at FF, against release
 3.0's 274.8 ps and 162.8 ps.
 
 ===================================  ===============  ===============  =====
 Figure                               Release 3.2      Release 3.0,     Limit
                                                       run 39
 ===================================  ===============  ===============  =====
-Setup slack at SS, ``func``          +142.8 ps        +145.9 ps
-Hold slack at FF                     +14.6 ps         +10.7 ps
-Power of the workload at TT          100.3 mW         100.4 mW
+Setup slack at SS, ``func``          +132.7 ps        +145.9 ps
+Hold slack at FF                     +13.9 ps         +10.7 ps
+Power of the workload at TT          100.8 mW         100.4 mW
 Leakage at TT                        1.17 mW          1.17 mW
-Static drop                          0.978%, 6.85 mV  0.98%, 6.8 mV    2%
+Static drop                          0.976%, 6.83 mV  0.98%, 6.8 mV    2%
 ===================================  ===============  ===============  =====
 
 The worst drop on both rails still lies at the payload macro. The bank

@@ -1288,11 +1288,12 @@ routed again from synthesis at 850 MHz (1176 ps) in release 3.0's footprint.
 The die (192.78 by 96.39 um), core, rows, signal pin shapes, pin order, macro
 places and M9 straps are release 3.0's, and so are the band plan, the
 placement density, the clock plan, the spares and the utilization rule. Issue
-select serves the warps least recently renamed first and rename parks a
+select serves the warps least recently renamed first, rename parks a
 broadcast wait while a parked entry could be selected for the waiting
-collector, so an instruction that waits for a result entry, a memory result
-entry or a waiting collector takes one within a bound (the Heathfield-OC
-interface, Dispatch order, which gives the one case without a bound). Every supply
+collector, and a parked entry leaves the park once the results that it found
+pending in rename are written back. An instruction that waits for a result
+entry, a memory result entry or a waiting collector therefore takes one
+within a bound (the Heathfield-OC interface, Dispatch order). Every supply
 row of every macro meets at least two via stacks of its own net, no M8 strap
 lies over either macro, and the pin-edge rule leaves out the V4 cut and M4
 pad of the 88 stacks beside lane pair 3's pin edges. The constraints derate
@@ -1302,13 +1303,14 @@ routing, and the north band's cells are padded by 3 sites. The
 Heathfield-OC specification, section "Release 3.2: the compact derivative
 with the complete macro grid", gives each of these with its reason.
 
-Release 3.2 is commit 5b35d15. A clean checkout of it ran ``make respin-3.2
-SIGNOFF_FLAGS="--record -j 8"`` with 8 threads and an empty home (run 53).
+Release 3.2 is commit 591bade. A clean checkout of it ran ``make respin-3.2
+SIGNOFF_FLAGS="--record -j 8"`` with 8 threads and an empty home (run 55).
 That run rebuilt release 3.0 to its recorded checksum, and release 3.2's
-final DEF came out byte-identical to the record, which the development build
-at 8 threads and a trial build at 4 threads gave alike. The sign-off command
-ended SIGNOFF PASS at ``heathfield_compact_respin``, and so did its release
-bars, with no row of this level in ``signoff/pending``.
+final DEF came out byte-identical to the record, which two scratch builds
+at 8 threads gave alike. The sign-off command
+ended SIGNOFF PASS at ``heathfield_compact_respin``, with no row of this
+level in ``signoff/pending``. Its release bars were still running when this
+was written.
 
 Release 3.2's earlier layouts are rebuilt by ``make respin-3.2`` from a clean
 checkout of their commits and are replaced by this layout. Commit 2a69309
@@ -1317,6 +1319,9 @@ and set-up, keeps the round-robin fault of issue select. Commit 6a50fea (run
 52) parks a broadcast wait while any entry is parked, so a dependent that
 nothing contends with can reach the dispatch port in n+6 after its source's
 result. Its final DEF is the input of ``make compact-respin-density-table``.
+Commit 5b35d15 (run 53) keeps a parked entry parked until it is renamed, so
+a parked writer whose operand is back can be passed without end
+(``park_writer``).
 
 .. image:: images/compact_respin.png
    :width: 600
@@ -1339,51 +1344,51 @@ the scattered red squares are the signal wiring's V4 cuts.
 Targets of release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure is run 53's unless another run is named. Release 3.2 is held to
+Every figure is run 55's unless another run is named. Release 3.2 is held to
 release 3.0's limits and utilization rule, and to release 2.0's clock and
 spare targets.
 
 ==============================  ====================  =============================
-Target                          Limit                 Release 3.2 (run 53)
+Target                          Limit                 Release 3.2 (run 55)
 ==============================  ====================  =============================
-Setup slack at SS, func         0                     +142.8 ps
-Hold slack at FF, func / shift  0                     +14.6 / +14.6 ps
-Shift mode setup at SS          0 at 10 ns            +6511.0 ps
+Setup slack at SS, func         0                     +132.7 ps
+Hold slack at FF, func / shift  0                     +13.9 / +13.9 ps
+Shift mode setup at SS          0 at 10 ns            +6467.5 ps
 Macro check values              10% derate            55 ps setup and hold at SS
                                                       and FF, both modes (make
                                                       compact-respin-macro-checks)
-Mean insertion, port spread     300 ps, 30 ps         275.6 ps, 14.4 ps
-Latency below common point      reported              163.8 ps (3.0: 169.1 ps)
-Spare cells                     about 1%, 25 um       448 in 32 groups (1.08%),
-                                                      worst cell 19.14 um away
+Mean insertion, port spread     300 ps, 30 ps         275.0 ps, 13.4 ps
+Latency below common point      reported              166.1 ps (3.0: 169.1 ps)
+Spare cells                     about 1%, 25 um       448 in 32 groups (1.05%),
+                                                      worst cell 19.95 um away
 Die area                        18,650 um2            18,582 um2 (3.0's outline)
-Cells                           67,000                41,383 placed, 33,953
+Cells                           67,000                42,727 placed, 35,037
                                                       synthesized
-Utilization                     53% start, 56%        55.1% placed, 56.5% final
+Utilization                     53% start, 56%        55.9% placed, 57.5% final
                                 placed, 58% final     without fill
 SLVT share                      at most 25%           0%
-Static IR drop per rail         at most 2%            0.978% (6.85 mV)
+Static IR drop per rail         at most 2%            0.976% (6.83 mV)
 Macro supply rows               2 stacks of own net   726 of 726 rows
-Band congestion at global       north 90%, middle     north 83%, middle 87%, south
-route                           and south 95%, no     82%, no edge over capacity
+Band congestion at global       north 90%, middle     north 85%, middle 89%, south
+route                           and south 95%, no     80%, no edge over capacity
                                 edge over capacity
-Layer RC, M2 to M7              10% of median         R 1.3%, C 7.0% at most (M2),
+Layer RC, M2 to M7              10% of median         R 1.3%, C 5.5% at most (M2),
                                                       the flow's own values
-Estimated vs extracted slack    5% of period          45.2 ps (3.8%)
-Stage margins                   59, 47, 35 ps         118.6, 142.1, 132.2 ps
-Starvation, park and cancel     bounded wait, n+3     pass at COLLECTORS 8 and 5
-runs, proofs                    and n+5               (.ci/run on 5b35d15), and in
+Estimated vs extracted slack    5% of period          48.9 ps (4.2%)
+Stage margins                   59, 47, 35 ps         135.2, 139.3, 111.2 ps
+Starvation, park, cancel and    bounded wait, n+3     pass at COLLECTORS 8 and 5
+parked writer runs, proofs      and n+5               (.ci/run on 591bade), and in
                                                       sign-off's bench
-DRC draws                       93.5% of 200 windows  188 of 200 (94.0%), no
+DRC draws                       93.5% of 200 windows  187 of 200 (93.5%), no
                                                       judged violation
-DRC, macro, pin-edge and        no marker beyond the  none in 68 windows; 2
+DRC, macro, pin-edge and        no marker beyond the  none in 70 windows; 2
 undrawn windows                 stock rules           ACTIVE.LUP.1 markers at the
                                                       cut edge of window 196 gone
                                                       with a 31 um halo
 Timing views, Liberty check     0 misses              0 misses
 Coverage, lines and branches    90%                   100%, 100%
-Mutants, all and control        85%, 70%              29 of 30, 15 of 20
-Workload power at TT            none                  100.3 mW, 1.17 mW leakage
+Mutants, all and control        85%, 70%              28 of 30, 15 of 20
+Workload power at TT            none                  100.8 mW, 1.17 mW leakage
 ==============================  ====================  =============================
 
 Closed, open and not checked in release 3.2
@@ -1395,10 +1400,13 @@ Closed, open and not checked in release 3.2
   starvation runs, ``starve_park`` and ``starve_cancel`` pass at
   ``COLLECTORS`` 8 and 5. Every other release keeps round robin and starves
   in the same runs.
-* A parked instruction with a destination needs a waiting collector and a
-  result entry in the same cycle, and traffic that frees the two in
-  different cycles can pass it without end. This was found by reading the
-  rules; no run covers it, and no release fixes it.
+* A parked entry leaves the park once the results that it found pending are
+  written back, so a parked writer whose operand is back waits for one
+  result entry under the warp order (``park_writer`` at ``COLLECTORS`` 8 and
+  5, which fails on the park kept until rename and on the release 2.1
+  select). No run catches an exit on a bank write of the other register of
+  a source's pair (a listed miss of ``make fairness-bench-selftest``), since
+  rename cancels and parks such an entry again.
 * Rename holds back a broadcast wait only while a parked entry could be
   selected, so a dependent that nothing contends with reaches the dispatch
   port in n+3 or n+5 (``park_blocked`` at ``COLLECTORS`` 8 and 5).
@@ -1413,6 +1421,14 @@ Closed, open and not checked in release 3.2
   is not measured; the drop estimate and sign-off feed each net along its M9
   straps.
 * Mutant 13 survives, equivalent under an invariant of the alias table.
+  Mutant 24 inverts the park exit's bank match for one entry and source, so
+  a parked entry there leaves the park only when it is renamed. It survives
+  every run of run 55's bench, since ``park_writer`` parks only warp 0's
+  entries with the pending register in source A. ``park_exit`` (commit
+  aaa7480, after run 55) parks a reader in every entry with the pending
+  register in each source position, and it fails on the same edit made to
+  one entry and source (``make fairness-bench-selftest``). Sign-off's bench
+  runs it from commit 5c20f68.
   Three control mutants survive the twelve runs of the design's bench, which
   bind the mutant count. Mutant 97 holds the parked bit of the rename
   register at 0; ``starve_park`` and ``starve_cancel`` catch the same edit
@@ -1429,8 +1445,9 @@ Closed, open and not checked in release 3.2
   estimate).
 * The macros have only a typical timing view, so every timing, power and
   drop figure that includes them is an estimate.
-* Hold-buffer causes are counted per class (scan 389, macro 193, port
-  registers 878, other 351), not traced path by path.
+* Hold-buffer causes are counted per class (scan 399, macro 317, port
+  registers 871, other 346), not traced path by path. The macro pin class
+  grew from 193 in run 53 and was not traced.
 * The testbench ran in Verilator at ``COLLECTORS`` 8 only, as sign-off runs
   it; ``COLLECTORS`` 5 ran in the simulator only.
 

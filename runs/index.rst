@@ -675,3 +675,30 @@ run that did not reach sign-off's timing.
      - 0
      - 7,363 (sign-off's count)
      - 53
+   * - Park exit, trial layout at 8 threads in a scratch checkout
+     - route
+     - +124.4 route
+     - 0
+     - 44.1 / 13.9
+     - 0
+     - 0
+     - -
+     - 55
+   * - Release 3.2 with the park exit from a clean checkout of 43f03e6
+     - SIGNOFF FAIL at ``heathfield_compact_respin`` (coverage, mutants), stopped in the DRC draws
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - 55
+   * - Release 3.2 with the park exit from a clean checkout of 591bade
+     - SIGNOFF PASS at ``heathfield_compact_respin``
+     - +132.7
+     - 0
+     - 44.1 / 13.9
+     - 0
+     - 0
+     - 7,536 (sign-off's count)
+     - 55

@@ -190,18 +190,18 @@ heathfield_compact_respin,bench_stream_with_loads_latency14_per_kcycle,1000
 heathfield_compact_respin,bench_stream_with_loads_per_kcycle,1000
 heathfield_compact_respin,bench_stream_with_waiting_per_kcycle,1000
 heathfield_compact_respin,bench_taglimit_stream_per_kcycle,1000
-heathfield_compact_respin,cell_area_um2,7363.13
+heathfield_compact_respin,cell_area_um2,7536.4
 heathfield_compact_respin,core_area_um2,17351.5
 heathfield_compact_respin,die_area_um2,18582.1
 heathfield_compact_respin,excepted_endpoints,0
 heathfield_compact_respin,exceptions,4
-heathfield_compact_respin,hold_slack_ns,0.014578
+heathfield_compact_respin,hold_slack_ns,0.01394
 heathfield_compact_respin,period_ns,1.176
-heathfield_compact_respin,power_mw,100.288
-heathfield_compact_respin,setup_slack_ns,0.142841
-heathfield_compact_respin,synth_cells,33953
-heathfield_compact_respin,timed_endpoints,46126
-heathfield_compact_respin,wire_length_um,366089
+heathfield_compact_respin,power_mw,100.759
+heathfield_compact_respin,setup_slack_ns,0.132748
+heathfield_compact_respin,synth_cells,35037
+heathfield_compact_respin,timed_endpoints,46510
+heathfield_compact_respin,wire_length_um,382206
 heathfield_in_order,bench_banks_hash0_bank0_per_200,100
 heathfield_in_order,bench_banks_hash0_split_per_200,200
 heathfield_in_order,bench_banks_hash1_bank0_per_200,100
