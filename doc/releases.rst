@@ -1428,7 +1428,8 @@ Closed, open and not checked in release 3.2
   aaa7480, after run 55) parks a reader in every entry with the pending
   register in each source position, and it fails on the same edit made to
   one entry and source (``make fairness-bench-selftest``). Sign-off's bench
-  runs it from commit 5c20f68.
+  runs it from commit 5c20f68, and sign-off's bench, coverage and mutant
+  checks on that commit found mutant 24 caught by ``park_exit``.
   Three control mutants survive the twelve runs of the design's bench, which
   bind the mutant count. Mutant 97 holds the parked bit of the rename
   register at 0; ``starve_park`` and ``starve_cancel`` catch the same edit

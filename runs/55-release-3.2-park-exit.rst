@@ -111,7 +111,11 @@ entry leaves the park only when renamed, and ``park_writer`` parks only warp
 0's entries with the pending register in source A. ``park_exit`` (aaa7480,
 after this run) parks a reader in every entry with the pending register in
 each source position, and fails on the same edit made to entry 13, source C
-(tests/fairness/park_exit_one_slot.sed).
+(tests/fairness/park_exit_one_slot.sed). Sign-off's bench, coverage and
+mutant checks on commit 5c20f68, whose extra bench runs ``park_exit``,
+passed and found mutant 24 caught by it::
+
+    24,all,caught,heathfield_tb.test=park_exit,"...issue_buffer.sv:106: 'bank_write && bank_write_bank == entry_source_bank[e][s]' inverted ..."
 
 DRC
 ---
