@@ -1309,8 +1309,7 @@ That run rebuilt release 3.0 to its recorded checksum, and release 3.2's
 final DEF came out byte-identical to the record, which two scratch builds
 at 8 threads gave alike. The sign-off command
 ended SIGNOFF PASS at ``heathfield_compact_respin``, with no row of this
-level in ``signoff/pending``. Its release bars were still running when this
-was written.
+level in ``signoff/pending``, and so did its release bars.
 
 Release 3.2's earlier layouts are rebuilt by ``make respin-3.2`` from a clean
 checkout of their commits and are replaced by this layout. Commit 2a69309

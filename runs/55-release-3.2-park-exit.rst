@@ -67,7 +67,13 @@ from 23:53, and the release bars after sign-off, on the same build, from
 
     signoff run signoff/heathfield_compact_respin.toml --release -j 4 --out build/signoff/compact_respin_release
 
-The release bars were still running when this record was written.
+The release bars ran from 02:26 for 7,763 s, beside the DRC draws for their
+first 46 minutes, 10 minutes of a stopped run of ``.ci/run`` on commit
+5c20f68 and a sign-off run of the bench, coverage and mutants on that
+commit::
+
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS heathfield_compact_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ::
 

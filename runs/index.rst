@@ -693,8 +693,8 @@ run that did not reach sign-off's timing.
      - 0
      - -
      - 55
-   * - Release 3.2 with the park exit from a clean checkout of 591bade
-     - SIGNOFF PASS at ``heathfield_compact_respin``
+   * - Release 3.2 with the park exit from a clean checkout of 591bade, with its release bars
+     - SIGNOFF PASS and release bars at ``heathfield_compact_respin``
      - +132.7
      - 0
      - 44.1 / 13.9
